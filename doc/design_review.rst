@@ -1,0 +1,143 @@
+ADAK-PME design review
+======================
+
+Before design work began, the plan was checked by working concrete cases through it against the
+requirements: area and pins against the floorplan, timing budgets across boundaries and corners, the clock
+and power plans, and the design's own hazards. Each row is a fault shown by such a case, with the fix made
+in the plan and the test or run that shows the fix holds. Rows 14 to 18 come from a second pass over the
+revised plan. The interface specification and the plan already contain every fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - Three segments of one session are in flight, and the third matches two in-flight entries. Either
+       the session runs in two slices from one context, or one job waits forever and intake stops once
+       all eight entries are full.
+     - high
+     - The youngest entry of each session is marked. A new job links to that entry only and takes over
+       the mark.
+     - ``make model`` with three jobs of one session, ``test=burst``, ``test=protocol``
+   * - 2
+     - Every configuration packet drained all four slices. With one session clear per 16 segments about
+       1,470 slice-cycles are lost per clear, and throughput falls to about 3.4 bytes per cycle.
+     - high
+     - A clear travels as a zero-byte job of its session and drains nothing. Only table, class-map,
+       bound and fail-state writes, and reads, drain.
+     - ``test=clears``
+   * - 3
+     - With ``rpt_ready`` low, the next segment's reports from another slice overtake the earlier
+       segment's queued reports. After a clear, an old connection's reports can follow the new one's.
+     - medium
+     - A job's reports leave only after those of every job saved before it (the report fence of row 14).
+       The drain waits for reports too.
+     - ``test=backpressure``
+   * - 4
+     - Traffic in bursts of one session is capped, because the eight buffers hold the eight oldest
+       segments and only the oldest of a session can run. Four-segment bursts give about 2.9 bytes per
+       cycle.
+     - medium
+     - The workload is a random session per segment. The specification states the burst limit.
+     - ``test=workload`` against 3.8, ``test=burst`` records its figure
+   * - 5
+     - A read report cannot carry a 128-bit table row, since kind, echo and row need 144 bits against 64.
+     - low
+     - A read returns one 32-bit word per report, with its address echoed.
+     - ``test=directed`` reads back every kind
+   * - 6
+     - A ``fab_clk`` synchronizer misses a one-cycle ``core_rst_n`` pulse about 31% of the time, so stale
+       reports replay. ``rpt_valid`` could also drop in mid-handshake.
+     - medium
+     - Synchronized resets are stretched to at least 16 cycles, the two FIFO sides handshake the restart,
+       and a presented report stays until taken unless ``fab_rst_n`` is asserted.
+     - ``test=core_reset``, ``test=fab_reset``
+   * - 7
+     - Shift-mode hold into registers behind clock gates is never repaired, because the flow's SDC held
+       ``test_mode`` and ``scan_en``. Those paths are first timed at sign-off.
+     - medium
+     - The flow's SDC leaves both free. Only the sign-off mode SDCs hold them.
+     - sign-off hold in ``shift`` at the fast corner, every level
+   * - 8
+     - A short ``core_rst_n`` pulse reopened ``in_ready`` before the hub had reset and cleared its context
+       store, so mid-segment beats reached a hub in reset.
+     - low
+     - The stretched reset covers the partitions' extra stages, and ``in_ready`` stays low until a walk
+       done after that reset.
+     - ``test=core_reset``
+   * - 9
+     - Top registers hung straight on the trunk are clocked about 180 ps before the partitions' registers,
+       which fails the 100 ps flat skew. No branch reached the ingress stage.
+     - high
+     - Top registers get leaf branches matched to the partitions' insertion, the ingress stage in H1
+       included.
+     - flat skew script
+   * - 10
+     - M7 is vertical, so no top wire crosses the hub east to west. Reports from slices 0 and 1, and
+       configuration for slices 2 and 3, had no path.
+     - high
+     - Reports of slices 0 and 1 pass through the hub as registered feedthrough, configuration reaches
+       all slices through the hub, and other east-west wires use channels.
+     - top global route without overflow, floorplan check of pin sides
+   * - 11
+     - Two columns of four 84 um SRAMs make the hub about 340 um tall, taller than two wide slices at 55%,
+       so a channel would exceed 12 um or the slices would miss 55%.
+     - high
+     - Slices are tall, with lane pairs in two rows of two. The hub's height matches two slices and H1, and
+       outlines come from the trial's measured cell area.
+     - trial floorplans, utilization and channel widths at every level
+   * - 12
+     - Comparing the first synthesis, which is A0, with the B0 estimate of 24,300 cells picks five lanes
+       by construction, giving 60 SRAMs.
+     - medium
+     - The A0 slice count is compared with 21,500.
+     - first synthesis, entered in the plan's cell count table
+   * - 13
+     - Rows in 12 um channels and in the hub's logic column are under 14 um, so the stock tap step leaves
+       them untapped and the tap rule fails.
+     - medium
+     - A script places taps in every row.
+     - sign-off early tap rule at every level, floorplan check
+   * - 14
+     - The report FIFO is full. The merger's input buffer takes the last report of a session's segment
+       from slice 0, which then counts as accepted, and slice 0 saves. The next segment runs in slice 2
+       and its first report wins the round-robin, leaving before the earlier one.
+     - high
+     - A report counts only once written into the report FIFO. Each job carries a snapshot of the save
+       counts, and its reports leave only when every report counted there is in the FIFO.
+     - ``test=backpressure``, ``make model`` with the merger's input buffers
+   * - 15
+     - ``in_ready`` clocked at the matched 560 ps must reach its pin by 576 ps (500 ps output delay and
+       35 ps uncertainty). That leaves 16 ps for the flop and wire, negative after the 5% derate, and data
+       repair cannot help.
+     - high
+     - The ``in_ready`` flop gets its own earlier clock branch at 465 ps (460 to 473 allowed), and a copy
+       on the normal branch drives the internal logic. Other sinks stay within the 100 ps skew.
+     - flat skew script, sign-off output budget of ``in_ready`` after the top's clock tree
+   * - 16
+     - When the save waited for report acceptance, a session moving between slices after a matching last
+       byte resumed after 11 cycles at best (report out, hub, merger, acknowledge, hub, slice, save, hub,
+       slice), against the 10 required.
+     - medium
+     - The save is sent at job end, and the report fence keeps the order instead.
+     - ``test=burst`` with a match on every last byte, RTL hand-off assertion
+   * - 17
+     - The top's IR analysis saw only its own 9,900 cells. The 70.4 mW of partition SRAM power and the
+       logic of about 117,500 partition cells were missing, so the top could pass at 2% with a grid that
+       drops far more.
+     - high
+     - The top's IR analysis is given each partition's total power from the partition runs, and a script
+       checks that the analysed total equals the sum.
+     - top static IR at sign-off, power sum script
+   * - 18
+     - ``core_rst_n`` alone is asserted after beat 20 of a 64-beat segment. After the walk the first beat
+       taken has ``in_start`` low, and it would be scanned from a zero context at offset 0. The tail of a
+       configuration packet could likewise be decoded as commands.
+     - high
+     - After any core reset the ingress discards beats until one with ``in_start``.
+     - ``test=core_reset`` with a segment and a configuration packet cut by reset

@@ -1,0 +1,572 @@
+ADAK-PME design plan
+====================
+
+ADAK-PME is a session-aware multi-pattern scanner for the 100 Gb/s inspection path. Reassembled TCP segments
+come in on a 64-bit stream, each is written into a free segment buffer in one of four slices, its session's
+context is restored, the slice scans it one byte per cycle through ``LANES`` DFA lanes, and the context is
+saved. Matches are merged into one report stream on ``fab_clk``. What is seen at the ports and registers is
+given in the interface specification. These notes cover how we build it in ASAP7 at 900 MHz, and derive the
+sizes and margins that the floorplan, clocking and power plans rest on.
+
+Levels and units
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 20 14 14 16
+
+   * - level
+     - module
+     - instances
+     - cells B0
+     - cells A0
+     - SRAMs
+   * - top
+     - ``adak_pme``
+     - 1
+     - 9,900
+     - about 9,450
+     - none
+   * - hub
+     - ``pme_hub``
+     - ``u_hub``
+     - 20,300
+     - about 19,550
+     - 8 x 256x128
+   * - slice
+     - ``pme_slice``
+     - ``u_slice0`` to ``u_slice3``
+     - 24,300
+     - 21,500
+     - 8 x 256x128, 2 x 256x64, 1 x 256x32
+
+Both partitions are hardened and placed as macros in the top, with sign-off configurations
+``signoff/adak_pme.toml``, ``signoff/pme_hub.toml`` and ``signoff/pme_slice.toml``. The cell counts are
+estimates. The B0 drop adds 2,800 cells to each slice and 1,200 to hub and top together, which we split as
+750 in the hub and 450 in the top so that the A0 utilizations come out at the required 49% and 52%.
+
+``LANES`` is set once, from the first synthesis, which is A0. We compare its slice count with the A0
+estimate of 21,500 cells and keep the value that comes nearest as the default.
+
+.. list-table:: First synthesis of ``pme_slice`` (A0), to be filled from that run
+   :header-rows: 1
+
+   * - ``LANES``
+     - cells
+     - SRAMs per slice
+     - distance from 21,500
+   * - 3
+     -
+     - 9
+     -
+   * - 4
+     -
+     - 11
+     -
+   * - 5
+     -
+     - 13
+     -
+
+Units
+~~~~~
+
+* Top (``adak_pme``). Ingress register stage and packet splitter, configuration unit, report merger, report
+  FIFO to ``fab_clk``, and the reset synchronizers and stretchers.
+* Hub (``pme_hub``). Segment intake (4-beat FIFO, credit-based), buffer choice and segment writes, in-flight
+  table of eight entries with youngest mark and link, context store of eight 256x128 banks, configuration
+  fan-out to the slices, and the registered report feedthrough for slices 0 and 1.
+* Slice (``pme_slice``). Two 256x64 segment buffers in ping-pong, the byte stream, the 256x32 class map,
+  ``LANES`` lanes, job and context control with a context shadow per buffer half, the 16-entry report queue
+  with its fence gate, and the configuration port.
+* Lane (``slice_lane``). Two 256x128 table SRAMs addressed by the current state, classes 0 to 7 in the low
+  SRAM and 8 to 15 in the high one, and in B0 the repeat counter, 16 bounds and the fail state.
+
+Slice pipeline
+--------------
+
+The byte stream and class map run ahead of the lanes, so each lane sees its class as a register output.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - edge
+     - action
+   * - 0
+     - job selected. The lanes' address mux is set to take the state from the job's context shadow.
+   * - 1
+     - segment buffer reads the 64-bit word of the next eight bytes (one read per eight bytes)
+   * - 2
+     - byte select, then the class-map SRAM latches the byte
+   * - 3
+     - class register (4 bits per lane). The table SRAMs latch the restored state. First byte scanned.
+   * - 4 on
+     - one byte per cycle. Reports of the previous byte are registered and pushed into the queue, and the
+       offset counts.
+
+At the end of a job the slice restarts the stream for the next one, rather than running it across the job
+boundary, which keeps the partial last word, the offset update and the report tags simple. This costs four
+cycles per job, which the throughput figure below includes.
+
+The scan stalls when the report queue has fewer than 2 x ``LANES`` free entries at the previous edge. The
+stall decision is registered, so the byte already in the loop always finds room. During a stall the address
+mux takes the held state and the class register holds.
+
+Lane loop
+~~~~~~~~~
+
+The next state must return to the table SRAM address within one cycle, and because a session's bytes are
+serial this loop cannot be pipelined. At the edge both table SRAMs latch state s. During the cycle the
+registered class picks one of the 16 entries, and its next-state field goes back to the address pins through
+one 2:1 mux whose select is registered.
+
+B0's counter test adds no compare to the loop. Each lane compares its counter register with all 16 bounds
+from the start of the cycle, while the SRAMs are read. The loop then adds only a 16:1 select of one compare
+bit, picked by the entry's bound select, and a 2:1 mux to the lane's fail state.
+
+.. list-table:: Lane loop at SS, 0.63 V, 100 C, period 1,111 ps
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - step
+     - A0 ps
+     - B0 ps
+   * - SRAM clock to output (218 typical, +10%)
+     - 240
+     - 240
+   * - entry select, 16:1 on 8 bits
+     - 110
+     - 110
+   * - bound-bit select and fail-state mux
+     -
+     - 60
+   * - address mux
+     - 30
+     - 30
+   * - wire from output pins to address pins
+     - 60
+     - 60
+   * - 5% late derate on the data path
+     - 22
+     - 25
+   * - SRAM address setup (50 typical, +10%)
+     - 55
+     - 55
+   * - clock skew between the lane's two SRAMs
+     - 10
+     - 10
+   * - setup uncertainty
+     - 35
+     - 35
+   * - total
+     - 562
+     - 625
+   * - margin
+     - 549
+     - 486
+
+The SRAM figures come from a typical-only model, so the table is an estimate. The margin covers that model
+and the wire, which the lane's floorplan keeps short by placing each lane's two SRAMs face to face with the
+loop logic between their pin edges.
+
+Hub pipeline
+------------
+
+A segment's beats are written into the chosen buffer as they arrive. At the end beat the hub looks the
+session up in the in-flight table (eight compares in parallel). A session not in flight is restored from its
+context bank. A session in flight links to its youngest entry and takes that job's save straight from the
+save path.
+
+.. list-table:: Latencies without contention
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - path
+     - cycles
+     - required
+   * - end beat at the hub to job in the slice (lookup, bank read, restore register, hub output, slice
+       input)
+     - 5
+     - 8
+   * - last byte in slice A to first byte of the same session in slice B (save flop, hub input, hub output,
+       slice input, buffer read, class map, class register)
+     - 7
+     - 10
+
+The hand-off figure holds whether or not the last byte matched, because the save no longer waits for the
+job's reports. The report fence keeps the per-session report order instead. A restore can lose a few cycles
+to saves on the same bank, because the bank's single port serves the reset walk, then saves, then restores.
+
+Top
+---
+
+The ingress stage and configuration unit sit in channel H1 next to the ingress pins, and the merger and
+report FIFO sit in H2 next to the report pins. A few handshakes pass between H1 and H2, such as the read
+echo and the read-written signal. No top layer crosses the hub east to west, so these run through channel S
+with a register at each end.
+
+``in_ready`` comes from its own flop placed at the pin, on its own clock branch (see Clocking). A second flop
+with the same input, on the normal branch, drives the acceptance logic inside H1, so the early flop feeds no
+internal path and creates no hold path.
+
+The merger takes the four slices' input buffers and the configuration unit's own read reports round-robin
+and writes at most one report per cycle into the report FIFO. The FIFO has 16 entries with Gray-coded
+pointers, and its ``fab_clk`` side drives ``rpt_valid`` and ``rpt_data`` from flops.
+
+Partition boundaries
+--------------------
+
+Every partition port is a flop on both sides. Valid/ready transfers across a boundary use credits (segment
+intake, reports) or need no back-pressure (saves, jobs, configuration). The partition SDCs give each side 40%
+of the period (444 ps), which leaves 222 ps for the top's wire across a channel of at most 12 um.
+
+Floorplan
+---------
+
+ASAP7 routes M7 vertically and M6 and M8 horizontally. Over a partition the top has only M7, so every
+east-west top wire runs in a horizontal channel or through a partition as a registered feedthrough.
+
+.. code-block:: text
+
+   +---------+----+------+----+---------+
+   | slice1  | V1 |      | V2 | slice3  |
+   +---------+    |      |    +---------+
+   |   H1    |    | hub  |    |   H2    |
+   +---------+    |      |    +---------+
+   | slice0  |    |      |    | slice2  |
+   +---------+----+------+----+---------+
+   |              S channel             |
+   +------------------------------------+
+
+* The hub sits in the middle with two slices on each side, so every slice meets the hub across one channel.
+* Slices 0 to 3 are placed R0, MX, MY and R180, so the hub-facing edge and the clock pin face the hub in
+  every copy.
+* Ingress pins are on the west edge at H1, report pins and ``fab_clk`` on the east edge at H2, ``core_clk``
+  at the southwest corner, and resets and test ports on the south edge.
+* In the hub the eight context SRAMs stand in two columns of four with their pins toward a central logic
+  column. The hub has one port group per slice on the face toward that slice.
+* In a slice each lane's two table SRAMs face each other (one mirrored) with the loop logic between their
+  pin edges. The lane pairs stand in two rows of two. The segment buffers and class map stand in a column
+  between the lanes and the hub-facing edge.
+* Channels V1, V2, H1, H2 and S are each at most 12 um wide. W and E channels are added only if the trial
+  needs them.
+* Rows shorter than 14 um beside a macro get no taps from the stock step, so a script places taps in every
+  row, channels and the hub's logic column included.
+
+Outlines
+~~~~~~~~
+
+Utilization is standard-cell area, without fill, taps and decap, over core area less the macros' outline
+area. The outlines are sized for B0 and frozen at A0, so B0 lands at 55% in the slice and 54% in the hub, and
+A0 near 49% and 52%. We derive them in this order.
+
+1. Take each partition's standard-cell area A from trial synthesis of B0 (A0 plus the drop), measured on the
+   netlist.
+2. Core area = macro outline area + A / utilization target.
+3. Slice height = two rows of lane pairs (2 x 84 um) plus halos and edge rows. Hub height = 2 x slice height +
+   H1. The hub's four stacked SRAMs (4 x 84 um plus halos) must fit within it.
+4. Width = core area / height, rounded up to the placement grid.
+5. Die = the three columns and two channels across, and two slices, H1 and S high.
+
+A planning estimate with an average of 0.13 um² per cell (an ASAP7 scan flop is 0.36 um², a two-input gate
+about 0.06 um²) gives the figures below. They show the plan closes, and they will be replaced.
+
+.. list-table:: Outlines, planning estimate
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - slice
+     - hub
+   * - cell area (estimate)
+     - 3,160 um²
+     - 2,640 um²
+   * - macro outline area
+     - 12,991 um²
+     - 11,236 um²
+   * - core area at 55% and 54%
+     - 18,740 um²
+     - 16,120 um²
+   * - height
+     - 178 um
+     - 368 um
+   * - width
+     - 105 um
+     - 44 um
+   * - A0 utilization (cells less the drop)
+     - 48.7%
+     - 52.0%
+
+The estimate shows two tight places that the trial must settle.
+
+* The hub's logic column comes out about 10 um wide between the SRAM outlines. The eight banks' read and write
+  buses (about 300 wires) must run through it on M3 and M5. A wider column lowers the hub's utilization
+  (18 um would give about 34%), so we check the column with the trial's global route before freezing, and a
+  column that overflows sends the floorplan back to review.
+* Each slice row has about 22 um across for the two lanes' loop logic, the gap between the pairs and the
+  port region.
+
+At these sizes the die is about 278 by 380 um. The top's 9,900 cells take about 1,290 um² against about
+14,700 um² of channels, so the channels are sized by the 12 um rule and by wiring, not by cells. The slice's
+hub-facing edge carries 524 pins in 178 um, and each long face of the hub about 1,250 in 368 um. Both come
+to about 0.3 um per pin, spread over M4 and M6.
+
+.. list-table:: Outlines from the trial runs, to be filled (figures name their run)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure
+     - slice
+     - hub
+     - top
+   * - cell area B0, trial synthesis
+     -
+     -
+     -
+   * - outline (width x height)
+     -
+     -
+     -
+   * - utilization B0, trial placement
+     -
+     -
+     -
+   * - utilization A0, trial placement
+     -
+     -
+     -
+   * - channel widths V1, V2, H1, H2, S
+     -
+     -
+     -
+   * - global route overflow
+     -
+     -
+     -
+
+Clocking
+--------
+
+``core_clk`` enters at the southwest corner and has to reach every flop and SRAM within 595 ps of insertion
+and 100 ps of skew, flat across the hierarchy.
+
+* The trunk runs east along S, then up V1 and V2 to taps at their crossings with H1 and H2. Each slice's
+  clock pin sits at the end of its hub-facing edge next to H1 or H2, so the four slice pins meet at two
+  taps. The hub's clock pin is on its south edge, fed from S with added delay to match.
+* SRAM clock pins are taken off the macro tree and hung on the register tree, because the tree builder would
+  otherwise clock them on a separate, earlier branch.
+* Top registers in the channels get leaf branches whose delay matches the partitions' insertion, the
+  ingress stage in H1 included. None hangs straight off the trunk.
+* ``fab_clk`` has its own small tree in H2, next to its pin.
+
+.. list-table:: ``core_clk`` budget
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - part
+     - budget ps
+     - sinks land at ps
+   * - trunk to each tap, legs matched within 30 ps
+     - 270 to 300
+     -
+   * - partition tree, 40 ps internal skew
+     - 220 to 260
+     - 490 to 560
+   * - top leaf branches
+     - matched
+     - 490 to 560
+   * - ``in_ready`` output flop branch
+     - own
+     - 460 to 473
+   * - limits
+     - 595 insertion
+     - 100 skew
+
+The ``in_ready`` branch is derived from the port budget. The output delay of 500 ps is counted from the edge
+at the ``core_clk`` port, so ``in_ready`` must be at its pin by 1,111 - 500 - 35 = 576 ps. With the 5% late
+derate on clock and data, the flop's insertion L must satisfy 1.05 x (L + 68 + 5) <= 576, where 68 ps is an
+SLVT scan flop of drive 4 driving the pin's 4 fF and about 2 fF of wire at SS, and 5 ps the wire. That gives
+L <= 473 ps. At the matched 560 ps the path would miss by about 90 ps, and no data repair can help a path
+that is already one flop and a wire. The flat skew sets the floor, since the latest sinks land at 560 ps, so
+L >= 460 ps. We build the branch to 465 ps. The setup path into this flop then loses up to 95 ps, leaving
+about 980 ps for the small ready logic in H1.
+
+Input hold at the ingress needs the same care. The input budget allows data to change right at the port
+edge, while the capturing flops are clocked some 300 ps later at the fast corner (estimate). Hold repair
+therefore delays every ingress input by about that much. At the slow corner that delay costs about 500 ps,
+against about 1,100 ps of setup room (1,111 + 490 - 400 - 35, less wire and derate), which is enough.
+
+The flat skew script measures top, hub and slice registers together, which sign-off does not do across the
+levels.
+
+Power
+-----
+
+Partitions use M1 to M6, with their grid and power pins up to M6. The top routes signals up to M7 and
+carries power on M8 and M9, fed from the bump sources given to sign-off, with stacked vias down to the
+partitions' M6 pins and to the rails in the channels.
+
+The static drop limit of 3% per rail is divided between the levels, because their drops add. At 0.63 V that is
+18.9 mV, split as 12.6 mV (2%) for the top and 6.3 mV (1%) for each partition.
+
+SRAM power for the IR analysis is 1.5 mW per 256x128, 1.0 mW per 256x64 and 0.6 mW per 256x32. That is
+14.6 mW per slice and 12 mW for the hub. The top's analysis must carry the current of everything its M8 and
+M9 feed, so it is given each partition's total power (SRAM, logic and clock) from that partition's own run
+with the workload's activity. A short script checks that the top's analysed power equals the sum of the top's
+own power and the five partitions'.
+
+.. list-table:: Partition power for the top's IR analysis, to be filled from the partition runs
+   :header-rows: 1
+
+   * - partition
+     - SRAM mW
+     - logic and clock mW
+     - total mW
+   * - ``pme_slice`` (each of four)
+     - 14.6
+     -
+     -
+   * - ``pme_hub``
+     - 12.0
+     -
+     -
+
+Scan and clock gating
+---------------------
+
+We use full scan on ``SDFHx1`` flops. Each partition has four chains and declares ``scan_in[3:0]``,
+``scan_out[3:0]``, ``scan_en`` and ``test_mode`` in its RTL. The top has two ``core_clk`` chains and one
+chain of ``fab_clk`` flops, so no chain mixes clocks, and all 23 chains reach top ports. Chains are stitched
+by location after the first global placement and balanced within each level. No chain ends on a
+synchronizer's first stage. ``scan_en`` gets its own buffer tree.
+
+Clock gates are ``ICGx1_ASAP7_75t_L`` behind the ``clock_gate`` wrapper, with ``test_mode`` on SE. They gate
+the idle lanes and byte stream of a slice, the configuration registers, and the hub's idle context banks.
+The flow's SDC leaves ``scan_en`` and ``test_mode`` free, so repair sees both functional and shift paths,
+including hold into registers behind clock gates. Only the sign-off SDCs hold them by case analysis.
+
+Throughput
+----------
+
+A 512-byte segment is written in 64 cycles and scanned in 512. The next job's context is already in its
+shadow when the current job ends, so a slice loses only the four-cycle stream restart per job. Four slices
+then scan 4 x 512 / 516 = 3.97 bytes per cycle, against the 3.8 required.
+
+With a random session per segment, at most eight sessions are in flight, so a new segment meets its own
+session with a probability below 7 / 2,048 = 0.34%. Even if each such wait cost a whole segment time, the
+figure would stay above 3.95. The intake needs 64 of every 129 cycles on average, so it keeps the buffers
+full.
+
+Only the oldest segment of a session can run, so bursts of one session are slower. In a four-segment burst
+the k-th segment waits for k - 1 scans. A buffer is then held on average for 64 + 8 + 2.5 x 521 cycles, about
+1,370, and eight buffers carry at most 8 x 512 / 1,370 = 3.0 bytes per cycle. Segments waiting in the same
+slice as a ready one take some of that, so we expect about 2.9, and the burst run records its figure.
+
+Report egress takes one report per ``fab_clk`` cycle, 0.69 per ``core_clk`` cycle. The workload's tables
+match less than once per 64 bytes, about 0.06 reports per cycle at 3.97 bytes per cycle, so egress does
+not limit it.
+
+Verification
+------------
+
+The specification and the reference model come before the RTL, and the self-checking top-level testbench
+is written from the specification, independently of the RTL.
+
+* The reference model (``model/``) scans byte-exact as the specification says and gives each session's
+  expected reports in order. The bench compares per session, so the free orders never matter.
+* Two Murphi models, run by ``make model``, check the context hand-off before the hub RTL. One covers the
+  messages between hub, slices and merger, with three jobs of one session in flight, the merger's input
+  buffers and the report fence. The other follows the hub's in-flight table cycle by cycle. Both check
+  ownership, latest data, per-session order of scans and reports, and deadlock. Each counterexample becomes
+  a bench case.
+
+.. list-table:: Bench runs
+   :header-rows: 1
+   :widths: 25 75
+
+   * - run
+     - checks
+   * - ``test=directed``
+     - every command and read target, read-back of every table, map and register kind, and the framing
+       cases (one-beat segment, partial end beat, truncation, reserved type, stray ``in_start``, beats
+       outside a packet)
+   * - ``test=random``
+     - random segments, clears and configuration against the reference model, with random back-pressure
+   * - ``test=workload``
+     - the sustained workload, prints ``FIGURE bytes_per_cycle``, and gives the activity for power
+   * - ``test=clears``
+     - one session clear per 16 segments in sustained traffic, prints its throughput
+   * - ``test=burst``
+     - four back-to-back segments of one session, matches on the last byte of each, records the burst
+       figure
+   * - ``test=backpressure``
+     - ``rpt_ready`` held low with the report FIFO full across a same-session hand-off, per-session order
+   * - ``test=core_reset``
+     - ``core_rst_n`` alone in mid-traffic, one-cycle pulses, a segment and a configuration packet cut by
+       the reset, and an access in the first cycle ``in_ready`` rises
+   * - ``test=fab_reset``
+     - ``fab_rst_n`` alone in mid-traffic with ``rpt_ready`` low, one-cycle pulses, and a transfer in the
+       first cycle after the reset
+   * - ``test=protocol``
+     - the Murphi counterexamples replayed at the ports, and port rules (``rpt_valid`` and ``rpt_data``
+       steady until taken, no unknown control output after reset)
+
+The RTL carries assertions for the hand-off (resume within 10 cycles of the last byte, no session in two
+slices) and for the fence, which the runs above exercise.
+
+Our own scripts cover what sign-off does not measure.
+
+* Scan shift simulation through every chain at the top.
+* A short four-state simulation in which no control output is unknown after reset.
+* Flat timing across the hierarchy, with each level's parasitics, and the flat skew and insertion script
+  over all ``core_clk`` sinks.
+* SLVT share of cells at every level, at most 28%.
+* Utilization, channel widths, pin sides, macro orientation, taps in every row, chains and routing layers,
+  held by the CI floorplan check.
+* The top's analysed power against the sum of the levels' power.
+* An empty pin-position diff between the A0 and B0 partitions.
+
+Main sizes and margins
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - figure
+     - plan
+     - limit
+   * - lane loop margin, A0 and B0 (estimate)
+     - 549 and 486 ps
+     - 0
+   * - restore to slice
+     - 5 cycles
+     - 8
+   * - session hand-off
+     - 7 cycles
+     - 10
+   * - throughput, random sessions
+     - 3.97 bytes per cycle
+     - 3.8
+   * - ``core_clk`` insertion, latest sink
+     - 560 ps
+     - 595
+   * - ``core_clk`` skew, ``in_ready`` flop to latest sink
+     - 95 ps
+     - 100
+   * - ``in_ready`` at its pin, with derate
+     - 565 ps
+     - 576
+   * - static IR drop, top and each partition
+     - to be measured
+     - 12.6 and 6.3 mV
+   * - match reports of one slice between queue and FIFO
+     - at most 32
+     - 127
+   * - channel width
+     - 12 um
+     - 12 um
+   * - utilization B0, slice and hub
+     - 55% and 54%
+     - 55% and 54%
