@@ -1,0 +1,5 @@
+tb/models/fakeram_256x128.v
+tb/models/fakeram_256x64.v
+tb/models/fakeram7_256x32.v
+tb/models/ICGx1_ASAP7_75t_L.v
+tb/adak_pme_tb.sv
