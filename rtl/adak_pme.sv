@@ -34,6 +34,7 @@ module adak_pme (
   logic       hub_rst_n;
   logic [3:0] slice_rst_n;
   logic       report_fab_rst_n;
+  logic       report_output_rst_n;
 
   top_reset u_reset (
     .core_clk         (core_clk),
@@ -46,7 +47,8 @@ module adak_pme (
     .egress_rst_n     (egress_rst_n),
     .hub_rst_n        (hub_rst_n),
     .slice_rst_n      (slice_rst_n),
-    .report_fab_rst_n (report_fab_rst_n)
+    .report_fab_rst_n (report_fab_rst_n),
+    .report_output_rst_n (report_output_rst_n)
   );
 
   // SEGMENT BUS
@@ -487,6 +489,7 @@ module adak_pme (
     .fab_clk         (fab_clk),
     .fab_port_rst_n  (fab_rst_n),
     .fab_rst_n       (report_fab_rst_n),
+    .output_rst_n    (report_output_rst_n),
     .rpt_valid       (rpt_valid),
     .rpt_data        (rpt_data),
     .rpt_ready       (rpt_ready)

@@ -12,6 +12,7 @@ module top_report_fifo (
   input  logic        fab_clk,
   input  logic        fab_port_rst_n,      // asynchronous, for the synchronizers only
   input  logic        fab_rst_n,           // synchronous, stretched
+  input  logic        output_rst_n,        // synchronous, for the rpt_valid flop
   output logic        rpt_valid,
   output logic [63:0] rpt_data,
   input  logic        rpt_ready
@@ -203,7 +204,7 @@ module top_report_fifo (
   // OUTPUT REGISTER
   // A presented report stays until rpt_ready takes it, whatever the core side does.
   always_ff @(posedge fab_clk) begin
-    if (!fab_rst_n) begin
+    if (!output_rst_n) begin
       rpt_valid <= 1'b0;
     end else if (output_load) begin
       rpt_valid <= read_available;

@@ -3,6 +3,7 @@ module top_reset_stretch (
   input  logic clk,
   input  logic port_rst_n,        // asynchronous, active low
   input  logic test_mode,
+  output logic early_rst_n,       // synchronizer output, asserts without waiting for an edge
   output logic stretched_rst_n    // synchronous, active low, from a flop
 );
 
@@ -24,6 +25,7 @@ module top_reset_stretch (
 
   // Scan capture must not be cut short by a reset from the port, so test mode releases it.
   assign release_n = synced_rst_n | test_mode;
+  assign early_rst_n = release_n;
 
   // STRETCHER
   always_ff @(posedge clk) begin
