@@ -574,8 +574,8 @@ All partition ports are on ``core_clk`` and are the same in A0 and B0.
      - 1 to 2,048. 0 is a session clear, for which the slice saves a zero context and scans nothing.
    * - ``job_fence``
      - in
-     - 32
-     - report fence, ``[8k+7:8k]`` for slice k
+     - 64
+     - report fence, ``[16k+15:16k]`` for slice k
    * - ``job_data``
      - in
      - 128
@@ -598,8 +598,8 @@ All partition ports are on ``core_clk`` and are the same in A0 and B0.
      -
    * - ``save_count``
      - out
-     - 8
-     - the slice's match-report count, modulo 256, once this job's last report is queued
+     - 16
+     - the slice's match-report count, modulo 65,536, once this job's last report is queued
    * - ``rpt_valid``, ``rpt_data``
      - out
      - 1, 64
@@ -611,8 +611,8 @@ All partition ports are on ``core_clk`` and are the same in A0 and B0.
      - one credit returned. The slice holds ``RPT_CREDITS`` after reset and sends only with a credit.
    * - ``rpt_written``
      - in
-     - 32
-     - ``[8k+7:8k]`` counts slice k's match reports written into the report FIFO, modulo 256
+     - 64
+     - ``[16k+15:16k]`` counts slice k's match reports written into the report FIFO, modulo 65,536
 
 Ops 1 and 3 are class-map accesses when ``cfg_word`` is 0. B0 uses ``cfg_word`` 1 for a bound (index in
 ``cfg_addr[3:0]``, value in ``job_data[11:0]``) and 2 for a fail state (``job_data[7:0]``), so B0 needs no
@@ -666,7 +666,7 @@ hub's other ports follow.
      - low from reset, high once the context walk has finished
    * - ``rpt_written``
      - in
-     - 32
+     - 64
      - from the merger
    * - ``s0_rpt_valid``, ``s0_rpt_data``, ``s1_rpt_valid``, ``s1_rpt_data``
      - in
@@ -700,13 +700,22 @@ report order across slices is kept by a fence on the reports instead.
   issues carries ``job_fence``, a snapshot of ``last_save_count[3:0]`` taken at issue.
 * The slice tags each queued report with its job's half. The report at the head of the queue leaves only
   while its job's gate is open.
-* The gate opens when, for every k, ``(rpt_written[k] - job_fence[k]) mod 256`` read as a signed 8-bit
-  number is zero or more. It stays open until the next job in that half.
+* From the job's arrival, the slice keeps one pass bit for each slice k. It sets when
+  ``(rpt_written[k] - job_fence[k]) mod 65,536``, read as a signed 16-bit number, is zero or more, and
+  stays set. The gate is open when all four bits are set. The bits travel with the job from its shadow to
+  the report gate of its half when its scan starts.
+* A job's scan does not start while reports of the previous job of the same half are still queued,
+  because they obey that half's gate.
 * A job's reports therefore leave only after every report of every job saved before it was issued has
   entered the report FIFO. The scan itself never waits for the fence.
 * The hub is idle only when no entry, beat, save or clear is held and ``rpt_written[k]`` equals
   ``last_save_count[k]`` for every k.
 
-Read reports are not counted in ``save_count`` or ``rpt_written``. Their order is kept by the drain. At most
-32 match reports of one slice are ever between its queue and the report FIFO, well inside the 127 that the
-signed compare allows.
+Read reports are not counted in ``save_count`` or ``rpt_written``. Their order is kept by the drain.
+
+The counts are 16 bits wide because of two bounds. At most 32 match reports of one slice are ever between its
+queue and the report FIFO, so a count can trail a fence by that much. A count can also lead a fence by every
+report of the job still scanning in that slice when the fence was taken, up to 2,048 bytes times ``LANES``
+(10,240 with five lanes). Both fit inside the 32,767 that a signed 16-bit distance allows, and neither fits
+in 8 bits. Latching each bit keeps the gate open when a count later runs more than half its range beyond
+the fence.

@@ -88,9 +88,8 @@ module adak_pme (
   logic [27:0]    read_echo;
   logic           local_valid;
   logic [63:0]    local_data;
-  logic           local_taken;
   logic           read_written;
-  logic [31:0]    rpt_written;
+  logic [63:0]    rpt_written;
   logic           write_valid;
   logic [63:0]    write_data;
   logic           write_ready;
@@ -107,7 +106,7 @@ module adak_pme (
   logic           slice_job_half [4];
   logic [10:0]    slice_job_session [4];
   logic [11:0]    slice_job_bytes [4];
-  logic [31:0]    slice_job_fence [4];
+  logic [63:0]    slice_job_fence [4];
   logic [127:0]   slice_job_data [4];
   logic           slice_cfg_valid [4];
   logic [1:0]     slice_cfg_op [4];
@@ -118,11 +117,11 @@ module adak_pme (
   logic           slice_save_valid [4];
   logic           slice_save_half [4];
   logic [127:0]   slice_save_context [4];
-  logic [7:0]     slice_save_count [4];
+  logic [15:0]    slice_save_count [4];
   logic           slice_rpt_valid [4];
   logic [63:0]    slice_rpt_data [4];
   logic           slice_rpt_credit [4];
-  logic [31:0]    slice_rpt_written [4];
+  logic [63:0]    slice_rpt_written [4];
   logic [3:0]     slice_scan_out [4];
   logic [3:0]     hub_scan_out;
 
@@ -188,7 +187,6 @@ module adak_pme (
     .read_echo      (read_echo),
     .local_valid    (local_valid),
     .local_data     (local_data),
-    .local_taken    (local_taken),
     .read_written   (read_written),
     .drop_count     (drop_count),
     .truncate_count (truncate_count)
@@ -469,7 +467,6 @@ module adak_pme (
     .slice_credit (merge_credit),
     .local_valid  (local_valid),
     .local_data   (local_data),
-    .local_taken  (local_taken),
     .read_echo    (read_echo),
     .read_written (read_written),
     .write_ready  (write_ready),

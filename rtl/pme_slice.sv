@@ -20,7 +20,7 @@ module pme_slice #(
   input  logic         job_half,
   input  logic [10:0]  job_session,
   input  logic [11:0]  job_bytes,
-  input  logic [31:0]  job_fence,
+  input  logic [63:0]  job_fence,
   input  logic [127:0] job_data,
 
   // CONFIGURATION
@@ -35,13 +35,13 @@ module pme_slice #(
   output logic         save_valid,
   output logic         save_half,
   output logic [127:0] save_context,
-  output logic [7:0]   save_count,
+  output logic [15:0]  save_count,
 
   // REPORTS
   output logic         rpt_valid,
   output logic [63:0]  rpt_data,
   input  logic         rpt_credit,
-  input  logic [31:0]  rpt_written
+  input  logic [63:0]  rpt_written
 );
 
   // Scan chains are stitched after synthesis.
@@ -57,7 +57,7 @@ module pme_slice #(
   logic         job_half_in;
   logic [10:0]  job_session_in;
   logic [11:0]  job_bytes_in;
-  logic [31:0]  job_fence_in;
+  logic [63:0]  job_fence_in;
   logic [127:0] job_data_in;
   logic         config_valid;
   logic [1:0]   config_op;
@@ -66,7 +66,7 @@ module pme_slice #(
   logic [1:0]   config_word;
   logic [7:0]   config_address;
   logic         credit_in;
-  logic [31:0]  written_in;
+  logic [63:0]  written_in;
 
   always_ff @(posedge core_clk) begin
     reset_n <= core_rst_n;
@@ -127,15 +127,15 @@ module pme_slice #(
 
   logic                 room;
   logic [1:0]           half_empty;
-  logic [7:0]           match_total_next;
+  logic [15:0]          match_total_next;
   logic                 match_valid;
   logic [23:0]          match_offset;
   logic                 match_half;
   logic                 rearm;
   logic                 rearm_half;
-  logic [31:0]          rearm_fence;
+  logic [63:0]          rearm_fence;
   logic [10:0]          rearm_session;
-  logic                 rearm_open;
+  logic [3:0]           rearm_pass;
 
   logic                 table_load;
   logic                 access_valid;
@@ -225,7 +225,7 @@ module pme_slice #(
     .rearm_half        (rearm_half),
     .rearm_fence       (rearm_fence),
     .rearm_session     (rearm_session),
-    .rearm_open        (rearm_open),
+    .rearm_pass        (rearm_pass),
     .written           (written_in),
     .save_valid        (save_valid),
     .save_half         (save_half),
@@ -314,7 +314,7 @@ module pme_slice #(
     .rearm_half       (rearm_half),
     .rearm_fence      (rearm_fence),
     .rearm_session    (rearm_session),
-    .rearm_open       (rearm_open),
+    .rearm_pass       (rearm_pass),
     .written          (written_in),
     .advance          (advance),
     .room             (room),

@@ -11,7 +11,7 @@ module slice_control #(
   input  logic               job_half,
   input  logic [10:0]        job_session,
   input  logic [11:0]        job_bytes,
-  input  logic [31:0]        job_fence,
+  input  logic [63:0]        job_fence,
   input  logic [127:0]       job_data,
 
   // STREAM
@@ -38,22 +38,22 @@ module slice_control #(
   // REPORT QUEUE
   input  logic               room,
   input  logic [1:0]         half_empty,
-  input  logic [7:0]         match_total_next,
+  input  logic [15:0]        match_total_next,
   output logic               match_valid,
   output logic [23:0]        match_offset,
   output logic               match_half,
   output logic               rearm,
   output logic               rearm_half,
-  output logic [31:0]        rearm_fence,
+  output logic [63:0]        rearm_fence,
   output logic [10:0]        rearm_session,
-  output logic               rearm_open,
-  input  logic [31:0]        written,
+  output logic [3:0]         rearm_pass,
+  input  logic [63:0]        written,
 
   // SAVE PORT
   output logic               save_valid,
   output logic               save_half,
   output logic [127:0]       save_context,
-  output logic [7:0]         save_count
+  output logic [15:0]        save_count
 );
 
   logic [1:0]         present;
@@ -68,10 +68,10 @@ module slice_control #(
 
   logic [10:0]        shadow_session [2];
   logic [10:0]        shadow_last_index [2];
-  logic [31:0]        shadow_fence [2];
+  logic [63:0]        shadow_fence [2];
   logic [8*LANES-1:0] shadow_states [2];
   logic [23:0]        shadow_offset [2];
-  logic [1:0]         shadow_open;      // fence gate of the job in the shadow
+  logic [3:0]         shadow_pass [2];  // fence pass bits of the job in the shadow
 
   logic [1:0]         stream_candidate;
   logic [1:0]         load_candidate;
@@ -103,7 +103,7 @@ module slice_control #(
     logic               shadow_clock;
     logic [10:0]        session;
     logic [10:0]        last_index;
-    logic [31:0]        fence;
+    logic [63:0]        fence;
     logic [8*LANES-1:0] states;
     logic [23:0]        offset;
 
@@ -130,23 +130,21 @@ module slice_control #(
     // FENCE GATE
     // Evaluated from arrival, because the counts may run more than half their range
     // ahead of the fence before the job is loaded.
-    logic reached;
+    logic [3:0] pass;
+    logic       open;
 
     slice_fence_check u_fence_check (
-      .written (written),
-      .fence   (fence),
-      .reached (reached)
+      .clk       (clk),
+      .reset_n   (reset_n),
+      .load      (arrive[half]),
+      .load_pass (4'b0000),
+      .fence     (fence),
+      .written   (written),
+      .pass      (pass),
+      .open      (open)
     );
 
-    always_ff @(posedge clk) begin
-      if (!reset_n) begin
-        shadow_open[half] <= 1'b0;
-      end else if (arrive[half]) begin
-        shadow_open[half] <= 1'b0;
-      end else if (reached) begin
-        shadow_open[half] <= 1'b1;
-      end
-    end
+    assign shadow_pass[half] = pass;
 
     assign shadow_session[half] = session;
     assign shadow_last_index[half] = last_index;
@@ -242,7 +240,7 @@ module slice_control #(
   assign rearm_half = load_half;
   assign rearm_fence = shadow_fence[load_half];
   assign rearm_session = shadow_session[load_half];
-  assign rearm_open = shadow_open[load_half];
+  assign rearm_pass = shadow_pass[load_half];
 
   // OFFSET
   assign offset_plus = scan_offset + 24'd1;

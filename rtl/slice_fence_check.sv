@@ -1,18 +1,35 @@
-// Report fence compare: every slice has written at least as many reports as the fence names.
+// Report fence gate: one latched pass bit for each slice's written-report count.
 module slice_fence_check (
-  input  logic [31:0] written,
-  input  logic [31:0] fence,
-  output logic        reached
+  input  logic        clk,
+  input  logic        reset_n,
+  input  logic        load,         // a new job takes this gate
+  input  logic [3:0]  load_pass,    // pass bits that the job brings along
+  input  logic [63:0] fence,
+  input  logic [63:0] written,
+  output logic [3:0]  pass,
+  output logic        open
 );
 
-  // Counts are modulo 256 and compared as signed distances.
+  logic [3:0] reached;
+
+  // Counts are modulo 2^16 and compared as signed distances. Each bit latches once its
+  // count has reached the fence, because the count may later run half its range beyond it.
   always_comb begin
-    reached = 1'b1;
     for (int peer = 0; peer < 4; peer++) begin
-      if (8'(written[8*peer +: 8] - fence[8*peer +: 8]) >= 8'd128) begin
-        reached = 1'b0;
-      end
+      reached[peer] = !(16'(written[16*peer +: 16] - fence[16*peer +: 16]) >= 16'h8000);
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      pass <= 4'b0000;
+    end else if (load) begin
+      pass <= load_pass;
+    end else begin
+      pass <= pass | reached;
+    end
+  end
+
+  assign open = &pass;
 
 endmodule

@@ -20,16 +20,16 @@ module slice_report_queue #(
   // FENCE
   input  logic               rearm,
   input  logic               rearm_half,
-  input  logic [31:0]        rearm_fence,
+  input  logic [63:0]        rearm_fence,
   input  logic [10:0]        rearm_session,
-  input  logic               rearm_open,
-  input  logic [31:0]        written,
+  input  logic [3:0]         rearm_pass,
+  input  logic [63:0]        written,
 
   // SCAN ROOM AND COUNTS
   input  logic               advance,
   output logic               room,
   output logic [1:0]         half_empty,
-  output logic [7:0]         match_total_next,
+  output logic [15:0]        match_total_next,
 
   // REPORT PORT
   input  logic               credit,
@@ -48,7 +48,7 @@ module slice_report_queue #(
   logic [3:0]            tail;
   logic [3:0]            credits;
   logic [4:0]            half_count [2];
-  logic [7:0]            match_total;
+  logic [15:0]           match_total;
 
   logic [LANES-1:0]      push_mask;
   logic [2:0]            rank [LANES];
@@ -170,7 +170,7 @@ module slice_report_queue #(
     end
   end
 
-  assign match_total_next = match_total + 8'(match_count);
+  assign match_total_next = match_total + 16'(match_count);
 
   // REPORTS PER HALF
   for (genvar half = 0; half < 2; half++) begin : g_half
@@ -178,9 +178,8 @@ module slice_report_queue #(
     logic [4:0]  half_added;
     logic        removed;
     logic        gate_clock;
-    logic [31:0] fence;
+    logic [63:0] fence;
     logic [10:0] session;
-    logic        reached;
 
     assign added = (match_half == 1'(half)) ? 5'(match_count) : 5'd0;
     assign removed = pop & !head_read & (head_half == 1'(half));
@@ -212,23 +211,20 @@ module slice_report_queue #(
 
     assign gate_session[half] = session;
 
-    slice_fence_check u_fence_check (
-      .written (written),
-      .fence   (fence),
-      .reached (reached)
-    );
+    // The job's pass bits come along from its shadow, which has watched the counts
+    // since the job arrived, so a wrap of the counts cannot close the gate again.
+    logic [3:0] pass;
 
-    // The job's gate state comes along from its shadow, which has watched the counts
-    // since the job arrived, so a wrap of the counts cannot close it again.
-    always_ff @(posedge clk) begin
-      if (!reset_n) begin
-        gate_open[half] <= 1'b0;
-      end else if (rearm & (rearm_half == 1'(half))) begin
-        gate_open[half] <= rearm_open;
-      end else if (reached) begin
-        gate_open[half] <= 1'b1;
-      end
-    end
+    slice_fence_check u_fence_check (
+      .clk       (clk),
+      .reset_n   (reset_n),
+      .load      (rearm & (rearm_half == 1'(half))),
+      .load_pass (rearm_pass),
+      .fence     (fence),
+      .written   (written),
+      .pass      (pass),
+      .open      (gate_open[half])
+    );
   end
 
   // SCAN ROOM

@@ -31,9 +31,8 @@ module top_config (
 
   // READ REPORTS
   output logic [27:0]  read_echo,          // header bits [59:32] of the pending read
-  output logic         local_valid,
+  output logic         local_valid,        // one pulse, the merger holds the report
   output logic [63:0]  local_data,
-  input  logic         local_taken,
   input  logic         read_written,
 
   // STATUS
@@ -308,10 +307,8 @@ module top_config (
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       local_valid <= 1'b0;
-    end else if (load_local) begin
-      local_valid <= 1'b1;
-    end else if (local_taken) begin
-      local_valid <= 1'b0;
+    end else begin
+      local_valid <= load_local;
     end
   end
 

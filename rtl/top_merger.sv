@@ -9,9 +9,8 @@ module top_merger (
   output logic [3:0]   slice_credit,
 
   // LOCAL READ REPORT
-  input  logic         local_valid,
+  input  logic         local_valid,        // one pulse per read report
   input  logic [63:0]  local_data,
-  output logic         local_taken,
   input  logic [27:0]  read_echo,
   output logic         read_written,
 
@@ -21,7 +20,7 @@ module top_merger (
   output logic [63:0]  write_data,
 
   // WRITTEN COUNTS
-  output logic [31:0]  rpt_written
+  output logic [63:0]  rpt_written
 );
 
   localparam int SLICES  = 4;
@@ -46,6 +45,30 @@ module top_merger (
     capture_data <= slice_data;
   end
 
+  // LOCAL CAPTURE
+  // The configuration unit sits across the die in H1, so its report and the read header
+  // are registered here before they meet the arbiter.
+  logic [SOURCES-1:0] grant;
+  logic        local_pulse;
+  logic        local_pending;
+  logic [63:0] local_held;
+  logic [27:0] echo_held;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      local_pulse   <= 1'b0;
+      local_pending <= 1'b0;
+    end else begin
+      local_pulse   <= local_valid;
+      local_pending <= local_pulse | (local_pending & !grant[SOURCES-1]);
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    local_held <= local_data;
+    echo_held  <= read_echo;
+  end
+
   // INPUT FIFOS
   // A slice sends only with a credit, so a FIFO never overflows and needs no full flag.
   logic [63:0]       entries [SLICES][DEPTH];
@@ -54,7 +77,6 @@ module top_merger (
   logic [3:0]        entry_count [SLICES];
   logic [SLICES-1:0] fifo_valid;
   logic [63:0]       fifo_head [SLICES];
-  logic [SOURCES-1:0] grant;
 
   for (genvar k = 0; k < SLICES; k++) begin : g_fifo
     assign fifo_valid[k] = (entry_count[k] != 4'd0);
@@ -95,7 +117,7 @@ module top_merger (
   logic [SOURCES-1:0] grant_after;
   logic [SOURCES-1:0] grant_first;
 
-  assign request = write_ready ? {local_valid, fifo_valid} : '0;
+  assign request = write_ready ? {local_pending, fifo_valid} : '0;
 
   always_comb begin
     after_last = '0;
@@ -122,7 +144,7 @@ module top_merger (
   logic        selected_read;
 
   always_comb begin
-    selected = local_data;
+    selected = local_held;
     for (int k = 0; k < SLICES; k++) begin
       if (grant[k]) begin
         selected = fifo_head[k];
@@ -134,8 +156,7 @@ module top_merger (
 
   // A slice's read report carries only its data, so the pending read's header is echoed here.
   assign write_valid = (grant != '0);
-  assign write_data  = (selected_read && !grant[SLICES]) ? {KIND_READ, read_echo, 2'b00, selected[31:0]} : selected;
-  assign local_taken = grant[SLICES];
+  assign write_data  = (selected_read && !grant[SLICES]) ? {KIND_READ, echo_held, 2'b00, selected[31:0]} : selected;
 
   // CREDITS AND COUNTS
   // The written counts take match reports only, as the slices' save counts do.
@@ -152,9 +173,9 @@ module top_merger (
   for (genvar k = 0; k < SLICES; k++) begin : g_count
     always_ff @(posedge core_clk) begin
       if (!rst_n) begin
-        rpt_written[8*k +: 8] <= 8'd0;
+        rpt_written[16*k +: 16] <= 16'd0;
       end else if (grant[k] && !selected_read) begin
-        rpt_written[8*k +: 8] <= rpt_written[8*k +: 8] + 8'd1;
+        rpt_written[16*k +: 16] <= rpt_written[16*k +: 16] + 16'd1;
       end
     end
   end
