@@ -1,6 +1,6 @@
 // Slice partition: segment buffers, class map, DFA lanes, job control and report queue.
 module pme_slice #(
-  parameter int LANES = 4
+  parameter int LANES = 5
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,
