@@ -1,0 +1,111 @@
+# PROGRAMS
+GATESYN := gatesyn
+EQCHECK := eqcheck
+POPPY := poppy
+PNR_EXE := $(shell command -v laypnr)
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+export PLATFORM_DIR
+
+gatesyn_version := $(shell $(GATESYN) --version)
+eqcheck_version := $(shell $(EQCHECK) --version)
+poppy_version := $(shell $(POPPY) --version)
+
+# LIBRARIES
+# The same slow-corner views as the synthesis script, for the reference and the proof.
+KIT_LIB := $(PLATFORM_DIR)/lib/NLDM
+PROOF_LIBS := $(foreach vt,LVT SLVT,\
+	$(KIT_LIB)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+	$(KIT_LIB)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+	$(KIT_LIB)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+	$(KIT_LIB)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+	$(KIT_LIB)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz) \
+	$(foreach sram,fakeram_256x128 fakeram_256x64 fakeram7_256x32,$(KIT_LIB)/$(sram).lib)
+
+# SYNTHESIS
+# One run for each level. The top sees its partitions as black boxes with their RTL ports.
+synth_boxes_adak_pme := $(PARTITIONS)
+
+define synthesis
+$(call synth_netlist,$(1)).inputs: FORCE
+	$$(call stamp,$$(rtl_$(1)) constraints/$(1).flow.sdc tools/synth.tcl tools/tools.mk,$$(gatesyn_version) $$(SYNTH_PARAMETERS))
+
+$(call synth_netlist,$(1)): $(call synth_netlist,$(1)).inputs
+	@mkdir -p $$(@D)
+	printf '%s\n' $$(rtl_$(1)) > $$(@D)/files.f
+	$(GATESYN) tools/synth.tcl $(1) constraints/$(1).flow.sdc $$(@D) $$(@D)/files.f $$(synth_boxes_$(1)) \
+		> $$(@D)/synth.log 2>&1 || { tail -20 $$(@D)/synth.log; exit 1; }
+	grep -h "FLOW-040" $$(@D)/synth.log
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call synthesis,$(level))))
+
+# LAYOUT EXPORT
+# Sign-off and the equivalence check read DEF and Verilog, since OpenROAD cannot read laypnr's
+# database. $(1) level, $(2) name of the export, $(3) database of the flow.
+define layout_export
+$(BUILD)/$(1)/layout/$(2).inputs: FORCE
+	$$(call stamp,$(3),$$(shell $(PNR_EXE) -version))
+
+$(BUILD)/$(1)/layout/$(2).def $(BUILD)/$(1)/layout/$(2).v &: $(BUILD)/$(1)/layout/$(2).inputs
+	LAYOUT_DB=$(3) LAYOUT_DEF=$(BUILD)/$(1)/layout/$(2).def LAYOUT_NETLIST=$(BUILD)/$(1)/layout/$(2).v \
+		$(PNR_EXE) -exit tools/export_layout.tcl > $(BUILD)/$(1)/layout/$(2).log 2>&1 \
+		|| { tail -20 $(BUILD)/$(1)/layout/$(2).log; exit 1; }
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call layout_export,$(level),placed,$(call layout_results,$(level))/3_place.odb)))
+$(foreach level,$(LEVELS),$(eval $(call layout_export,$(level),final,$(call layout_results,$(level))/6_final.odb)))
+
+# EQUIVALENCE
+# $(1) level, $(2) name of the proof, $(3) netlist. The reference and a copy of the netlist
+# lose scan_out, which the RTL ties low and the layout drives from the chains, and scan_en is
+# held low. The checker refuses links and inputs in its own folder, so it runs in the real
+# folder with its inputs one folder below.
+eqcheck_clocks_adak_pme := core_clk fab_clk
+eqcheck_clocks = $(or $(eqcheck_clocks_$(1)),core_clk)
+eqcheck_resets_adak_pme := core_rst_n fab_rst_n
+eqcheck_resets = $(or $(eqcheck_resets_$(1)),core_rst_n)
+
+define equivalence
+$(BUILD)/$(1)/equivalence/$(2).inputs: $(3) $(call synth_netlist,$(1)) FORCE
+	$$(call stamp,$(3) $$(rtl_$(1)) $(call synth_netlist,$(1)) tools/eqcheck.yaml.in tools/remove_ports.py tools/tools.mk,$$(gatesyn_version) $$(eqcheck_version))
+
+$(BUILD)/$(1)/equivalence/$(2).pass: $(BUILD)/$(1)/equivalence/$(2).inputs
+	rm -rf $$(@D)/$(2) && mkdir -p $$(@D)/$(2)/in
+	$(GATESYN) ref --top $(1) $$(addprefix --lib ,$$(PROOF_LIBS)) $$(addprefix --blackbox ,$$(synth_boxes_$(1))) \
+		--remove-port scan_out -o $$(@D)/$(2)/in/reference.v $$(rtl_$(1)) > $$(@D)/$(2)/reference.log 2>&1 \
+		|| { tail -20 $$(@D)/$(2)/reference.log; exit 1; }
+	python3 tools/remove_ports.py $(1) scan_out < $(3) > $$(@D)/$(2)/in/netlist.v
+	cp -r $(BUILD)/$(1)/synth/stages $$(@D)/$(2)/in/stages
+	sed -e 's|@TOP@|$(1)|g' \
+		-e "s|@LIBS@|$$(subst $$(space),$$(comma) ,$$(strip $$(PROOF_LIBS)))|" \
+		-e "s|@RESETS@|$$(subst @, ,$$(subst $$(space),$$(comma)@,$$(patsubst %,%:@0,$$(call eqcheck_resets,$(1)))))|" \
+		-e "s|@CLOCKS@|$$(subst $$(space),$$(comma) ,$$(call eqcheck_clocks,$(1)))|" \
+		tools/eqcheck.yaml.in > $$(@D)/$(2)/job.yaml
+	$$(if $$(word 2,$$(call eqcheck_clocks,$(1))),echo 'control_rule: off' >> $$(@D)/$(2)/job.yaml)
+	cd -P $$(@D)/$(2) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1 \
+		|| { tail -20 eqcheck.log; exit 1; }
+	grep -h "Verdict" $$(@D)/$(2)/eqcheck.log
+	touch $$@
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call equivalence,$(level),synth,$(call synth_netlist,$(level)))))
+
+equivalence: $(foreach level,$(LEVELS),$(BUILD)/$(level)/equivalence/synth.pass)
+
+# SIMULATION
+# Every run of the top's bench on the RTL. The bench's file list adds its SRAM and clock-gate models.
+SIM_LIST := tb/adak_pme_tb.f
+sim_runs := $(shell seq 0 $$(( $(call design_size,adak_pme,bench.plusargs) - 1 )))
+sim_period := $(call design_list,adak_pme,clocks.0.period_ns)
+
+$(BUILD)/sim/inputs: FORCE
+	$(call stamp,$(rtl_adak_pme) $(SIM_LIST) $(shell cat $(SIM_LIST)) $(wildcard tests/cases/*/*.hex) designs/adak_pme.json,$(poppy_version))
+
+$(BUILD)/sim/run%.pass: $(BUILD)/sim/inputs
+	$(POPPY) sim $(rtl_adak_pme) -f $(SIM_LIST) --top adak_pme_tb --threads 4 --cache $(BUILD)/sim/cache \
+		$(call design_list,adak_pme,bench.plusargs.$*) +period_ns=$(sim_period) > $(BUILD)/sim/run$*.log 2>&1 \
+		|| { tail -20 $(BUILD)/sim/run$*.log; exit 1; }
+	tail -1 $(BUILD)/sim/run$*.log | grep -qx "BENCH PASS" || { tail -20 $(BUILD)/sim/run$*.log; exit 1; }
+	touch $@
+
+sim: $(foreach run,$(sim_runs),$(BUILD)/sim/run$(run).pass)
