@@ -1,0 +1,50 @@
+include = "signoff/adak_pme.limits.toml"
+design = "designs/adak_pme.json"
+
+[files]
+synth = "build/adak_pme/synth/adak_pme.v"
+def = "build/adak_pme/layout/final.def"
+gds = "build/adak_pme/flow/results/asap7/adak_pme/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/adak_pme.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/adak_pme.shift.sdc"]
+
+[[macro]]
+name = "pme_slice"
+lef = "build/pme_slice/flow/results/asap7/pme_slice/base/pme_slice.lef"
+gds = "build/pme_slice/flow/results/asap7/pme_slice/base/6_final.gds"
+lib = { slow = "build/pme_slice/flow/results/asap7/pme_slice/base/pme_slice_slow.lib", fast = "build/pme_slice/flow/results/asap7/pme_slice/base/pme_slice_fast.lib" }
+
+[[macro]]
+name = "pme_hub"
+lef = "build/pme_hub/flow/results/asap7/pme_hub/base/pme_hub.lef"
+gds = "build/pme_hub/flow/results/asap7/pme_hub/base/6_final.gds"
+lib = { slow = "build/pme_hub/flow/results/asap7/pme_hub/base/pme_hub_slow.lib", fast = "build/pme_hub/flow/results/asap7/pme_hub/base/pme_hub_fast.lib" }
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram7_256x32"
+
+# Scan ports carry no functional data. In functional mode they are budgeted like a partition
+# boundary, with 60% of the period outside.
+[[timing.port]]
+name = ["scan_in", "scan_out"]
+modes = ["func"]
+input_ns = [0.0, 0.667]
+output_ns = [0.0, 0.667]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout swaps in the scan flops and stitches the chains; the RTL ties the top's own scan_out bits low"
