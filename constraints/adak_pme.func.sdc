@@ -3,4 +3,4 @@
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 
-source [file join [file dirname [info script]] adak_pme.flow.sdc]
+source [file join [file dirname [info script]] adak_pme.core.sdc]

@@ -1,38 +1,24 @@
-# CLOCKS
-create_clock -name core_clk -period 1111 [get_ports core_clk]
-set_clock_uncertainty -setup 35 [get_clocks core_clk]
-set_clock_uncertainty -hold 8 [get_clocks core_clk]
+source [file join [file dirname [info script]] pme_hub.core.sdc]
 
-# The flow sources this file again once the tree is built, with ::clock_tree_built set to 1.
+# SCAN CLOCK
+# Shift runs on the functional clock pin at 100 MHz. The flow times it beside the functional
+# clocks, never together with them, so that repair also sees the shift paths and their hold.
+create_clock -name scan_clk -period 10000 -add [get_ports {core_clk}]
+set_clock_groups -physically_exclusive -group [get_clocks {core_clk}] -group [get_clocks scan_clk]
+set_clock_uncertainty -setup 35 [get_clocks scan_clk]
+set_clock_uncertainty -hold 8 [get_clocks scan_clk]
+
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
-    set_propagated_clock [all_clocks]
+    set_propagated_clock [get_clocks scan_clk]
 }
 
-# DERATES
-set_timing_derate -early 0.95
-set_timing_derate -late 1.05
-
-# The SRAM macros come with a typical view only, so their delays and checks take 10% each way.
-set sram_cells [get_lib_cells */fakeram_256x128]
-set_timing_derate -early 0.90 -cell_delay $sram_cells
-set_timing_derate -late 1.10 -cell_delay $sram_cells
-set_timing_derate -early 1.10 -cell_check $sram_cells
-set_timing_derate -late 1.10 -cell_check $sram_cells
-
-# DRIVERS AND LOADS
-# Block views are written with ::writing_views set, because the driving cell would be counted into every arc.
-if {![info exists ::writing_views] || !$::writing_views} {
-    set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
-}
-set_load 4 [all_outputs]
-
-# BOUNDARY PORTS
-# Every port is registered on both sides of the boundary, so each partition gets 40% of the
-# period and the top's wires between them get the remaining 20%.
-source /opt/signoff/sdc.tcl
-set core [at_mean_arrival core_clk]
-set boundary_inputs [all_inputs -no_clocks]
-set_input_delay {*}$core -max 667 $boundary_inputs
-set_input_delay {*}$core -min 0 $boundary_inputs
-set_output_delay {*}$core -max 667 [all_outputs]
-set_output_delay {*}$core -min 0 [all_outputs]
+# SCAN PORTS
+# The tester's budget of 3 ns each way, as in shift mode.
+set scan [at_mean_arrival scan_clk]
+set scan_controls [get_ports {scan_en test_mode}]
+set_input_delay {*}$scan -max 3000 $scan_controls
+set_input_delay {*}$scan -min 0 $scan_controls
+set_input_delay {*}$scan -max 3000 -add_delay [get_ports scan_in*]
+set_input_delay {*}$scan -min 0 -add_delay [get_ports scan_in*]
+set_output_delay {*}$scan -max 3000 -add_delay [get_ports scan_out*]
+set_output_delay {*}$scan -min 0 -add_delay [get_ports scan_out*]

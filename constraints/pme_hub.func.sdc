@@ -3,4 +3,4 @@
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 
-source [file join [file dirname [info script]] pme_hub.flow.sdc]
+source [file join [file dirname [info script]] pme_hub.core.sdc]
