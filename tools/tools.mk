@@ -27,7 +27,7 @@ synth_boxes_adak_pme := $(PARTITIONS)
 
 define synthesis
 $(call synth_netlist,$(1)).inputs: FORCE
-	$$(call stamp,$$(rtl_$(1)) constraints/$(1).flow.sdc tools/synth.tcl tools/tools.mk,$$(gatesyn_version) $$(SYNTH_PARAMETERS))
+	$$(call stamp,$$(rtl_$(1)) constraints/$(1).flow.sdc constraints/$(1).core.sdc tools/synth.tcl tools/tools.mk,$$(gatesyn_version) $$(SYNTH_PARAMETERS))
 
 $(call synth_netlist,$(1)): $(call synth_netlist,$(1)).inputs
 	@mkdir -p $$(@D)
