@@ -5,7 +5,9 @@ Before design work began, the plan was checked by working concrete cases through
 requirements: area and pins against the floorplan, timing budgets across boundaries and corners, the clock
 and power plans, and the design's own hazards. Each row is a fault shown by such a case, with the fix made
 in the plan and the test or run that shows the fix holds. Rows 14 to 18 come from a second pass over the
-revised plan. The interface specification and the plan already contain every fix.
+revised plan. The report fence changed the architecture after those passes and had the same review. Rows 19
+to 21 are its faults, each with a failing case from the protocol model. The interface specification and the
+plan already contain every fix.
 
 .. list-table::
    :header-rows: 1
@@ -61,7 +63,8 @@ revised plan. The interface specification and the plan already contain every fix
      - Shift-mode hold into registers behind clock gates is never repaired, because the flow's SDC held
        ``test_mode`` and ``scan_en``. Those paths are first timed at sign-off.
      - medium
-     - The flow's SDC leaves both free. Only the sign-off mode SDCs hold them.
+     - The flow's SDC leaves both free and times them against ``scan_clk``. Only the sign-off mode SDCs
+       hold them.
      - sign-off hold in ``shift`` at the fast corner, every level
    * - 8
      - A short ``core_rst_n`` pulse reopened ``in_ready`` before the hub had reset and cleared its context
@@ -88,7 +91,7 @@ revised plan. The interface specification and the plan already contain every fix
      - Two columns of four 84 um SRAMs make the hub about 340 um tall, taller than two wide slices at 55%,
        so a channel would exceed 12 um or the slices would miss 55%.
      - high
-     - Slices are tall, with lane pairs in two rows of two. The hub's height matches two slices and H1, and
+     - Slices are tall, with their lanes in two rows. The hub's height matches two slices and H1, and
        outlines come from the trial's measured cell area.
      - trial floorplans, utilization and channel widths at every level
    * - 12
@@ -141,3 +144,29 @@ revised plan. The interface specification and the plan already contain every fix
      - high
      - After any core reset the ingress discards beats until one with ``in_start``.
      - ``test=core_reset`` with a segment and a configuration packet cut by reset
+   * - 19
+     - The hub frees an entry at its save, so the next job of a half can arrive while the previous job's
+       reports still wait behind a closed gate. With one gate per half, reloaded at that arrival, those
+       reports obey the new job's fence, which counts them through the slice's own latest save, and they
+       never leave. One session with four segments deadlocks.
+     - high
+     - Each job holds its fence and pass bits from its arrival, beside its context shadow, and they become
+       its half's gate when its scan starts. A scan starts only when no report of the previous job of the
+       same half is queued.
+     - ``make model`` and its broken variants, ``test=protocol``
+   * - 20
+     - The gate is evaluated only when a report reaches the head of the queue. Before a job's first report
+       gets there (a job whose only match is on its last byte), another slice writes more reports than the
+       signed window holds, the distance wraps and reads negative, and the gate stays shut.
+     - high
+     - One latched pass bit per slice, evaluated every cycle from the job's arrival. The gate is open when
+       all four are set.
+     - ``make model`` and its broken variants, ``test=protocol``
+   * - 21
+     - The fence is the latest save count, so at a job's arrival a slice's written count already leads it
+       by the reports of the job scanning there, up to 2,048 bytes times ``LANES``. With 8-bit counts a
+       lead of more than 127 reads as negative, and if that slice then goes quiet the gate never opens.
+     - high
+     - ``save_count``, each ``job_fence`` field and each ``rpt_written`` field are 16 bits, whose signed
+       window of 32,767 holds both the lead of 10,240 and the lag of 32.
+     - ``make model`` and its broken variants, ``test=protocol``

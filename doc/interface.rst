@@ -22,7 +22,7 @@ one bounded-repeat counter per lane. Where the two differ, the text says so.
      - value
      - meaning
    * - ``LANES``
-     - 4
+     - 5
      - lanes per slice, parameter of ``pme_slice`` (3 to 5 accepted). The top sets no override.
    * - slices
      - 4
@@ -366,8 +366,9 @@ context and a clear zeroes one.
    * - ``[127:124]``
      - flags, reserved and 0 in both revisions
 
-Bits of absent lanes are 0. A segment of length n is scanned from its session's context as follows, byte
-by byte in stream order and, for each byte, lane by lane in index order.
+Bits of absent lanes are 0, and with five lanes the lane fields fill bits [99:0]. A segment of length n is
+scanned from its session's context as follows, byte by byte in stream order and, for each byte, lane by lane
+in index order.
 
 .. code-block:: text
 
@@ -484,8 +485,8 @@ Core reset alone (``core_rst_n`` low, ``fab_clk`` running):
 
 * Every segment, job, configuration command and report inside the ``core_clk`` domain is lost, and so is
   every report in the report FIFO.
-* ``in_ready`` is low from the first ``core_clk`` edge that sees the reset until the context walk ends. The
-  walk zeroes all 2,048 contexts in 256 cycles, eight banks in parallel.
+* ``in_ready`` falls at the first ``core_clk`` edge after ``core_rst_n`` is asserted and stays low until the
+  context walk ends. The walk zeroes all 2,048 contexts in 256 cycles, eight banks in parallel.
 * Tables and class maps keep their contents. Status counters clear, and in B0 bounds and fail states clear.
 * After ``in_ready`` rises the ingress discards beats until a start beat. A start beat offered in the first
   cycle is taken as a new packet.
@@ -493,7 +494,8 @@ Core reset alone (``core_rst_n`` low, ``fab_clk`` running):
 
 Fab reset alone (``fab_rst_n`` low, ``core_clk`` running):
 
-* ``rpt_valid`` is low while the reset lasts and ``rpt_ready`` is ignored.
+* ``rpt_valid`` falls at the first ``fab_clk`` edge after ``fab_rst_n`` is asserted and stays low while the
+  reset lasts. ``rpt_ready`` is ignored meanwhile.
 * The presented report and the reports in the report FIFO are lost.
 * The core side stops writing the FIFO until the two sides have handshaken the restart. Reports wait in the
   merger and slices meanwhile, and scanning stops only when they are full.
@@ -688,7 +690,11 @@ hub's other ports follow.
 The hub's in-flight table has eight entries, entry ``slice*2 + half``. Each entry marks whether it is the
 youngest of its session. A new job of a session in flight links to the youngest entry only and takes over
 the mark. An entry holds its saved context until that context has been written to the context SRAM or
-handed to the linked job. Bank ``session[10:8]`` and row ``session[7:0]`` address the context store.
+handed to the linked job. An entry whose save has arrived keeps its mark until its store write starts, so a
+new job of its session links to it. A new job that finds no such entry is restored from the context store,
+after any save write pending on its bank. A saved entry that gains a linked job before its write starts
+hands the context to that job and is freed without the write. Bank ``session[10:8]`` and row
+``session[7:0]`` address the context store.
 
 Report fence
 ~~~~~~~~~~~~
@@ -707,7 +713,7 @@ report order across slices is kept by a fence on the reports instead.
 * A job's scan does not start while reports of the previous job of the same half are still queued,
   because they obey that half's gate.
 * A job's reports therefore leave only after every report of every job saved before it was issued has
-  entered the report FIFO. The scan itself never waits for the fence.
+  entered the report FIFO. Apart from the previous rule, the scan never waits for the fence.
 * The hub is idle only when no entry, beat, save or clear is held and ``rpt_written[k]`` equals
   ``last_save_count[k]`` for every k.
 
@@ -716,6 +722,6 @@ Read reports are not counted in ``save_count`` or ``rpt_written``. Their order i
 The counts are 16 bits wide because of two bounds. At most 32 match reports of one slice are ever between its
 queue and the report FIFO, so a count can trail a fence by that much. A count can also lead a fence by every
 report of the job still scanning in that slice when the fence was taken, up to 2,048 bytes times ``LANES``
-(10,240 with five lanes). Both fit inside the 32,767 that a signed 16-bit distance allows, and neither fits
-in 8 bits. Latching each bit keeps the gate open when a count later runs more than half its range beyond
-the fence.
+(10,240 with five lanes). Both fit inside the 32,767 that a signed 16-bit distance allows, while the lead
+does not fit in the 127 of 8 bits. Latching each bit keeps the gate open when a count later runs more than
+half its range beyond the fence.

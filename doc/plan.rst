@@ -38,35 +38,59 @@ Levels and units
      - ``u_slice0`` to ``u_slice3``
      - 24,300
      - 21,500
-     - 8 x 256x128, 2 x 256x64, 1 x 256x32
+     - 10 x 256x128, 2 x 256x64, 1 x 256x32
 
 Both partitions are hardened and placed as macros in the top, with sign-off configurations
 ``signoff/adak_pme.toml``, ``signoff/pme_hub.toml`` and ``signoff/pme_slice.toml``. The cell counts are
 estimates. The B0 drop adds 2,800 cells to each slice and 1,200 to hub and top together, which we split as
-750 in the hub and 450 in the top so that the A0 utilizations come out at the required 49% and 52%.
+750 in the hub and 450 in the top so that the A0 utilizations would come out at the required 49% and 52%
+(see Outlines).
 
-``LANES`` is set once, from the first synthesis, which is A0. We compare its slice count with the A0
-estimate of 21,500 cells and keep the value that comes nearest as the default.
+``LANES`` was set once, from the first synthesis, which is A0. We synthesized the slice with 3, 4 and 5
+lanes and kept the count nearest the A0 estimate of 21,500 cells. ``LANES`` is 5. Each slice then holds ten
+256x128 table SRAMs (``fakeram_256x128``), two 256x64 segment buffers (``fakeram_256x64``) and one 256x32
+class map (``fakeram7_256x32``), 13 in all, and the design holds 60.
 
-.. list-table:: First synthesis of ``pme_slice`` (A0), to be filled from that run
+.. list-table:: First synthesis (run record *First synthesis and the choice of LANES*), slow corner,
+   registers kept, before scan, clock tree and repair
    :header-rows: 1
+   :widths: 36 16 16 12 20
 
-   * - ``LANES``
+   * - level
      - cells
-     - SRAMs per slice
-     - distance from 21,500
-   * - 3
-     -
+     - registers
+     - SRAMs
+     - A0 estimate
+   * - ``pme_slice``, ``LANES`` = 3
+     - 7,705
+     - 2,235
      - 9
-     -
-   * - 4
-     -
+     - 21,500
+   * - ``pme_slice``, ``LANES`` = 4
+     - 8,256
+     - 2,301
      - 11
-     -
-   * - 5
-     -
+     - 21,500
+   * - ``pme_slice``, ``LANES`` = 5
+     - 8,821
+     - 2,367
      - 13
-     -
+     - 21,500
+   * - ``pme_hub``
+     - 16,845
+     - 4,302
+     - 8
+     - about 19,550
+   * - ``adak_pme``, partitions as black boxes
+     - 14,164
+     - 4,407
+     - 0
+     - about 9,450
+
+Nothing was padded or cut to move these counts. With ``LANES`` set the slice stays about 59% short of its
+estimate, because a lane is only two table SRAMs, a state register and a 16:1 select, and most of the
+slice's registers sit in the two job shadows and the report queue. The hub is about 14% under. The top is
+about 50% over, mostly the storage flops of the merger's input buffers and the report FIFO.
 
 Units
 ~~~~~
@@ -77,8 +101,8 @@ Units
   table of eight entries with youngest mark and link, context store of eight 256x128 banks, configuration
   fan-out to the slices, and the registered report feedthrough for slices 0 and 1.
 * Slice (``pme_slice``). Two 256x64 segment buffers in ping-pong, the byte stream, the 256x32 class map,
-  ``LANES`` lanes, job and context control with a context shadow per buffer half, the 16-entry report queue
-  with its fence gate, and the configuration port.
+  ``LANES`` lanes, job and context control with a context shadow and fence pass bits per buffer half, the
+  16-entry report queue with a fence gate per half, and the configuration port.
 * Lane (``slice_lane``). Two 256x128 table SRAMs addressed by the current state, classes 0 to 7 in the low
   SRAM and 8 to 15 in the high one, and in B0 the repeat counter, 16 bounds and the fail state.
 
@@ -109,9 +133,10 @@ At the end of a job the slice restarts the stream for the next one, rather than 
 boundary, which keeps the partial last word, the offset update and the report tags simple. This costs four
 cycles per job, which the throughput figure below includes.
 
-The scan stalls when the report queue has fewer than 2 x ``LANES`` free entries at the previous edge. The
-stall decision is registered, so the byte already in the loop always finds room. During a stall the address
-mux takes the held state and the class register holds.
+A job's scan starts only when no report of the previous job of its half is left in the report queue, because
+those reports leave under that half's gate. The scan stalls when the report queue has fewer than 2 x ``LANES``
+free entries at the previous edge. The stall decision is registered, so the byte already in the loop always
+finds room. During a stall the address mux takes the held state and the class register holds.
 
 Lane loop
 ~~~~~~~~~
@@ -201,8 +226,8 @@ to saves on the same bank, because the bank's single port serves the reset walk,
 Top
 ---
 
-The ingress stage and configuration unit sit in channel H1 next to the ingress pins, and the merger and
-report FIFO sit in H2 next to the report pins. A few handshakes pass between H1 and H2, such as the read
+The ingress stage and configuration unit sit in channels W and H1 next to the ingress pins, and the merger and
+report FIFO sit in E and H2 next to the report pins. A few handshakes pass between H1 and H2, such as the read
 echo and the read-written signal. No top layer crosses the hub east to west, so these run through channel S
 with a register at each end.
 
@@ -210,8 +235,13 @@ with a register at each end.
 with the same input, on the normal branch, drives the acceptance logic inside H1, so the early flop feeds no
 internal path and creates no hold path.
 
-The merger takes the four slices' input buffers and the configuration unit's own read reports round-robin
-and writes at most one report per cycle into the report FIFO. The FIFO has 16 entries with Gray-coded
+The ``in_ready`` flop and the ``rpt_valid`` flop each take the reset synchronizer's output as well as the
+registered reset of their domain. The synchronizer output asserts without waiting for a clock edge, so each
+port falls at the first edge of its clock after its reset is asserted, ahead of the registered reset.
+
+The merger takes the four slices' input buffers and the configuration unit's own read reports round-robin and
+writes at most one report per cycle into the report FIFO. The read report and its header are registered on
+arrival at the merger, so only a flop-to-flop wire runs from H1 to H2. The FIFO has 16 entries with Gray-coded
 pointers, and its ``fab_clk`` side drives ``rpt_valid`` and ``rpt_data`` from flops.
 
 Partition boundaries
@@ -229,15 +259,15 @@ east-west top wire runs in a horizontal channel or through a partition as a regi
 
 .. code-block:: text
 
-   +---------+----+------+----+---------+
-   | slice1  | V1 |      | V2 | slice3  |
-   +---------+    |      |    +---------+
-   |   H1    |    | hub  |    |   H2    |
-   +---------+    |      |    +---------+
-   | slice0  |    |      |    | slice2  |
-   +---------+----+------+----+---------+
-   |              S channel             |
-   +------------------------------------+
+   +---+---------+----+------+----+---------+---+
+   |   | slice1  | V1 |      | V2 | slice3  |   |
+   |   +---------+    |      |    +---------+   |
+   | W |   H1    |    | hub  |    |   H2    | E |
+   |   +---------+    |      |    +---------+   |
+   |   | slice0  |    |      |    | slice2  |   |
+   +---+---------+----+------+----+---------+---+
+   |                  S channel                 |
+   +--------------------------------------------+
 
 * The hub sits in the middle with two slices on each side, so every slice meets the hub across one channel.
 * Slices 0 to 3 are placed R0, MX, MY and R180, so the hub-facing edge and the clock pin face the hub in
@@ -245,12 +275,13 @@ east-west top wire runs in a horizontal channel or through a partition as a regi
 * Ingress pins are on the west edge at H1, report pins and ``fab_clk`` on the east edge at H2, ``core_clk``
   at the southwest corner, and resets and test ports on the south edge.
 * In the hub the eight context SRAMs stand in two columns of four with their pins toward a central logic
-  column. The hub has one port group per slice on the face toward that slice.
+  column 30 um wide. The hub has one port group per slice on the face toward that slice.
 * In a slice each lane's two table SRAMs face each other (one mirrored) with the loop logic between their
-  pin edges. The lane pairs stand in two rows of two. The segment buffers and class map stand in a column
-  between the lanes and the hub-facing edge.
-* Channels V1, V2, H1, H2 and S are each at most 12 um wide. W and E channels are added only if the trial
-  needs them.
+  pin edges. The lanes stand in two rows and fill the columns from the far edge toward the hub. The segment
+  buffers and the class map take the last place, in the column next to the hub-facing edge, and a strip
+  along that edge holds the port registers and the job and report control. Five lanes take three columns.
+* Channels V1, V2, H1, H2 and S are each at most 12 um wide. The top also needs the W and E channels,
+  12 um wide, which hold the ingress and report logic.
 * Rows shorter than 14 um beside a macro get no taps from the stock step, so a script places taps in every
   row, channels and the hub's logic column included.
 
@@ -258,61 +289,41 @@ Outlines
 ~~~~~~~~
 
 Utilization is standard-cell area, without fill, taps and decap, over core area less the macros' outline
-area. The outlines are sized for B0 and frozen at A0, so B0 lands at 55% in the slice and 54% in the hub, and
-A0 near 49% and 52%. We derive them in this order.
+area. The outlines were to be sized for B0 and frozen at A0, so that B0 lands at 55% in the slice and 54% in
+the hub, and A0 near 49% and 52%. The derivation ran in this order.
 
 1. Take each partition's standard-cell area A from trial synthesis of B0 (A0 plus the drop), measured on the
    netlist.
 2. Core area = macro outline area + A / utilization target.
-3. Slice height = two rows of lane pairs (2 x 84 um) plus halos and edge rows. Hub height = 2 x slice height +
+3. Slice height = two rows of lanes (2 x 84 um) plus halos and edge rows. Hub height = 2 x slice height +
    H1. The hub's four stacked SRAMs (4 x 84 um plus halos) must fit within it.
 4. Width = core area / height, rounded up to the placement grid.
-5. Die = the three columns and two channels across, and two slices, H1 and S high.
+5. Die = W, the three columns, the two channels and E across, and two slices, H1 and S high.
 
-A planning estimate with an average of 0.13 um² per cell (an ASAP7 scan flop is 0.36 um², a two-input gate
-about 0.06 um²) gives the figures below. They show the plan closes, and they will be replaced.
+The first synthesis measured about a third of the logic that the planning estimate assumed, so both
+partitions are bound by their SRAMs and step 2 cannot be met. The slice's width is set by its table SRAMs
+in two rows and the hub's by its two SRAM columns and the logic column, and neither outline can shrink far
+enough to bring its cells to the target. The trial floorplans, drawn for four lanes, placed the slice at
+27.0% and the hub at 26.6% at A0, and projected 34.6% and 28.2% for B0 (run record *Trial floorplans with
+four lanes*). The B0 utilization targets of 55% and 54% are therefore unmet. We neither shrink macros nor
+add logic to reach them.
 
-.. list-table:: Outlines, planning estimate
-   :header-rows: 1
-   :widths: 40 30 30
+The trial also settled two questions of the floorplan.
 
-   * - figure
-     - slice
-     - hub
-   * - cell area (estimate)
-     - 3,160 um²
-     - 2,640 um²
-   * - macro outline area
-     - 12,991 um²
-     - 11,236 um²
-   * - core area at 55% and 54%
-     - 18,740 um²
-     - 16,120 um²
-   * - height
-     - 178 um
-     - 368 um
-   * - width
-     - 105 um
-     - 44 um
-   * - A0 utilization (cells less the drop)
-     - 48.7%
-     - 52.0%
+* The hub's logic column needs 30 um. The eight banks' read and write buses run through it on M3 and M5,
+  and global routing overflowed in 53% of the hub at 18 um and in 44% at 24 um. At 30 um every gcell kept
+  free tracks.
+* The top needs the W and E channels, which the plan allowed for. Without them the merger and report FIFO
+  spread along V2 and S, and placed WNS was -1,162 ps. With them it was -155 ps, on a path from the
+  configuration unit's read report in H1 through the merger's arbiter into the report FIFO in H2.
+  Registering the read report at the merger (see Top) removed that path.
 
-The estimate shows two tight places that the trial must settle.
+The slice's hub-facing edge carries 524 pins in about 176 um, and each long face of the hub about 1,250 in
+363 um. Both come to about 0.3 um per pin, spread over M4 and M6.
 
-* The hub's logic column comes out about 10 um wide between the SRAM outlines. The eight banks' read and write
-  buses (about 300 wires) must run through it on M3 and M5. A wider column lowers the hub's utilization
-  (18 um would give about 34%), so we check the column with the trial's global route before freezing, and a
-  column that overflows sends the floorplan back to review.
-* Each slice row has about 22 um across for the two lanes' loop logic, the gap between the pairs and the
-  port region.
+The outlines are being redrawn for five lanes. The final figures are entered below from that run.
 
-At these sizes the die is about 278 by 380 um. The top's 9,900 cells take about 1,290 um² against about
-14,700 um² of channels, so the channels are sized by the 12 um rule and by wiring, not by cells. The slice's
-hub-facing edge carries 524 pins in 178 um, and each long face of the hub about 1,250 in 368 um. Both come
-to about 0.3 um per pin, spread over M4 and M6.
-
-.. list-table:: Outlines from the trial runs, to be filled (figures name their run)
+.. list-table:: Outlines for five lanes, to be filled from the five-lane run (figures name their run)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -328,15 +339,15 @@ to about 0.3 um per pin, spread over M4 and M6.
      -
      -
      -
-   * - utilization B0, trial placement
+   * - utilization A0, placed
      -
      -
      -
-   * - utilization A0, trial placement
+   * - utilization B0, placed
      -
      -
      -
-   * - channel widths V1, V2, H1, H2, S
+   * - channel widths V1, V2, H1, H2, S, W, E
      -
      -
      -
@@ -411,7 +422,7 @@ The static drop limit of 3% per rail is divided between the levels, because thei
 18.9 mV, split as 12.6 mV (2%) for the top and 6.3 mV (1%) for each partition.
 
 SRAM power for the IR analysis is 1.5 mW per 256x128, 1.0 mW per 256x64 and 0.6 mW per 256x32. That is
-14.6 mW per slice and 12 mW for the hub. The top's analysis must carry the current of everything its M8 and
+17.6 mW per slice and 12 mW for the hub. The top's analysis must carry the current of everything its M8 and
 M9 feed, so it is given each partition's total power (SRAM, logic and clock) from that partition's own run
 with the workload's activity. A short script checks that the top's analysed power equals the sum of the top's
 own power and the five partitions'.
@@ -424,7 +435,7 @@ own power and the five partitions'.
      - logic and clock mW
      - total mW
    * - ``pme_slice`` (each of four)
-     - 14.6
+     - 17.6
      -
      -
    * - ``pme_hub``
@@ -443,8 +454,12 @@ synchronizer's first stage. ``scan_en`` gets its own buffer tree.
 
 Clock gates are ``ICGx1_ASAP7_75t_L`` behind the ``clock_gate`` wrapper, with ``test_mode`` on SE. They gate
 the idle lanes and byte stream of a slice, the configuration registers, and the hub's idle context banks.
-The flow's SDC leaves ``scan_en`` and ``test_mode`` free, so repair sees both functional and shift paths,
-including hold into registers behind clock gates. Only the sign-off SDCs hold them by case analysis.
+Each level's functional constraints are kept in ``NAME.core.sdc``, which both the ``func`` SDC and the flow
+SDC source. The ``func`` and ``shift`` SDCs hold ``scan_en`` and ``test_mode`` by case analysis. The flow SDC
+leaves them free and adds ``scan_clk`` at 10 ns on the functional clock pins, physically exclusive with the
+functional clocks, and times ``scan_en``, ``test_mode`` and the scan ports against it. Repair therefore
+sees the shift paths and their hold, including hold into registers behind clock gates, and ``scan_en``,
+which is constant in functional mode, is not timed as a ``core_clk`` input.
 
 Throughput
 ----------
@@ -475,11 +490,8 @@ is written from the specification, independently of the RTL.
 
 * The reference model (``model/``) scans byte-exact as the specification says and gives each session's
   expected reports in order. The bench compares per session, so the free orders never matter.
-* Two Murphi models, run by ``make model``, check the context hand-off before the hub RTL. One covers the
-  messages between hub, slices and merger, with three jobs of one session in flight, the merger's input
-  buffers and the report fence. The other follows the hub's in-flight table cycle by cycle. Both check
-  ownership, latest data, per-session order of scans and reports, and deadlock. Each counterexample becomes
-  a bench case.
+* The protocol model (below) checks the context hand-off and the report fence before the hub RTL. Each of
+  its counterexamples is replayed at the ports by ``test=protocol``.
 
 .. list-table:: Bench runs
    :header-rows: 1
@@ -527,6 +539,59 @@ Our own scripts cover what sign-off does not measure.
 * The top's analysed power against the sum of the levels' power.
 * An empty pin-position diff between the A0 and B0 partitions.
 
+Protocol model
+~~~~~~~~~~~~~~
+
+``make model`` runs a Murphi model of the messages between hub, slices and merger. It holds two slices of two
+halves (four in-flight entries), one or two sessions and four arrivals, so three or four jobs of one session
+are in flight together. Each slice has a report queue of two entries and one credit toward a merger input
+buffer of one report, and a job queues up to two reports. The counts wrap at 8 and the gate reads the top
+four values as negative, which is the 16-bit rule at the model's size. The merger may write any buffered
+report at any time, which stands for round-robin and for ``rpt_ready`` held low. The model checks that a
+session never scans in two slices at once, that each scan starts from the context saved by the session's
+previous job, that scans and reports of a session keep stream order, that the wrapped gate agrees with the
+exact counts, and that it never deadlocks.
+
+.. list-table:: Protocol model, one ``make model`` run on four threads
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - configuration
+     - states
+     - time
+   * - one session, four jobs
+     - 393,698
+     - 8 s
+   * - two sessions, three jobs and one
+     - 6,301,388
+     - about 171 s
+   * - one session, four jobs, clears allowed
+     - 994,534
+     - 15 s
+
+Every configuration passes, and ``make model`` fails any configuration that runs past five minutes. Nine
+broken variants each change one design choice and must fail, and each does:
+linking to any in-flight entry of the session, a gate per half reloaded when the half's next job arrives,
+a gate evaluated only at the queue head, a
+fence one count early or one late, counts too narrow, a negative window too narrow or too wide, and a copy
+of ``rpt_written`` that lags by two reports. The model found the three faults of the first fence rule that
+rows 19 to 21 of the *ADAK-PME design review* give. The interface specification gives the in-flight table
+and the fence as checked.
+
+The model leaves out the following.
+
+* The cycle timing of the hub's in-flight table, that is same-cycle arrival and release, a restore read
+  racing a save write, store latency and bank conflicts. The model has one bank, one record per session,
+  and makes the store write, the restore read and the hand-off single steps.
+* The full sizes of four slices, eight entries, a report queue of 16, merger buffers of 8, 16-bit counts
+  and more than two reports per job.
+* Segment intake and its credits, the report FIFO to ``fab_clk``, read reports and the drain, and resets.
+* The delays of ``rpt_written`` and of the credits. All slices see one copy of ``rpt_written`` that lags
+  by at most one report, and credits return at once.
+
+A second model follows the hub's in-flight table cycle by cycle, with its stalls and bypasses. It is not yet
+part of ``make model``, and its results are not entered here.
+
 Main sizes and margins
 ----------------------
 
@@ -561,12 +626,18 @@ Main sizes and margins
    * - static IR drop, top and each partition
      - to be measured
      - 12.6 and 6.3 mV
-   * - match reports of one slice between queue and FIFO
+   * - match reports of one slice, count behind a fence
      - at most 32
-     - 127
-   * - channel width
+     - 32,767
+   * - match reports of one slice, count ahead of a fence
+     - at most 10,240
+     - 32,767
+   * - channel width, V1, V2, H1, H2, S, W and E
      - 12 um
      - 12 um
+   * - utilization A0, slice and hub, four-lane trial
+     - 27.0% and 26.6%
+     -
    * - utilization B0, slice and hub
-     - 55% and 54%
+     - unmet, SRAM-bound
      - 55% and 54%
