@@ -120,7 +120,7 @@ module hub_flight (
   end
 
   // A save for an entry that is not running cannot happen, and it is ignored if it does.
-  assert property (@(posedge clk) disable iff (!reset_n) (save_arrival & ~state_running) == 8'd0);
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) (save_arrival & ~state_running) == 8'd0);
 
   always_ff @(posedge clk) begin
     for (int slice = 0; slice < 4; slice++) begin

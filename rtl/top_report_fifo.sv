@@ -164,7 +164,7 @@ module top_report_fifo (
 
   sync_2ff #(
     .WIDTH       (1),
-    .RESET_VALUE (1'b1)
+    .RESET_VALUE (1'b0)
   ) u_fab_control_sync (
     .clk      (fab_clk),
     .reset_n  (fab_port_rst_n),
@@ -172,7 +172,9 @@ module top_report_fifo (
     .data_out (flush_request_synced)
   );
 
-  assign read_available   = (fab_state == FAB_RUN) & !flush_request_synced & (read_gray != write_gray_synced);
+  // Reading stops at the first edge of a fabric reset, so only the presented report and the
+  // entries already written are lost.
+  assign read_available   = (fab_state == FAB_RUN) & output_rst_n & !flush_request_synced & (read_gray != write_gray_synced);
   assign output_load      = rpt_ready | !rpt_valid;
   assign read             = output_load & read_available;
   assign read_binary_next = read_binary + PTR'(1);
