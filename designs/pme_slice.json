@@ -53,14 +53,17 @@
     "instance": "dut.u_slice0",
     "plusargs": [
       "+test=directed",
-      "+test=random",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
       "+test=workload",
       "+test=clears",
       "+test=burst",
       "+test=chains",
       "+test=backpressure",
       "+test=core_reset",
-      "+test=fab_reset"
+      "+test=fab_reset",
+      "+test=protocol",
+      "+test=fence"
     ]
   },
   "spec": "doc/interface.rst",

@@ -53,7 +53,7 @@ def decode_report(word):
 
 
 class Report:
-    __slots__ = ("key", "word", "optional", "confirmed", "segment")
+    __slots__ = ("key", "word", "optional", "confirmed", "segment", "group")
 
     def __init__(self, key, word, segment):
         self.key = key
@@ -61,6 +61,7 @@ class Report:
         self.optional = False
         self.confirmed = False  # the bench waits for it before the next reset
         self.segment = segment
+        self.group = None  # resets between two confirmations that may lose it
 
     @property
     def is_read(self):
@@ -89,6 +90,9 @@ class Model:
         self.scanned_lengths = []
         self.fab_resets = 0
         self.core_resets = 0
+        self.group = 0
+        self.group_fab_resets = {}
+        self.group_core_reset = set()
         self._close()
 
     # INGRESS FRAMING
@@ -213,21 +217,31 @@ class Model:
         self.dropped = 0
         self.truncated = 0
         self.core_resets += 1
+        self.group_core_reset.add(self.group)
         self._close()
 
     def fab_reset(self):
         """Only the report FIFO and the presented report are lost."""
         self._expose()
         self.fab_resets += 1
+        self.group_fab_resets[self.group] = self.group_fab_resets.get(self.group, 0) + 1
 
     def confirm(self):
         for report in self.reports:
             report.confirmed = True
+        self.group += 1
 
     def _expose(self):
         for report in self.reports:
-            if not report.confirmed:
+            if not report.confirmed and not report.optional:
                 report.optional = True
+                report.group = self.group
+
+    def group_budget(self, group):
+        """Reports that the resets of one group may lose, None for no limit."""
+        if group in self.group_core_reset:
+            return None
+        return FIFO_LOSS * self.group_fab_resets.get(group, 0)
 
     def loss_budget(self):
         if self.core_resets:

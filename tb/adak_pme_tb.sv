@@ -19,7 +19,7 @@ module adak_pme_tb;
   localparam int READY_LOW    = 2;
 
   localparam int STIMULUS_DEPTH = 65536;
-  localparam int EXPECTED_DEPTH = 65536;
+  localparam int EXPECTED_DEPTH = 524288;
   localparam int READ_KEY       = 2048;
   localparam int unsigned NONE  = 32'hFFFF_FFFF;
   localparam int WALK_CYCLES    = 256;
@@ -94,6 +94,8 @@ module adak_pme_tb;
   int unsigned base_mode;
   int unsigned base_percent;
   longint unsigned loss_budget;
+  int unsigned group_lost [int];
+  int unsigned group_budget [int];
   longint unsigned cycle_limit;
   int unsigned drain_cycles;
   longint unsigned figure_bytes;
@@ -350,7 +352,9 @@ module adak_pme_tb;
     core_reset_applied = 1'b1;
   endtask
 
-  // The next beat is offered from the third edge of the reset on, so it waits through the walk.
+  // The next beat is offered only after an edge has seen the reset, so it waits through the walk.
+  // An edge at which the reset has just been asserted still transfers a beat, because in_ready
+  // comes from a flop, and such a beat belongs to the traffic before the reset.
   task automatic core_reset_start(int unsigned cycles);
     @(negedge core_clk);
     in_valid = 1'b0;
@@ -359,6 +363,7 @@ module adak_pme_tb;
       automatic int unsigned length = cycles;
       core_reset_pulse(length);
     join_none
+    wait (core_rst_n === 1'b0);
     repeat (RESET_EDGES) @(posedge core_clk);
   endtask
 
@@ -562,13 +567,21 @@ module adak_pme_tb;
     repeat (QUIET_CYCLES) @(negedge core_clk);
     advance_required();
 
+    // Each group of resets between two confirmations may lose what its resets allow.
     lost = 0;
     for (int unsigned item = 0; item < expected_count; item++) begin
       if (!received[item] && !expected[item][64]) begin
         fail($sformatf("missing report item %0d: %s", item, describe(expected[item][63:0])));
       end else if (!received[item]) begin
         lost++;
+        group_lost[int'(expected[item][79:66])]++;
+        group_budget[int'(expected[item][79:66])] = int'(expected[item][95:80]);
       end
+    end
+    foreach (group_lost[group]) begin
+      if (group_budget[group] != 16'hFFFF && group_lost[group] > group_budget[group])
+        fail($sformatf("%0d reports lost to the fab resets of reset group %0d, at most %0d may be",
+                       group_lost[group], group, group_budget[group]));
     end
     if (lost > loss_budget)
       fail($sformatf("%0d reports lost across fab resets, at most %0d may be", lost, loss_budget));

@@ -52,7 +52,7 @@ class Rules:
             self.class_map[byte] = self.random_entry(byte)
 
     def random_entry(self, byte):
-        entry = self.rng.getrandbits(32) & ~0xFFFF
+        entry = self.rng.getrandbits(32) & ~((1 << (4 * pme.LANES)) - 1)
         for lane in range(pme.LANES):
             if self.special and (byte == 0xFF or byte == 0xF0 + lane):
                 klass = 15
@@ -179,6 +179,16 @@ class Case:
             data[-1] = 0xFF
         return data
 
+    def quiet(self, length, marks=()):
+        """Bytes below 0xF0, which never match under protocol rules, with match bytes placed.
+
+        A mark is (position, lane) for one lane's report, or (position, None) for every lane.
+        """
+        data = bytearray(self.rng.randrange(0xF0) for _ in range(length))
+        for position, lane in marks:
+            data[position] = 0xFF if lane is None else 0xF0 + lane
+        return data
+
     # OUTPUT
     def check_ambiguity(self):
         """An optional report must never equal a later required one of its session."""
@@ -202,6 +212,10 @@ class Case:
         expect_lines = []
         for report in reports:
             flags = int(report.optional) | int(report.is_read) << 1
+            if report.optional:
+                # the reset group in [15:2] and what its resets may lose in [31:16], 0xFFFF for no limit
+                budget = self.model.group_budget(report.group)
+                flags |= (report.group & 0x3FFF) << 2 | (0xFFFF if budget is None else budget) << 16
             before = required_matches if report.is_read else 0
             expect_lines.append("%08x%08x%016x" % (before, flags, report.word))
             if not report.is_read and not report.optional:
@@ -338,6 +352,16 @@ def directed(case):
         case.segment(session, bytes([0x41] * 30) + case.payload(50, ends=True))
     case.config([read(pme.TARGET_STATUS), read(pme.TARGET_REVISION)])
 
+    # a draining command 0 to 3 cycles behind the end beat of a segment sent to an idle hub
+    for gap in range(4):
+        for words in ([read(pme.TARGET_REVISION)],
+                      [read(pme.TARGET_CLASS, slice_index=gap, address=0xFF)],
+                      [pme.header(pme.OP_CLASS_WRITE, address=0xFF, data=rules.class_map[0xFF])]):
+            case.idle(300)
+            case.segment(0x155 + gap, case.payload(9 + 8 * gap, ends=True))
+            case.idle(gap)
+            case.config(words)
+
 
 def random_traffic(case, segments=140):
     case.params.update(stall_percent=30, stall_max=6, ready_mode=READY_RANDOM, ready_percent=50)
@@ -376,7 +400,7 @@ def random_traffic(case, segments=140):
 
 def sustained(case, window=512, clear_every=None, figure=FIGURE_SUSTAINED):
     # matches stay below one per 64 bytes, so report egress never limits the scan
-    setup(case, accept=0.002, special=False)
+    setup(case, accept=0.008 / pme.LANES, special=False)
     recent = []
     for index in range(64 + window + 16):
         if index == 64:
@@ -461,6 +485,12 @@ def core_reset(case):
         for _ in range(count):
             case.segment(case.rng.choice(pool), case.payload(case.rng.randint(64, 900)))
 
+    # Reports lost to a reset could equal a restarted session's later ones, so traffic after a
+    # reset keeps one session of the earlier pool and draws the others afresh.
+    def renew():
+        kept = case.rng.choice(pool)
+        pool[:] = [kept] + [case.rng.randrange(2048) for _ in range(7)]
+
     # long reset cutting a segment
     traffic(12)
     payload = case.payload(800)
@@ -469,6 +499,7 @@ def core_reset(case):
     for data in beats[1:30]:
         case.beat(data)
     case.core_reset(40)
+    renew()
     for index, data in enumerate(beats[30:]):
         case.beat(data, end=int(index == len(beats) - 31))
     case.config([read(pme.TARGET_STATUS), read(pme.TARGET_REVISION),
@@ -484,6 +515,7 @@ def core_reset(case):
     case.beat(pme.header(pme.OP_TABLE_WRITE, lane=lane, half=half, address=state), start=1, ptype=1)
     case.beat(~old_row & ((1 << 64) - 1))
     case.core_reset(1)
+    renew()
     case.beat(0x0123456789ABCDEF)
     case.beat(pme.header(pme.OP_CLASS_WRITE, address=0x41, data=0x12345678))
     case.beat(read(pme.TARGET_REVISION), end=1)
@@ -498,6 +530,7 @@ def core_reset(case):
     case.ready_mode(READY_LOW, cycles=2500)
     traffic(4)
     case.core_reset(1)
+    renew()
     traffic(10)
     case.config([read(pme.TARGET_STATUS)])
 
@@ -534,7 +567,193 @@ def fab_reset(case):
     traffic(3)
     case.fab_reset(20, ready=1)
     traffic(8)
+    case.wait_all()
+
+    # a second one-cycle pulse 16 to 47 core cycles after the first, sweeping it across the
+    # restart handshake of the first
+    for gap in range(16, 48):
+        case.fab_reset(1, ready=1)
+        case.idle(gap)
+        case.fab_reset(1, ready=1)
+        traffic(1)
+        case.wait_all()
     case.config([read(pme.TARGET_STATUS)])
+
+
+# PROTOCOL CASES
+# Only the bytes 0xF0 + lane (one lane) and 0xFF (every lane) match under these rules, so each
+# segment's reports are placed exactly. The bench cannot choose a segment's slice, so every
+# situation below is built from traffic that brings it about under any buffer choice.
+def protocol_rules(case):
+    return setup(case, accept=0.0, special=True)
+
+
+def spread_marks(case, length, count):
+    positions = case.rng.sample(range(length), count)
+    return [(position, case.rng.randrange(pme.LANES)) for position in positions]
+
+
+def link_youngest(case, sessions):
+    # Four back-to-back segments of one session arrive while the first waits for its restore.
+    # Before some bursts, short segments of other sessions in the same context bank finish,
+    # so their save writes hold off the restore read.
+    for index, session in enumerate(sessions):
+        if index % 2 == 1:
+            bank = session & 0x700
+            for row in case.rng.sample(range(256), 3):
+                neighbour = bank | row
+                if neighbour != session:
+                    case.segment(neighbour, case.quiet(8, [(7, None)]))
+        for _ in range(4):
+            length = case.rng.randint(1, 96)
+            case.segment(session, case.quiet(length, [(0, index % pme.LANES), (length - 1, None)]))
+    case.wait_all()
+
+
+def gate_reuse(case, session):
+    # Segments of one session with two reports each while rpt_ready is low. The table has eight
+    # entries, so from the ninth segment on every job lands in a half that already ran a job of
+    # the session.
+    # Once the report FIFO is full, every later job's gate stays closed and its reports stay in
+    # its slice's queue, so the second round of 32 segments lands jobs in halves whose previous
+    # job, eight segments earlier, still has its reports queued.
+    for segments, reports in ((12, 2), (32, 2)):
+        case.ready_mode(READY_LOW, cycles=4000)
+        for _ in range(segments):
+            length = case.rng.randint(16, 64)
+            case.segment(session, case.quiet(length, spread_marks(case, length, reports)))
+        case.wait_all()
+
+
+def fence_exact(case, sessions):
+    # A long segment with exactly one report on its last byte, then short segments of the same
+    # session while it scans. Three jobs in flight at once take at least two slices, so at least
+    # one hand-off crosses slices with its predecessor's count equal to the fence. Nothing else
+    # runs afterwards, so a gate that needs one more report hangs.
+    for session in sessions:
+        case.segment(session, case.quiet(512, [(511, case.rng.randrange(pme.LANES))]))
+        case.segment(session, case.quiet(24, [(23, case.rng.randrange(pme.LANES))]))
+        case.segment(session, case.quiet(40))
+        case.segment(session, case.quiet(16, [(0, case.rng.randrange(pme.LANES))]))
+        case.wait_all()
+
+
+def fence_early(case, sessions):
+    # With rpt_ready low, a session's segment ends in a run of reports, and the next segments of
+    # the session report on their first byte. Those reports must not overtake the earlier ones.
+    case.ready_mode(READY_LOW, cycles=2500)
+    for session in sessions:
+        length = case.rng.randint(200, 400)
+        marks = [(length - 1 - k, None) for k in range(3)]
+        case.segment(session, case.quiet(length, marks))
+        for _ in range(3):
+            case.segment(session, case.quiet(case.rng.randint(8, 32), [(0, case.rng.randrange(pme.LANES))]))
+    case.wait_all()
+
+
+def save_race(case, gaps=48):
+    # Each pair starts on a quiet hub: a segment of session A, a gap of 0 to 47 idle cycles, a
+    # segment of B in the same context bank, then the next segment of A. The sweep of gaps, for
+    # three lengths of A's first segment, lands the second segment of A on every cycle from before
+    # A's save to after its write-back, with B's restore read waiting on that bank meanwhile.
+    for length in (8, 16, 24):
+        for gap in range(gaps):
+            bank = case.rng.randrange(8) << 8
+            rows = case.rng.sample(range(256), 2)
+            first, other = bank | rows[0], bank | rows[1]
+            case.idle(80)
+            case.segment(first, case.quiet(length, [(0, gap % pme.LANES), (length - 1, None)]))
+            case.idle(gap)
+            case.segment(other, case.quiet(8, [(3, (gap + 1) % pme.LANES)]))
+            case.segment(first, case.quiet(8, [(0, None), (5, (gap + 2) % pme.LANES)]))
+    case.wait_all()
+
+
+def clear_between(case, sessions):
+    # Segment, clear, segment of one session back to back while the first segment's reports are
+    # held. The third packet scans from a zero context at offset 0.
+    case.ready_mode(READY_LOW, cycles=1500)
+    for index, session in enumerate(sessions):
+        case.segment(session, case.quiet(100, [(10, 0), (99, None)]))
+        if index % 2 == 0:
+            case.clear(session)
+        else:
+            case.config([pme.header(pme.OP_NOP), pme.header(pme.OP_CLEAR, data=session), pme.header(pme.OP_NOP)])
+        case.segment(session, case.quiet(30, [(0, None), (29, 1)]))
+    case.wait_all()
+
+
+def read_behind_full_fifo(case, sessions):
+    # With rpt_ready low, exactly 17 reports fill the report FIFO and the output register before
+    # a read, so the read report waits at the merger until rpt_ready rises.
+    for session, target in zip(sessions, (pme.TARGET_REVISION, pme.TARGET_TABLE)):
+        case.ready_mode(READY_LOW, cycles=1500)
+        case.segment(session, case.quiet(40, [(5, None), (17, None), (30, None), (38, 3), (39, 2)]))
+        case.config([read(target, slice_index=1, lane=2, half=1, word=3, address=0)])
+        case.wait_all()
+
+
+def protocol(case):
+    protocol_rules(case)
+    sessions = case.rng.sample(range(2048), 40)
+    link_youngest(case, sessions[0:6])
+    gate_reuse(case, sessions[6])
+    fence_exact(case, sessions[7:11])
+    fence_early(case, sessions[11:15])
+    save_race(case)
+    clear_between(case, sessions[15:19])
+    read_behind_full_fifo(case, sessions[19:21])
+    case.config([read(pme.TARGET_STATUS)])
+
+
+def count_lead(case):
+    # One session scans 2,048 bytes that match in every lane (10,240 reports from one slice),
+    # while short segments of other sessions are dispatched to the other slices, the last of them
+    # densely around the end of the long scan, when the count of its slice leads their fences by
+    # more than 8,000. Segments that report only on their last byte are issued meanwhile. Then
+    # everything goes quiet, and every gate must open on the counts as they stand.
+    heavy = case.rng.randrange(2048)
+    others = case.rng.sample([s for s in range(2048) if s != heavy], 8)
+    case.segment(heavy, bytes([0xFF] * 2048))
+
+    def short(session):
+        length = case.rng.randint(8, 40)
+        case.segment(session, case.quiet(length, spread_marks(case, length, case.rng.randint(1, 2))))
+
+    for index in range(24):
+        case.idle(480)
+        short(others[index % 3])
+        if index % 8 == 4:
+            case.segment(others[3 + index // 8], case.quiet(2048, [(2047, case.rng.randrange(pme.LANES))]))
+    for index in range(160):
+        case.idle(30)
+        short(others[index % 3])
+    case.wait_all()
+
+
+def count_wrap(case, chains=4400):
+    # Chains of four one-beat segments of a session, each reporting in every lane on its last
+    # three bytes. Report egress is the bottleneck, so every save leaves reports queued and the
+    # next job of the session starts elsewhere under that save's fence. The run writes more than
+    # 4 x 65,536 match reports, so some slice's count passes 65,535 to 0 in this traffic,
+    # whatever the buffer choice.
+    for chain in range(chains):
+        if chain % 400 == 200:
+            case.ready_mode(READY_LOW, cycles=300)
+        session = case.rng.randrange(2048)
+        for _ in range(4):
+            length = case.rng.randint(4, 8)
+            case.segment(session, case.quiet(length, [(length - 1 - k, None) for k in range(3)]))
+
+
+def fence(case):
+    protocol_rules(case)
+    count_lead(case)
+    count_wrap(case)
+    case.config([read(pme.TARGET_STATUS)])
+    matches = sum(1 for report in case.model.reports if not report.is_read)
+    if matches <= 4 * 65536 + 8192:
+        raise SystemExit("fence: %d match reports are too few to wrap a slice's count" % matches)
 
 
 CASES = {
@@ -547,6 +766,8 @@ CASES = {
     "chains": (chains, 9),
     "core_reset": (core_reset, 7),
     "fab_reset": (fab_reset, 8),
+    "protocol": (protocol, 10),
+    "fence": (fence, 11),
 }
 
 
