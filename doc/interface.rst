@@ -496,7 +496,9 @@ Fab reset alone (``fab_rst_n`` low, ``core_clk`` running):
 
 * ``rpt_valid`` falls at the first ``fab_clk`` edge after ``fab_rst_n`` is asserted and stays low while the
   reset lasts. ``rpt_ready`` is ignored meanwhile.
-* The presented report and the reports in the report FIFO are lost.
+* The presented report and the reports in the report FIFO are lost, so one fab reset loses at most 17
+  reports. The read side stops at the first ``fab_clk`` edge of the reset and keeps its pointer until the
+  core side asks for the flush, so the core side never writes past the entries it can see.
 * The core side stops writing the FIFO until the two sides have handshaken the restart. Reports wait in the
   merger and slices meanwhile, and scanning stops only when they are full.
 * Reports resume no later than 64 ``fab_clk`` cycles after ``fab_rst_n`` is released, if ``rpt_ready`` is
