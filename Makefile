@@ -99,13 +99,57 @@ $(addprefix early-,$(filter-out $(CI_LEVEL),$(LEVELS))): early-%: synth-%
 
 early: $(addprefix early-,$(LEVELS))
 
+# PLACED DESIGN CHECK
+# A level's placed database against its flow SDC: unconstrained endpoints and unclocked
+# registers, SDC queries that match nothing, illegal macros and cells, and open supplies.
+# The top reads its partitions' slow views. $(1) level, $(2) database, $(3) SDC, $(4) output stem.
+check_placed_libs = $(PROOF_LIBS) $(foreach part,$(synth_boxes_$(1)),$(BUILD)/$(part)/views/$(part)_slow.lib)
+check_placed = CHECK_LIBS="$(call check_placed_libs,$(1))" CHECK_DB=$(2) CHECK_SDC=$(3) \
+	CHECK_PLACEMENT_REPORT=$(CURDIR)/$(4).placement.json \
+	$(PNR_EXE) -exit scripts/check_placed.tcl > $(4).log 2>&1
+
+.PHONY: $(addprefix check-placed-,$(LEVELS)) test-check-placed
+$(addprefix check-placed-,$(LEVELS)): check-placed-%:
+	@mkdir -p $(BUILD)/$*/layout
+	@$(call check_placed,$*,$(call layout_results,$*)/3_place.odb,$(CURDIR)/constraints/$*.flow.sdc,$(BUILD)/$*/layout/check_placed) \
+		|| { grep '^FAIL' $(BUILD)/$*/layout/check_placed.log || tail -20 $(BUILD)/$*/layout/check_placed.log; exit 1; }
+	@grep '^PASS' $(BUILD)/$*/layout/check_placed.log
+
+# The check must fail on each kind of bad input. A case with a Tcl script damages a copy
+# of the CI level's placed database; a case with an SDC is read in place of the flow SDC.
+# Every line of the case's .expected file must match a line of the check's log.
+check_placed_cases := tests/cases/check_placed
+check_placed_test := $(BUILD)/check_placed_test
+check_placed_db = $(call layout_results,$(CI_LEVEL))/3_place.odb
+check_placed_damaged = $(wildcard $(check_placed_cases)/$(1).tcl)
+
+define check_placed_case
+$(check_placed_test)/$(1).fail: FORCE
+	@mkdir -p $$(@D)
+	$(if $(call check_placed_damaged,$(1)),@DAMAGE_IN=$(check_placed_db) DAMAGE_OUT=$$(@D)/$(1).odb \
+		$(PNR_EXE) -exit $(check_placed_cases)/$(1).tcl > $$(@D)/$(1).damage.log 2>&1 \
+		|| { tail -20 $$(@D)/$(1).damage.log; exit 1; })
+	@if $(call check_placed,$(CI_LEVEL),$(if $(call check_placed_damaged,$(1)),$$(@D)/$(1).odb,$(check_placed_db)),$(CURDIR)/$(or $(wildcard $(check_placed_cases)/$(1).sdc),constraints/$(CI_LEVEL).flow.sdc),$$(@D)/$(1)); then \
+		echo "the placed check passed the $(1) case"; exit 1; fi
+	@grep '^FAIL' $$(@D)/$(1).log
+	@while read -r pattern; do grep -q -- "$$$$pattern" $$(@D)/$(1).log || { echo "$(1): no line matches $$$$pattern"; exit 1; }; done \
+		< $(check_placed_cases)/$(1).expected
+	@touch $$@
+endef
+
+check_placed_case_names := unclocked unmatched macros supply
+$(foreach name,$(check_placed_case_names),$(eval $(call check_placed_case,$(name))))
+
+test-check-placed: $(foreach name,$(check_placed_case_names),$(check_placed_test)/$(name).fail)
+
 # CI
 # The design, bench and mutant checks, the CI level through global placement and its floorplan check,
 # the placed netlist proved equal to the RTL, and every level's constraints before routing.
 $(eval $(call equivalence,$(CI_LEVEL),placed,$(call placed_netlist,$(CI_LEVEL))))
 
 # Every step runs, so that one report shows all that failed, and the target then fails.
-ci_steps := signoff-ci place-$(CI_LEVEL) check-floorplan-$(CI_LEVEL) $(BUILD)/$(CI_LEVEL)/equivalence/placed.pass early
+ci_steps := signoff-ci place-$(CI_LEVEL) check-placed-$(CI_LEVEL) test-check-placed check-floorplan-$(CI_LEVEL) \
+	$(BUILD)/$(CI_LEVEL)/equivalence/placed.pass early
 
 signoff-ci:
 	$(SIGNOFF) run signoff/adak_pme.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff_ci
