@@ -82,5 +82,18 @@ check handoff_window_wide handoff.m fail NSESSION=2 BEHIND_WINDOW=6
 check handoff_window_narrow handoff.m fail BEHIND_WINDOW=3
 check handoff_written_lag handoff.m fail NSESSION=2 SEEN_LAG=2
 
+# PIPELINE DESIGNS
+check pipeline_one_session pipeline.m pass NSESSION=1 MAXJOBS=10
+check pipeline_one_bank pipeline.m pass NSESSION=2 NBANK=1 MAXJOBS=6
+check pipeline_two_banks pipeline.m pass NSESSION=3 NBANK=2 MAXJOBS=5
+
+# PIPELINE BROKEN VARIANTS
+check pipeline_no_dispatch_compare pipeline.m fail MAXJOBS=3 DISPATCH_COMPARE=0
+check pipeline_read_beside_write pipeline.m fail MAXJOBS=3 READ_WAITS_FOR_WRITE=0
+check pipeline_write_at_dispatch pipeline.m fail MAXJOBS=3 WRITE_SKIPS_DISPATCH=0
+check pipeline_link_to_write pipeline.m fail MAXJOBS=3 LINK_TO_WRITE=1
+check pipeline_youngest_kept pipeline.m fail MAXJOBS=3 YOUNGEST_TAKEOVER=0
+check pipeline_no_read_retry pipeline.m fail MAXJOBS=3 WAITING_READS=0
+
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
