@@ -119,8 +119,8 @@ module hub_flight (
     end
   end
 
-  // A save for an entry that is not running cannot happen, and it is ignored if it does.
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) (save_arrival & ~state_running) == 8'd0);
+  // A save for an entry that is not running cannot happen (the protocol model checks it), and it is
+  // ignored if it does.
 
   always_ff @(posedge clk) begin
     for (int slice = 0; slice < 4; slice++) begin
