@@ -109,3 +109,12 @@ $(BUILD)/sim/run%.pass: $(BUILD)/sim/inputs
 	touch $@
 
 sim: $(foreach run,$(sim_runs),$(BUILD)/sim/run$(run).pass)
+
+# PROJECT CHECKS
+# The simulator and timer commands of the project's own checks. {files}, {top} and {work} are
+# filled in by the scripts.
+SIM_MODELS := $(shell cat $(SIM_LIST) | grep -v '_tb.sv$$')
+CHECK_SIM := $(POPPY) sim --threads 4 --cache {work}/cache -f {files} --top {top}
+CHECK_SIM_NETLIST := $(POPPY) sim --threads 4 --cache {work}/cache -nospecify -f {files} --top {top}
+CHECK_STA := $(PNR_EXE) -no_init -threads 4 -exit
+CHECK_TIMEOUT := timeout 1800
