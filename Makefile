@@ -142,6 +142,88 @@ $(foreach name,$(check_placed_case_names),$(eval $(call check_placed_case,$(name
 
 test-check-placed: $(foreach name,$(check_placed_case_names),$(check_placed_test)/$(name).fail)
 
+# PROJECT CHECKS
+# What sign-off does not measure. Each check prints one PASS or FAIL line with its figure.
+CHECKS := $(BUILD)/checks
+CHECK_CASES := tests/cases/checks
+final_netlist = $(BUILD)/signoff/$(1)/layout/final.v
+final_spef = $(BUILD)/signoff/$(1)/parasitics/$(2).spef
+stitched_netlist = $(BUILD)/$(1)/layout/final.v
+final_def = $(BUILD)/$(1)/layout/final.def
+partition_lefs := $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views/$(level).lef)
+sram_models := $(filter tb/models/fakeram%,$(SIM_MODELS))
+
+# $(1) command, $(2) log. The tool's output goes to the log, the verdict and its detail to the screen.
+logged = mkdir -p $(dir $(2)) && { $(1) > $(2) 2>&1; status=$$?; grep -E '^(PASS|FAIL|Worst|Earliest|Latest|  )' $(2); exit $$status; }
+
+# The flat session reads every level's final netlist and the parasitics of each copy.
+flat_env = FLAT_TOP=adak_pme FLAT_SDC=constraints/adak_pme.func.sdc \
+	FLAT_NETLISTS="$(foreach level,$(LEVELS),$(call final_netlist,$(level)))" \
+	FLAT_SPEF="=$(call final_spef,adak_pme,$(1)) u_hub=$(call final_spef,pme_hub,$(1)) \
+	$(foreach slice,0 1 2 3,u_slice$(slice)=$(call final_spef,pme_slice,$(1)))"
+
+.PHONY: checks check-reset check-reset-netlist check-slvt check-channels check-flat-timing \
+	check-clock-skew check-scan check-cases
+
+check-reset:
+	SIM='$(CHECK_SIM)' python3 scripts/reset_xcheck.py --work $(CHECKS)/reset_xcheck/rtl \
+		$(SIM_MODELS) $(rtl_adak_pme)
+
+check-reset-netlist: synth
+	SIM='$(CHECK_SIM_NETLIST)' python3 scripts/reset_xcheck.py --kit-cells --work $(CHECKS)/reset_xcheck/netlist \
+		$(sram_models) $(foreach level,$(LEVELS),$(call synth_netlist,$(level)))
+
+check-slvt:
+	python3 scripts/slvt_share.py $(foreach level,$(LEVELS),$(call final_def,$(level)))
+
+check-channels:
+	python3 scripts/channel_widths.py $(call final_def,adak_pme) $(partition_lefs)
+
+check-flat-timing:
+	$(foreach corner,slow fast,$(call logged,$(call flat_env,$(corner)) FLAT_CORNER=$(corner) \
+		$(CHECK_TIMEOUT) $(CHECK_STA) scripts/flat_timing.tcl,$(CHECKS)/flat_timing/$(corner).log) &&) true
+
+check-clock-skew:
+	$(call logged,$(call flat_env,slow) $(CHECK_TIMEOUT) $(CHECK_STA) scripts/clock_skew.tcl,$(CHECKS)/clock_skew/slow.log)
+
+check-scan:
+	SIM='$(CHECK_SIM_NETLIST)' python3 scripts/scan_shift.py --top adak_pme --work $(CHECKS)/scan_shift/adak_pme \
+		$(addprefix --model ,$(sram_models)) $(foreach level,$(LEVELS),$(call stitched_netlist,$(level)))
+
+checks: check-reset check-reset-netlist check-slvt check-channels check-flat-timing check-clock-skew check-scan
+
+# BAD INPUTS
+# Every check is shown failing once. $(1) command, $(2) log, $(3) text that its FAIL line must hold.
+expect_fail = mkdir -p $(dir $(2)) && { $(1) > $(2) 2>&1; test $$? -ne 0; } && grep -E '^FAIL .*$(3)' $(2)
+tiny_flat = FLAT_TOP=tiny_top FLAT_SDC=$(CHECK_CASES)/flat_timing/tiny_top.sdc \
+	FLAT_NETLISTS="$(CHECK_CASES)/flat_timing/tiny_top.v $(CHECK_CASES)/flat_timing/tiny_part.v" \
+	FLAT_SPEF="=$(CHECK_CASES)/flat_timing/tiny_top.spef u_a=$(1) u_b=$(1)"
+patched = rm -rf $(2) && mkdir -p $(2) && cp -r $(1) $(2)/ && patch -s -p1 -d $(2) < $(3)
+
+check-cases:
+	$(foreach case,no_ready_reset no_walk_state_reset,\
+		$(call patched,rtl,$(CHECKS)/cases/$(case),$(CHECK_CASES)/reset_xcheck/$(case).patch) && \
+		$(call expect_fail,SIM='$(CHECK_SIM)' python3 scripts/reset_xcheck.py --work $(CHECKS)/cases/$(case)/sim \
+			$(SIM_MODELS) $(patsubst rtl/%,$(CHECKS)/cases/$(case)/rtl/%,$(rtl_adak_pme)),\
+			$(CHECKS)/cases/$(case).log,[1-9][0-9]* unknown in_ready) &&) true
+	$(call expect_fail,python3 scripts/slvt_share.py $(CHECK_CASES)/slvt_share/over_limit.def,\
+		$(CHECKS)/cases/slvt_share.log,30.00%)
+	$(call expect_fail,python3 scripts/channel_widths.py $(CHECK_CASES)/channel_widths/wide_v2.def \
+		$(CHECK_CASES)/channel_widths/partitions.lef,$(CHECKS)/cases/channel_widths.log,widest 15.00 um)
+	$(call patched,$(CHECK_CASES)/flat_timing/tiny_part.spef,$(CHECKS)/cases/boundary_net_load,\
+		$(CHECK_CASES)/flat_timing/boundary_net_load.patch) && \
+	$(call expect_fail,$(call tiny_flat,$(CHECKS)/cases/boundary_net_load/tiny_part.spef) FLAT_CORNER=slow \
+		$(CHECK_TIMEOUT) $(CHECK_STA) scripts/flat_timing.tcl,$(CHECKS)/cases/boundary_net_load.log,setup WNS -)
+	$(call patched,$(CHECK_CASES)/flat_timing/tiny_part.spef,$(CHECKS)/cases/clock_leaf_load,\
+		$(CHECK_CASES)/flat_timing/clock_leaf_load.patch) && \
+	$(call expect_fail,$(call tiny_flat,$(CHECKS)/cases/clock_leaf_load/tiny_part.spef) \
+		$(CHECK_TIMEOUT) $(CHECK_STA) scripts/clock_skew.tcl,$(CHECKS)/cases/clock_leaf_load.log,skew [0-9.]+ ps \(limit 100\))
+	$(foreach case,broken_link enable_tied_low,\
+		$(call patched,$(CHECK_CASES)/scan_shift/chains.v,$(CHECKS)/cases/$(case),$(CHECK_CASES)/scan_shift/$(case).patch) && \
+		$(call expect_fail,SIM='$(CHECK_SIM_NETLIST)' python3 scripts/scan_shift.py --top scan_top \
+			--work $(CHECKS)/cases/$(case)/sim $(CHECKS)/cases/$(case)/chains.v,\
+			$(CHECKS)/cases/$(case).log,1 of 3 chains broken) &&) true
+
 # CI
 # The design, bench and mutant checks, the CI level through global placement and its floorplan check,
 # the placed netlist proved equal to the RTL, and every level's constraints before routing.
