@@ -1,0 +1,24 @@
+# PARTITION VIEWS FOR THE TOP
+# One session for each corner: with both loaded, the fast view gets the slow
+# clock-to-output. The flow's SDC is read afresh with ::writing_views set, so
+# the input driving cell is not counted into every arc, and with the tree
+# built, so the clock arrivals inside the partition are in every arc.
+source $::env(SCRIPTS_DIR)/util.tcl
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/$::env(VIEW_SOURCE).odb
+set ::writing_views 1
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+if { [string match 6_* $::env(VIEW_SOURCE)] } {
+  extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+} else {
+  estimate_parasitics -placement
+}
+set_clock_latency -source 0 [all_clocks]
+
+set corner $::env(CORNERS)
+set views $::env(VIEWS_DIR)
+write_timing_model -scene $corner $views/$::env(DESIGN_NAME)_$corner.lib
+write_abstract_lef -bloat_occupied_layers $views/$::env(DESIGN_NAME).lef

@@ -1,0 +1,111 @@
+# LEVELS AND PATHS
+FLOW_PROJECT   := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_BUILD     ?= $(FLOW_PROJECT)/build
+FLOW_LEVELS    := pme_slice pme_hub adak_pme
+FLOW_CORES     ?= 4
+# The tool include names the place-and-route program
+PNR_EXE        ?= $(shell command -v openroad)
+FLOW_HOME      ?= /opt/orfs/flow
+FLOW_DONT_USE   = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+flow_root       = $(FLOW_BUILD)/$(1)/flow
+flow_results    = $(call flow_root,$(1))/results/asap7/$(1)/base
+flow_views      = $(FLOW_BUILD)/$(1)/views
+
+# The netlist and SDC are copied in as the synthesis results; -o keeps the
+# flow from rerunning its own synthesis for them.
+flow_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(FLOW_PROJECT)/flow/$(1)/config.mk \
+	WORK_HOME=$(call flow_root,$(1)) \
+	FLOW_SDC=$(FLOW_SDC_$(1)) \
+	OPENROAD_EXE=$(PNR_EXE) \
+	NUM_CORES=$(FLOW_CORES) \
+	DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+	PME_SLICE_VIEWS=$(call flow_views,pme_slice) \
+	PME_HUB_VIEWS=$(call flow_views,pme_hub) \
+	-o $(call flow_results,$(1))/1_1_yosys_canonicalize.rtlil
+
+report_stage_place = 3_place
+report_stage_cts   = 4_cts
+report_stage_grt   = 5_1_grt
+report_stage_final = 6_final
+
+define flow_level
+FLOW_SDC_$(1) ?= $(FLOW_PROJECT)/constraints/$(1).flow.sdc
+FLOW_NETLIST_$(1) ?= $(FLOW_BUILD)/$(1)/synth/$(1).v
+
+$(call flow_results,$(1))/1_2_yosys.v: $$(FLOW_NETLIST_$(1))
+	mkdir -p $$(@D)
+	cp $$< $$@
+
+# The SDC is sourced from its own folder, where the files it sources lie.
+$(call flow_results,$(1))/1_2_yosys.sdc: $$(FLOW_SDC_$(1))
+	mkdir -p $$(@D)
+	echo 'source $$<' > $$@
+
+.PHONY: floorplan-$(1) place-$(1) report-place-$(1) report-cts-$(1) report-grt-$(1) report-final-$(1) congestion-$(1) abstract-$(1) cts-$(1)
+.PHONY: grt-$(1) route-$(1) final-$(1) check-floorplan-$(1) clean-flow-$(1)
+floorplan-$(1): $(call flow_results,$(1))/1_2_yosys.v $(call flow_results,$(1))/1_2_yosys.sdc
+	$$(call flow_make,$(1)) SDC_FILE=$(call flow_results,$(1))/1_2_yosys.sdc floorplan
+
+place-$(1): floorplan-$(1)
+	$$(call flow_make,$(1)) SDC_FILE=$(call flow_results,$(1))/1_2_yosys.sdc place
+
+# Timing of a saved stage, by the flow SDC, into reports/STAGE_timing.txt
+report-place-$(1) report-cts-$(1) report-grt-$(1) report-final-$(1): report-%-$(1):
+	$$(call flow_make,$(1)) SDC_FILE=$(call flow_results,$(1))/1_2_yosys.sdc \
+		REPORT_STAGE=$$(report_stage_$$*) RUN_LOG_NAME_STEM=$$(report_stage_$$*)_timing \
+		RUN_SCRIPT=$(FLOW_PROJECT)/flow/common/report_timing.tcl run
+
+congestion-$(1):
+	$$(call flow_make,$(1)) SDC_FILE=$(call flow_results,$(1))/1_2_yosys.sdc \
+		RUN_SCRIPT=$(FLOW_PROJECT)/flow/common/congestion.tcl RUN_LOG_NAME_STEM=3_place_congestion run
+
+cts-$(1): place-$(1)
+	$$(call flow_make,$(1)) SDC_FILE=$(call flow_results,$(1))/1_2_yosys.sdc cts
+
+# Congestion and timing are judged at global routing before detailed routing.
+grt-$(1): cts-$(1)
+	$$(call flow_make,$(1)) SDC_FILE=$(call flow_results,$(1))/1_2_yosys.sdc grt
+
+route-$(1): grt-$(1)
+	$$(call flow_make,$(1)) SDC_FILE=$(call flow_results,$(1))/1_2_yosys.sdc route
+
+# Filler cells, the final report and the GDS
+final-$(1): route-$(1)
+	$$(call flow_make,$(1)) SDC_FILE=$(call flow_results,$(1))/1_2_yosys.sdc finish
+
+# Views of the routed partition for the top, one session for each corner:
+# with both corners loaded the fast view gets the slow clock-to-output.
+abstract-$(1): final-$(1)
+	$$(MAKE) --no-print-directory $(call flow_views,$(1))/$(1).lef
+
+$(call flow_views,$(1))/$(1).lef: $(call flow_results,$(1))/6_final.odb
+	mkdir -p $$(@D)
+	$$(foreach corner,slow fast,$$(call flow_make,$(1)) SDC_FILE=$(call flow_results,$(1))/1_2_yosys.sdc \
+		VIEW_SOURCE=6_final VIEWS_DIR=$$(@D) CORNERS=$$(corner) RUN_LOG_NAME_STEM=6_views_$$(corner) \
+		RUN_SCRIPT=$(FLOW_PROJECT)/flow/common/write_views.tcl run &&) true
+	cp $(call flow_results,$(1))/6_final.gds $$(@D)/$(1).gds
+
+check-floorplan-$(1):
+	python3 $(FLOW_PROJECT)/scripts/check_floorplan.py $(1) --exe $(PNR_EXE) \
+		--db $(call flow_results,$(1))/3_place.odb
+
+clean-flow-$(1):
+	rm -rf $(call flow_root,$(1))
+endef
+
+$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))
+
+# The top places the partitions by their placed views.
+floorplan-adak_pme: abstract-pme_slice abstract-pme_hub
+
+# The floorplan check must fail on a layout that breaks every rule.
+.PHONY: test-check-floorplan
+test-check-floorplan:
+	@cd $(FLOW_PROJECT)/tests/cases/floorplan_bad && \
+	if python3 $(FLOW_PROJECT)/scripts/check_floorplan.py pme_slice --facts facts.json \
+		--config config.mk > $(FLOW_BUILD)/check_floorplan_bad.txt; then \
+		echo "floorplan check passed a bad layout"; exit 1; fi; \
+	cat $(FLOW_BUILD)/check_floorplan_bad.txt; \
+	test $$(grep -c '^FAIL' $(FLOW_BUILD)/check_floorplan_bad.txt) -eq 7
