@@ -13,8 +13,10 @@ flow_results    = $(call flow_root,$(1))/results/asap7/$(1)/base
 flow_views      = $(FLOW_BUILD)/$(1)/views
 
 # The netlist and SDC are copied in as the synthesis results; -o keeps the
-# flow from rerunning its own synthesis for them.
-flow_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# flow from rerunning its own synthesis for them. The stages of one level run in
+# order (-j 1), because the stock flow's rules race when make runs them in parallel,
+# while the two partitions may still run side by side.
+flow_make = $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(FLOW_PROJECT)/flow/$(1)/config.mk \
 	WORK_HOME=$(call flow_root,$(1)) \
 	FLOW_SDC=$(FLOW_SDC_$(1)) \
