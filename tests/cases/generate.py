@@ -362,6 +362,23 @@ def directed(case):
             case.idle(gap)
             case.config(words)
 
+    # The same behind a one-beat segment, which is the only beat in the hub's intake while it
+    # waits. The write changes the classes of the segment's first byte, so applied early it
+    # changes the segment's reports.
+    original = rules.class_map[0xFF]
+    for gap in range(4):
+        changed = original & ~((1 << (4 * pme.LANES)) - 1)
+        for lane in range(pme.LANES):
+            changed |= case.rng.randrange(15) << (4 * lane)
+        for words in ([read(pme.TARGET_REVISION)],
+                      [read(pme.TARGET_TABLE, slice_index=gap, lane=gap, half=1, word=gap, address=0)],
+                      [pme.header(pme.OP_CLASS_WRITE, address=0xFF, data=changed)]):
+            case.idle(300)
+            case.segment(0x1A0 + gap, bytes([0xFF]) + case.payload(gap))
+            case.idle(gap)
+            case.config(words)
+        case.config([pme.header(pme.OP_CLASS_WRITE, address=0xFF, data=original)])
+
 
 def random_traffic(case, segments=140):
     case.params.update(stall_percent=30, stall_max=6, ready_mode=READY_RANDOM, ready_percent=50)
