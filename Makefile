@@ -74,14 +74,21 @@ place: $(addprefix place-,$(LEVELS))
 views: $(addprefix abstract-,$(PARTITIONS))
 
 # SIGN-OFF
-# The partitions are signed off before the top, whose levels check reads their runs.
-signoff: $(addprefix signoff-,$(LEVELS))
+# The partitions are signed off before the top, whose levels check reads their runs. Every level
+# and every project check runs, so that one report shows all that failed. SIGNOFF_FLAGS takes
+# --record when the figures in runs/signoff.csv are to be renewed.
+SIGNOFF_FLAGS ?=
 
-signoff-adak_pme: $(addprefix signoff-,$(PARTITIONS))
+signoff:
+	@failed=""; \
+	$(MAKE) --no-print-directory -k $(addprefix signoff-,$(PARTITIONS)) || failed="partitions"; \
+	$(MAKE) --no-print-directory signoff-adak_pme || failed="$$failed adak_pme"; \
+	$(MAKE) --no-print-directory -k checks || failed="$$failed checks"; \
+	if [ -n "$$failed" ]; then echo "SIGN-OFF FAILED:$$failed"; exit 1; fi; echo "SIGN-OFF PASSED"
 
 $(addprefix signoff-,$(LEVELS)): signoff-%: final-%
 	$(MAKE) --no-print-directory $(BUILD)/$*/layout/final.def
-	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 signoff-adak_pme: views
 

@@ -42,3 +42,9 @@ set_input_delay {*}$core -max 667 $boundary_inputs
 set_input_delay {*}$core -min 0 $boundary_inputs
 set_output_delay {*}$core -max 667 [all_outputs]
 set_output_delay {*}$core -min 0 [all_outputs]
+
+# OUTPUT SLEW
+# Each output drives a channel wire and a partition pin at the top, which sees this block's pin
+# only through its timing view. Holding the slew at the port to 150 ps makes repair place a
+# driver near the port, so the top's first cell on that wire stays under its 320 ps limit.
+set_max_transition 150 [all_outputs]
