@@ -19,5 +19,6 @@ gui::set_display_controls "Misc/Instances/*" visible true
 set die [[ord::get_db_block] getDieArea]
 set area [list 0 0 [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]]
 set longer [expr { max([lindex $area 2], [lindex $area 3]) }]
-save_image -area $area -width [expr { int(1600 * [lindex $area 2] / $longer) }] $::env(PICTURE_PNG)
+set size [expr { [info exists ::env(PICTURE_SIZE)] ? $::env(PICTURE_SIZE) : 1600 }]
+save_image -area $area -width [expr { int($size * [lindex $area 2] / $longer) }] $::env(PICTURE_PNG)
 exit
