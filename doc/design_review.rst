@@ -65,7 +65,7 @@ plan already contain every fix.
      - medium
      - The flow's SDC leaves both free and times them against ``scan_clk``. Only the sign-off mode SDCs
        hold them.
-     - sign-off hold in ``shift`` at the fast corner, every level
+     - sign-off slack in ``shift`` at the fast corner, passed on both partitions (slice hold +8.4 ps)
    * - 8
      - A short ``core_rst_n`` pulse reopened ``in_ready`` before the hub had reset and cleared its context
        store, so mid-segment beats reached a hub in reset.
@@ -79,21 +79,24 @@ plan already contain every fix.
      - high
      - Top registers get leaf branches matched to the partitions' insertion, the ingress stage in H1
        included.
-     - flat skew script
+     - top's routed layout, flat skew about 33 ps from the views. The flat skew script's figure is not
+       yet entered.
    * - 10
      - M7 is vertical, so no top wire crosses the hub east to west. Reports from slices 0 and 1, and
        configuration for slices 2 and 3, had no path.
      - high
      - Reports of slices 0 and 1 pass through the hub as registered feedthrough, configuration reaches
        all slices through the hub, and other east-west wires use channels.
-     - top global route without overflow, floorplan check of pin sides
+     - top's routed layout with repeaters in S, no overflow and 0 router markers. Floorplan check of pin
+       sides.
    * - 11
      - Two columns of four 84 um SRAMs make the hub about 340 um tall, taller than two wide slices at 55%,
        so a channel would exceed 12 um or the slices would miss 55%.
      - high
      - Slices are tall, with their lanes in two rows. The hub's height matches two slices and H1, and
        outlines come from the trial's measured cell area.
-     - trial floorplans, utilization and channel widths at every level
+     - trial floorplans and five-lane layouts, channels at most 12 um. Utilization targets unmet and
+       open.
    * - 12
      - Comparing the first synthesis, which is A0, with the B0 estimate of 24,300 cells picks five lanes
        by construction, giving 60 SRAMs.
@@ -105,7 +108,7 @@ plan already contain every fix.
        them untapped and the tap rule fails.
      - medium
      - A script places taps in every row.
-     - sign-off early tap rule at every level, floorplan check
+     - sign-off early tap rule and the floorplan check, both passed on the placed layouts
    * - 14
      - The report FIFO is full. The merger's input buffer takes the last report of a session's segment
        from slice 0, which then counts as accepted, and slice 0 saves. The next segment runs in slice 2

@@ -227,9 +227,9 @@ Top
 ---
 
 The ingress stage and configuration unit sit in channels W and H1 next to the ingress pins, and the merger and
-report FIFO sit in E and H2 next to the report pins. A few handshakes pass between H1 and H2, such as the read
-echo and the read-written signal. No top layer crosses the hub east to west, so these run through channel S
-with a register at each end.
+report FIFO sit in E and H2 next to the report pins. No top layer crosses the hub east to west, so the wires
+between the west and east units, such as the read echo and the read-written signal, run through channel S
+from register to register (see Top floorplan).
 
 ``in_ready`` comes from its own flop placed at the pin, on its own clock branch (see Clocking). A second flop
 with the same input, on the normal branch, drives the acceptance logic inside H1, so the early flop feeds no
@@ -250,6 +250,11 @@ Partition boundaries
 Every partition port is a flop on both sides. Valid/ready transfers across a boundary use credits (segment
 intake, reports) or need no back-pressure (saves, jobs, configuration). The partition SDCs give each side 40%
 of the period (444 ps), which leaves 222 ps for the top's wire across a channel of at most 12 um.
+
+Partition outputs are held to 150 ps of slew in the partition SDCs. Without that limit the top saw 152
+boundary pins at up to 502 ps. They were hub outputs driven straight from a flop in the logic column through
+about 50 fF of internal wire to the edge pin. With the limit, each partition's own repair drives its port
+wires.
 
 Floorplan
 ---------
@@ -276,10 +281,11 @@ east-west top wire runs in a horizontal channel or through a partition as a regi
   at the southwest corner, and resets and test ports on the south edge.
 * In the hub the eight context SRAMs stand in two columns of four with their pins toward a central logic
   column 30 um wide. The hub has one port group per slice on the face toward that slice.
-* In a slice each lane's two table SRAMs face each other (one mirrored) with the loop logic between their
-  pin edges. The lanes stand in two rows and fill the columns from the far edge toward the hub. The segment
-  buffers and the class map take the last place, in the column next to the hub-facing edge, and a strip
-  along that edge holds the port registers and the job and report control. Five lanes take three columns.
+* A slice has six slots in three columns of two rows. Five hold a lane each and the last, in the column
+  next to the hub-facing edge, holds the two segment buffers and the class map. In each slot two 16.72 um
+  wide SRAMs face each other (one mirrored) across a 5.4 um gap that holds the lane's loop logic. A
+  10.9 um strip along the hub-facing edge holds the port registers and the job and report control. SRAMs
+  stacked in a column stand 0.54 um apart, so that the router can reach the lowest pins of the upper one.
 * Channels V1, V2, H1, H2 and S are each at most 12 um wide. The top also needs the W and E channels,
   12 um wide, which hold the ingress and report logic.
 * Rows shorter than 14 um beside a macro get no taps from the stock step, so a script places taps in every
@@ -301,14 +307,9 @@ the hub, and A0 near 49% and 52%. The derivation ran in this order.
 5. Die = W, the three columns, the two channels and E across, and two slices, H1 and S high.
 
 The first synthesis measured about a third of the logic that the planning estimate assumed, so both
-partitions are bound by their SRAMs and step 2 cannot be met. The slice's width is set by its table SRAMs
-in two rows and the hub's by its two SRAM columns and the logic column, and neither outline can shrink far
-enough to bring its cells to the target. The trial floorplans, drawn for four lanes, placed the slice at
-27.0% and the hub at 26.6% at A0, and projected 34.6% and 28.2% for B0 (run record *Trial floorplans with
-four lanes*). The B0 utilization targets of 55% and 54% are therefore unmet. We neither shrink macros nor
-add logic to reach them.
-
-The trial also settled two questions of the floorplan.
+partitions are bound by their SRAMs and step 2 cannot be met. The trial floorplans, drawn for four lanes,
+placed the slice at 27.0% and the hub at 26.6% at A0 (run record *Trial floorplans with four lanes*). The
+trial also settled two questions of the floorplan.
 
 * The hub's logic column needs 30 um. The eight banks' read and write buses run through it on M3 and M5,
   and global routing overflowed in 53% of the hub at 18 um and in 44% at 24 um. At 30 um every gcell kept
@@ -318,43 +319,83 @@ The trial also settled two questions of the floorplan.
   configuration unit's read report in H1 through the merger's arbiter into the report FIFO in H2.
   Registering the read report at the merger (see Top) removed that path.
 
-The slice's hub-facing edge carries 524 pins in about 176 um, and each long face of the hub about 1,250 in
-363 um. Both come to about 0.3 um per pin, spread over M4 and M6.
+The five-lane outlines follow from the macros. The slice's six slots give a die of 129.6 x 175.77 um with a
+core of 127.44 x 173.61 um. The hub's two SRAM columns and its logic column give its width, and its height is
+two slices plus H1 (2 x 175.77 + 11.88 = 363.42 um). The top is W, two slices, V1, the hub, V2, two slices
+and E across, and S and the hub high. These outlines, the pin positions and the channels are frozen at A0 for
+B0.
 
-The outlines are being redrawn for five lanes. The final figures are entered below from that run.
+B0's cell area is projected, since there is no B0 netlist yet. The slice's 1,882 um2 routed at A0 averages
+0.15 um2 per placed cell, so the B0 drop of about 2,800 cells brings it to about 2,300 um2. The hub's share
+of about 750 cells at the same average brings its 3,692 um2 to about 3,800 um2.
 
-.. list-table:: Outlines for five lanes, to be filled from the five-lane run (figures name their run)
+.. list-table:: Outlines for five lanes. Partition figures are from run record *Partitions with five lanes:
+   tree, routing and views*, top figures from the top's routed layout on those partitions' views.
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 34 22 22 22
 
    * - figure
      - slice
      - hub
      - top
-   * - cell area B0, trial synthesis
-     -
-     -
-     -
-   * - outline (width x height)
-     -
-     -
-     -
-   * - utilization A0, placed
-     -
-     -
-     -
-   * - utilization B0, placed
-     -
-     -
-     -
-   * - channel widths V1, V2, H1, H2, S, W, E
-     -
-     -
-     -
-   * - global route overflow
-     -
-     -
-     -
+   * - die (width x height, um)
+     - 129.6 x 175.77
+     - 65.61 x 363.42
+     - 372.81 x 375.3
+   * - die area (um2)
+     - 22,780
+     - 23,844
+     - 139,916
+   * - cell area A0, routed (um2)
+     - 1,882
+     - 3,692
+     - 3,253
+   * - cell area B0, projected (um2)
+     - about 2,300
+     - about 3,800
+     - n/a
+   * - utilization A0 routed / B0 projected
+     - 29.8% / 36.3%
+     - 31.6% / 33.0%
+     - n/a
+   * - utilization target, B0
+     - 55%, unmet
+     - 54%, unmet
+     - none
+   * - channel widths
+     - n/a
+     - n/a
+     - 12 um for W, V1, V2 and E, 11.88 um for S, H1 and H2
+   * - global route
+     - no edge short of tracks
+     - no edge short of tracks
+     - no edge short of tracks
+   * - router markers, final check
+     - 0
+     - 0
+     - 0
+
+Both utilization targets are unmet. The SRAMs set the outlines and the logic measured a third of the
+estimate, so no outline can shrink far enough. The floorplan check reports both as unmet, and they stay open.
+We neither shrink macros nor add logic to reach them.
+
+The slice's hub-facing edge carries 524 pins in about 176 um, and each long face of the hub about 1,250 in
+363 um. Both come to about 0.3 um per pin, spread over M4 and M6.
+
+Top floorplan
+~~~~~~~~~~~~~
+
+* The 120 wires between the west units (ingress and configuration) and the east units (merger and report
+  FIFO) each pass a fixed repeater placed in S below the hub. Without them the placer treated these wires
+  as if they crossed the hub, and the merger's registers for the read report landed in V1 with a 450 um
+  detour to the report FIFO.
+* The hub stands 0.168 um below the die's top edge when placed on track. That sliver is closed on M1 to M7,
+  so neither the estimates nor the router take wires over the hub through it.
+* The power straps in the channels stop 0.4 um short of the partitions, clear of the partitions' M6 pins.
+* The scan ports of slices 0 and 1 sit on the south edge below V1, and those of slices 2 and 3 below V2,
+  beside their slices. A scan port joined straight to a partition pin leaves little time for the wire
+  between them, and from ports under the slices ``scan_in[5]`` missed setup by 52.6 ps.
+* ``fab_clk``'s pin is on M4, because the router found no access point for it on M5.
 
 Clocking
 --------
@@ -365,11 +406,13 @@ and 100 ps of skew, flat across the hierarchy.
 * The trunk runs east along S, then up V1 and V2 to taps at their crossings with H1 and H2. Each slice's
   clock pin sits at the end of its hub-facing edge next to H1 or H2, so the four slice pins meet at two
   taps. The hub's clock pin is on its south edge, fed from S with added delay to match.
-* SRAM clock pins are taken off the macro tree and hung on the register tree, because the tree builder would
-  otherwise clock them on a separate, earlier branch.
+* SRAM clock pins stay on the clock net as sinks of the register tree, which clusters them with the
+  registers around them. Hanging them on the nearest register leaf after the tree put a lane table behind a
+  leaf buffer 100 um away, with 331 ps of wire delay at the slow corner, and left -134 ps of hold.
 * Top registers in the channels get leaf branches whose delay matches the partitions' insertion, the
   ingress stage in H1 included. None hangs straight off the trunk.
-* ``fab_clk`` has its own small tree in H2, next to its pin.
+* ``fab_clk`` has its own small tree in H2, next to its pin, with a delay chain at its root (see Clock trees
+  as built).
 
 .. list-table:: ``core_clk`` budget
    :header-rows: 1
@@ -410,6 +453,50 @@ against about 1,100 ps of setup room (1,111 + 490 - 400 - 35, less wire and dera
 
 The flat skew script measures top, hub and slice registers together, which sign-off does not do across the
 levels.
+
+Clock trees as built
+~~~~~~~~~~~~~~~~~~~~
+
+The trunk runs from the pin at the southwest corner east along S to a split below the hub. Two legs of equal
+length go up V1 and V2 to taps level with H1 and H2, and the hub's branch leaves at the split. Each side's
+top registers hang on leaf branches behind delay chains from its tap, lengthened until they land with the
+slices' registers. The configuration unit's three clock gates each get a branch of their own, because on a
+shared leaf their registers came 80 ps after the rest.
+
+The hub's tree uses SLVT buffers, about 150 cells. With LVT buffers its insertion was 256 to 269 ps, because
+the north banks stand 360 um from the south clock pin.
+
+``fab_clk``'s tree has a delay chain at its root. In ``shift`` mode ``scan_clk`` drives both trees, and its
+port budgets count from the mean arrival over all its registers, which the ``core_clk`` registers set.
+Without the chain the output of the ``fab_clk`` scan chain missed hold by 5.2 ps at the fast corner. The
+functional budgets of the report port follow ``fab_clk``'s own registers and do not move.
+
+.. list-table:: ``core_clk`` as built at the slow corner, from run record *Partitions with five lanes: tree,
+   routing and views* and the top's tree and routed layouts
+   :header-rows: 1
+   :widths: 60 40
+
+   * - point
+     - ps
+   * - slice clock pins
+     - about 234 to 257
+   * - hub clock pin
+     - about 223 to 237
+   * - slice tree, pin to registers and SRAMs
+     - 189 to 213
+   * - hub tree, pin to registers and SRAMs
+     - 213 to 233
+   * - ``in_ready`` flop
+     - about 436 to 459
+   * - all sinks, flat (estimate from the views)
+     - about 423 to 474
+   * - flat skew (estimate from the views)
+     - about 33
+
+The sinks landed earlier than budgeted, so the ``in_ready`` flop stays within its bound of 473 ps and
+within 100 ps of the latest sink. The flat figures add each partition's tree from its timing view to the
+top's pin arrivals. The flat skew script's measured figure comes from the sign-off runs and is not yet
+entered.
 
 Power
 -----
@@ -539,6 +626,19 @@ Our own scripts cover what sign-off does not measure.
 * The top's analysed power against the sum of the levels' power.
 * An empty pin-position diff between the A0 and B0 partitions.
 
+Sign-off also grades the bench by mutants, 30 drawn over all modules of a level and 20 in control logic,
+of which 26 and 14 must be caught. The top and the slice meet both bars. The hub, run in the top's bench,
+catches 16 of the 20 control mutants but only 24 of the 30, so its bar stays open (run record *Mutant
+survivors*). We applied each survivor to a copy of the RTL and ran every bench run on it, and on an unmodified
+copy we counted every cycle in which the mutated value would differ where it is used. None ever does under
+traffic the ports can bring. The survivors include the following kinds.
+
+* Mutants of context bits that A0 reserves (a repeat counter field and the flags). A0 saves them as 0 and
+  the slice never loads them.
+* Register enables whose value is used only in cycles when the loaded and the held value are equal.
+* A bank write enable stuck on. The extra write only touches a row that the same session's next job saves
+  over before the row is read again.
+
 Protocol model
 ~~~~~~~~~~~~~~
 
@@ -589,8 +689,9 @@ The model leaves out the following.
 * The delays of ``rpt_written`` and of the credits. All slices see one copy of ``rpt_written`` that lags
   by at most one report, and credits return at once.
 
-A second model follows the hub's in-flight table cycle by cycle, with its stalls and bypasses. It is not yet
-part of ``make model``, and its results are not entered here.
+A second model follows the hub's in-flight table cycle by cycle, with its stalls and bypasses. ``make model``
+runs it in three configurations and with six broken variants that must fail. Its state counts are not
+entered here.
 
 Main sizes and margins
 ----------------------
@@ -614,11 +715,11 @@ Main sizes and margins
    * - throughput, random sessions
      - 3.97 bytes per cycle
      - 3.8
-   * - ``core_clk`` insertion, latest sink
-     - 560 ps
+   * - ``core_clk`` insertion, latest sink, as built (estimate)
+     - about 474 ps
      - 595
-   * - ``core_clk`` skew, ``in_ready`` flop to latest sink
-     - 95 ps
+   * - ``core_clk`` skew, flat, as built (estimate)
+     - about 33 ps
      - 100
    * - ``in_ready`` at its pin, with derate
      - 565 ps
@@ -635,9 +736,6 @@ Main sizes and margins
    * - channel width, V1, V2, H1, H2, S, W and E
      - 12 um
      - 12 um
-   * - utilization A0, slice and hub, four-lane trial
-     - 27.0% and 26.6%
-     -
-   * - utilization B0, slice and hub
-     - unmet, SRAM-bound
+   * - utilization B0, slice and hub, projected
+     - 36.3% and 33.0%, unmet
      - 55% and 54%
