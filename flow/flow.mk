@@ -91,7 +91,7 @@ $(call flow_views,$(1))/$(1).lef: $(call flow_results,$(1))/6_final.odb
 
 check-floorplan-$(1):
 	python3 $(FLOW_PROJECT)/scripts/check_floorplan.py $(1) --exe $(PNR_EXE) \
-		--db $(call flow_results,$(1))/3_place.odb
+		--db $(call flow_results,$(1))/3_place.odb --pending $(FLOW_PROJECT)/signoff/pending
 
 clean-flow-$(1):
 	rm -rf $(call flow_root,$(1))

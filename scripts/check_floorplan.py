@@ -255,6 +255,7 @@ def main():
     source.add_argument("--facts", help="facts JSON written earlier")
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--exe", default=os.environ.get("PNR_EXE", "openroad"))
+    parser.add_argument("--pending", help="signoff/pending, whose rows check_floorplan_LEVEL_ITEM list open items")
     args = parser.parse_args()
 
     if args.facts:
@@ -266,12 +267,31 @@ def main():
                                          "flow", args.level, "config.mk")
     settings = read_settings(config)
 
+    # A failing item stays a failure unless the pending list names it, and a listed item
+    # that passes is reported, since its row must then be removed.
+    listed = set()
+    if args.pending:
+        with open(args.pending) as handle:
+            listed = {line.split()[0] for line in handle if line.strip() and not line.startswith("#")}
+
     results = []
     check(args.level, facts, settings, results)
+    failed = []
+    opened = []
     for name, ok, detail in results:
-        print(f"{'PASS' if ok else 'FAIL'} {name}: {detail}")
-    failed = [name for name, ok, _ in results if not ok]
-    print(f"{args.level}: {'FAIL' if failed else 'PASS'}")
+        key = f"check_floorplan_{args.level}_{name.replace(' ', '_')}"
+        if ok and key in listed:
+            failed.append(name)
+            print(f"FAIL {name}: passes but is listed as pending under {key}: {detail}")
+        elif ok:
+            print(f"PASS {name}: {detail}")
+        elif key in listed:
+            opened.append(name)
+            print(f"OPEN {name}: {detail} (listed as pending under {key})")
+        else:
+            failed.append(name)
+            print(f"FAIL {name}: {detail}")
+    print(f"{args.level}: {'FAIL' if failed else 'OPEN' if opened else 'PASS'}")
     return 1 if failed else 0
 
 

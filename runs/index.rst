@@ -1,0 +1,140 @@
+Runs
+====
+
+One row for each run that decided something. Timing is at the slow corner (SS 0.63 V
+100 C) for setup and at the fast corner for hold, from the flow's own extraction unless the
+row names sign-off. Area is the die. Each run has a record in this folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - synth
+     - all
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - First synthesis and the choice of LANES
+   * - trial
+     - ``pme_slice``
+     - placed, four lanes
+     - 0
+     - 0
+     - -11.2 (ideal clock)
+     - 5 edges over adjusted capacity
+     - n/a
+     - 19,438
+     - Trial floorplans with four lanes
+   * - trial
+     - ``pme_hub``
+     - placed, 30 um column
+     - 0
+     - 0
+     - -6.2 (ideal clock)
+     - none
+     - n/a
+     - 23,844
+     - Trial floorplans with four lanes
+   * - trial
+     - ``adak_pme``
+     - placed
+     - -402
+     - -545,774
+     - +0.3 (ideal clock)
+     - congestion on 28 nets
+     - n/a
+     - 125,650
+     - Trial floorplans with four lanes
+   * - 5b
+     - ``pme_slice``
+     - clock tree, SRAM clocks on register leaves
+     - -6.6
+     - -19.1
+     - -134.4
+     - n/a
+     - n/a
+     - 22,780
+     - Partitions with five lanes: tree, routing and views
+   * - 5e
+     - ``pme_slice``
+     - routed, GDS, views
+     - +111.6
+     - 0
+     - +8.3
+     - 0 edges short
+     - 0
+     - 22,780
+     - Partitions with five lanes: tree, routing and views
+   * - 5h
+     - ``pme_hub``
+     - detailed route
+     - -27.9 (global route)
+     - -6,759
+     - +10
+     - 0 edges short
+     - 230
+     - 23,844
+     - Partitions with five lanes: tree, routing and views
+   * - 5i
+     - ``pme_hub``
+     - routed, GDS, views
+     - +10.7
+     - 0
+     - +7.8
+     - 0 edges short
+     - 0
+     - 23,844
+     - Partitions with five lanes: tree, routing and views
+   * - 5k
+     - ``adak_pme``
+     - placed
+     - -223.9
+     - -3,518
+     - +3.3 (ideal clock)
+     - 2 edges over adjusted capacity
+     - n/a
+     - 139,916
+     - Top level: trunk, channels and routing
+   * - 5q
+     - ``adak_pme``
+     - detailed route
+     - n/a
+     - n/a
+     - n/a
+     - 0 edges short
+     - 536
+     - 139,916
+     - Top level: trunk, channels and routing
+   * - 5r
+     - ``adak_pme``
+     - routed, GDS
+     - +31.1
+     - 0
+     - -5.2 (shift)
+     - 0 edges short
+     - 1
+     - 139,916
+     - Top level: trunk, channels and routing
+   * - top_final
+     - ``adak_pme``
+     - routed, GDS
+     - +3.5
+     - 0
+     - met
+     - 0 edges short
+     - 0 (152 slew misses)
+     - 139,916
+     - Top level: trunk, channels and routing
