@@ -21,3 +21,7 @@ export PLACE_DENSITY = 0.62
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30 \
   -buf_list "BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL \
   BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx2_ASAP7_75t_SL"
+
+# GLOBAL ROUTING
+# Set at global routing only, so that placement keeps the stock estimate.
+export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/fastroute.tcl
