@@ -101,6 +101,15 @@ module hub_context (
     end
   end
 
-  assign read_data = bank_read_data[return_bank];
+  // The floorplan stands banks 0, 1, 4 and 5 in the south half and 2, 3, 6 and 7 in the
+  // north half (bank bit 1). Each half is chosen on kept wires of its own, so that only one
+  // word per half crosses the middle of the logic column: read as one choice of eight, all
+  // four far banks' words crossed it, and global routing fell 48 tracks short there.
+  (* keep *) logic [127:0] south_read_data;
+  (* keep *) logic [127:0] north_read_data;
+
+  assign south_read_data = bank_read_data[{return_bank[2], 1'b0, return_bank[0]}];
+  assign north_read_data = bank_read_data[{return_bank[2], 1'b1, return_bank[0]}];
+  assign read_data       = return_bank[1] ? north_read_data : south_read_data;
 
 endmodule
