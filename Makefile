@@ -231,18 +231,24 @@ check-cases:
 			--work $(CHECKS)/cases/$(case)/sim $(CHECKS)/cases/$(case)/chains.v,\
 			$(CHECKS)/cases/$(case).log,1 of 3 chains broken) &&) true
 
-# PICTURE
-# The README's picture of the routed top, partitions drawn as their abstracts. It is committed
-# as doc/images/layout.png after a run of this rule.
+# PICTURES
+# The layout picture of each routed level; the top draws its partitions as their abstracts.
+# The top's is committed as doc/images/layout.png for the README, and each level's under runs/,
+# after a run of these rules.
 kit_lefs := $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
 	asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef fakeram_256x64.lef fakeram7_256x32.lef)
+picture_lefs = $(kit_lefs) $(if $(filter adak_pme,$(1)),$(partition_lefs))
 
-picture: $(BUILD)/adak_pme/layout/final.def
+.PHONY: picture pictures $(addprefix picture-,$(LEVELS))
+picture: picture-adak_pme
+pictures: $(addprefix picture-,$(LEVELS))
+
+$(addprefix picture-,$(LEVELS)): picture-%: $(BUILD)/%/layout/final.def
 	mkdir -p $(BUILD)/pictures
-	PICTURE_LEFS="$(kit_lefs) $(partition_lefs)" PICTURE_KIND=route PICTURE_SIZE=640 \
-		PICTURE_DEF=$(BUILD)/adak_pme/layout/final.def PICTURE_PNG=$(BUILD)/pictures/adak_pme.png \
-		QT_QPA_PLATFORM=offscreen openroad -gui -no_init flow/common/picture.tcl > $(BUILD)/pictures/adak_pme.log 2>&1 \
-		|| { tail -20 $(BUILD)/pictures/adak_pme.log; exit 1; }
+	PICTURE_LEFS="$(call picture_lefs,$*)" PICTURE_KIND=route PICTURE_SIZE=640 \
+		PICTURE_DEF=$(BUILD)/$*/layout/final.def PICTURE_PNG=$(BUILD)/pictures/$*.png \
+		QT_QPA_PLATFORM=offscreen openroad -gui -no_init flow/common/picture.tcl > $(BUILD)/pictures/$*.log 2>&1 \
+		|| { tail -20 $(BUILD)/pictures/$*.log; exit 1; }
 
 # CI
 # The design, bench and mutant checks, the CI level through global placement and its floorplan check,
