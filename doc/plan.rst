@@ -5,7 +5,7 @@ ADAK-PME is a session-aware multi-pattern scanner for the 100 Gb/s inspection pa
 come in on a 64-bit stream, each is written into a free segment buffer in one of four slices, its session's
 context is restored, the slice scans it one byte per cycle through ``LANES`` DFA lanes, and the context is
 saved. Matches are merged into one report stream on ``fab_clk``. What is seen at the ports and registers is
-given in the interface specification. These notes cover how we build it in ASAP7 at 900 MHz, and derive the
+given in the interface specification. These notes cover how it is built in ASAP7 at 900 MHz, and derive the
 sizes and margins that the floorplan, clocking and power plans rest on.
 
 Levels and units
@@ -42,11 +42,11 @@ Levels and units
 
 Both partitions are hardened and placed as macros in the top, with sign-off configurations
 ``signoff/adak_pme.toml``, ``signoff/pme_hub.toml`` and ``signoff/pme_slice.toml``. The cell counts are
-estimates. The B0 drop adds 2,800 cells to each slice and 1,200 to hub and top together, which we split as
+estimates. The B0 drop adds 2,800 cells to each slice and 1,200 to hub and top together, split here as
 750 in the hub and 450 in the top so that the A0 utilizations would come out at the required 49% and 52%
 (see Outlines).
 
-``LANES`` was set once, from the first synthesis, which is A0. We synthesized the slice with 3, 4 and 5
+``LANES`` was set once, from the first synthesis, which is A0. The slice was synthesized with 3, 4 and 5
 lanes and kept the count nearest the A0 estimate of 21,500 cells. ``LANES`` is 5. Each slice then holds ten
 256x128 table SRAMs (``fakeram_256x128``), two 256x64 segment buffers (``fakeram_256x64``) and one 256x32
 class map (``fakeram7_256x32``), 13 in all, and the design holds 60.
@@ -377,7 +377,7 @@ of about 750 cells at the same average brings its 3,692 um2 to about 3,800 um2.
 
 Both utilization targets are unmet. The SRAMs set the outlines and the logic measured a third of the
 estimate, so no outline can shrink far enough. The floorplan check reports both as unmet, and they stay open.
-We neither shrink macros nor add logic to reach them.
+Macros are neither shrunk nor logic added to reach them.
 
 The slice's hub-facing edge carries 524 pins in about 176 um, and each long face of the hub about 1,250 in
 363 um. Both come to about 0.3 um per pin, spread over M4 and M6.
@@ -443,7 +443,7 @@ derate on clock and data, the flop's insertion L must satisfy 1.05 x (L + 68 + 5
 SLVT scan flop of drive 4 driving the pin's 4 fF and about 2 fF of wire at SS, and 5 ps the wire. That gives
 L <= 473 ps. At the matched 560 ps the path would miss by about 90 ps, and no data repair can help a path
 that is already one flop and a wire. The flat skew sets the floor, since the latest sinks land at 560 ps, so
-L >= 460 ps. We build the branch to 465 ps. The setup path into this flop then loses up to 95 ps, leaving
+L >= 460 ps. The branch is built to 465 ps. The setup path into this flop then loses up to 95 ps, leaving
 about 980 ps for the small ready logic in H1.
 
 Input hold at the ingress needs the same care. The input budget allows data to change right at the port
@@ -533,7 +533,7 @@ own power and the five partitions'.
 Scan and clock gating
 ---------------------
 
-We use full scan on ``SDFHx1`` flops. Each partition has four chains and declares ``scan_in[3:0]``,
+Scan is full, on ``SDFHx1`` flops. Each partition has four chains and declares ``scan_in[3:0]``,
 ``scan_out[3:0]``, ``scan_en`` and ``test_mode`` in its RTL. The top has two ``core_clk`` chains and one
 chain of ``fab_clk`` flops, so no chain mixes clocks, and all 23 chains reach top ports. Chains are stitched
 by location after the first global placement and balanced within each level. No chain ends on a
@@ -563,7 +563,7 @@ full.
 Only the oldest segment of a session can run, so bursts of one session are slower. In a four-segment burst
 the k-th segment waits for k - 1 scans. A buffer is then held on average for 64 + 8 + 2.5 x 521 cycles, about
 1,370, and eight buffers carry at most 8 x 512 / 1,370 = 3.0 bytes per cycle. Segments waiting in the same
-slice as a ready one take some of that, so we expect about 2.9, and the burst run records its figure.
+slice as a ready one take some of that, so about 2.9 is expected, and the burst run records its figure.
 
 Report egress takes one report per ``fab_clk`` cycle, 0.69 per ``core_clk`` cycle. The workload's tables
 match less than once per 64 bytes, about 0.06 reports per cycle at 3.97 bytes per cycle, so egress does
@@ -614,7 +614,7 @@ is written from the specification, independently of the RTL.
 The RTL carries assertions for the hand-off (resume within 10 cycles of the last byte, no session in two
 slices) and for the fence, which the runs above exercise.
 
-Our own scripts cover what sign-off does not measure.
+The project's own scripts cover what sign-off does not measure.
 
 * Scan shift simulation through every chain at the top.
 * A short four-state simulation in which no control output is unknown after reset.
@@ -629,8 +629,8 @@ Our own scripts cover what sign-off does not measure.
 Sign-off also grades the bench by mutants, 30 drawn over all modules of a level and 20 in control logic,
 of which 26 and 14 must be caught. The top and the slice meet both bars. The hub, run in the top's bench,
 catches 16 of the 20 control mutants but only 24 of the 30, so its bar stays open (run record *Mutant
-survivors*). We applied each survivor to a copy of the RTL and ran every bench run on it, and on an unmodified
-copy we counted every cycle in which the mutated value would differ where it is used. None ever does under
+survivors*). Each survivor was applied to a copy of the RTL and every bench run was run on it, and an unmodified
+copy counted every cycle in which the mutated value would differ where it is used. None ever does under
 traffic the ports can bring. The survivors include the following kinds.
 
 * Mutants of context bits that A0 reserves (a repeat counter field and the flags). A0 saves them as 0 and

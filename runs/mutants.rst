@@ -6,8 +6,8 @@ needs 26 and 14 of them caught by the bench. The top level (run in
 ``build/signoff_fn``) and the slice (run 5 layout) met both bars. The hub, tested where it
 stands in the top's bench, caught 23 of the 30 and 16 of the 20.
 
-We applied each survivor to a copy of the RTL and ran all twelve runs on it. We also built
-an unmodified copy with counters that record every cycle in which the mutated value would
+Each survivor was applied to a copy of the RTL and all twelve runs were run on it. An
+unmodified copy was also built with counters that record every cycle in which the mutated value would
 differ where it is used. One survivor could be exposed and is now caught. The others never
 differ where they are used under any traffic the ports can bring, and the reasons are below.
 The design and the draw were left as they are, so the hub stays at 24 of 30 and is listed as

@@ -53,8 +53,8 @@ Without the W and E channels the report merger and FIFO spread along V2 and S. P
 was -1,162 ps with about 8,000 congested gcells. With W and E at 12 um the worst
 register-to-register path was -155 ps and about 1,300 gcells stayed congested. That path ran
 from the configuration unit's read-report valid in H1 through the merger's arbiter into the
-report FIFO's write in H2, about 25 logic levels and two wires of about 250 ps. We now
-register the read report and the read header at the merger (commit 4dd140f), which leaves
+report FIFO's write in H2, about 25 logic levels and two wires of about 250 ps. The merger now
+registers the read report and the read header (commit 4dd140f), which leaves
 only a flop-to-flop wire across the die.
 
 The worst path at every level was ``scan_en`` into the SE pins, timed as a 667 ps

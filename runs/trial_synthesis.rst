@@ -1,7 +1,7 @@
 First synthesis and the choice of LANES
 =======================================
 
-We synthesized every level at the slow corner (LVT first, SLVT allowed, registers kept by
+Every level was synthesized at the slow corner (LVT first, SLVT allowed, registers kept by
 name, 1111 ps) before scan insertion, the clock tree or repair, and counted cells. The slice
 was run with ``LANES`` at 3, 4 and 5.
 
