@@ -78,13 +78,14 @@ final-$(1): route-$(1)
 	$$(call flow_make,$(1)) SDC_FILE=$(call flow_results,$(1))/1_2_yosys.sdc finish
 
 # Views of the routed partition for the top, one session for each corner:
-# with both corners loaded the fast view gets the slow clock-to-output.
+# with several corners loaded the fast view gets the slow clock-to-output.
+# Slow and fast time the top; sign-off reads the top's power at the typical one.
 abstract-$(1): final-$(1)
 	$$(MAKE) --no-print-directory $(call flow_views,$(1))/$(1).lef
 
 $(call flow_views,$(1))/$(1).lef: $(call flow_results,$(1))/6_final.odb
 	mkdir -p $$(@D)
-	$$(foreach corner,slow fast,$$(call flow_make,$(1)) SDC_FILE=$(call flow_results,$(1))/1_2_yosys.sdc \
+	$$(foreach corner,slow fast typical,$$(call flow_make,$(1)) SDC_FILE=$(call flow_results,$(1))/1_2_yosys.sdc \
 		VIEW_SOURCE=6_final VIEWS_DIR=$$(@D) CORNERS=$$(corner) RUN_LOG_NAME_STEM=6_views_$$(corner) \
 		RUN_SCRIPT=$(FLOW_PROJECT)/flow/common/write_views.tcl run &&) true
 	cp $(call flow_results,$(1))/6_final.gds $$(@D)/$(1).gds

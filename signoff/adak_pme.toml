@@ -18,13 +18,13 @@ sdc = ["constraints/adak_pme.shift.sdc"]
 name = "pme_slice"
 lef = "build/pme_slice/views/pme_slice.lef"
 gds = "build/pme_slice/flow/results/asap7/pme_slice/base/6_final.gds"
-lib = { slow = "build/pme_slice/views/pme_slice_slow.lib", fast = "build/pme_slice/views/pme_slice_fast.lib" }
+lib = { slow = "build/pme_slice/views/pme_slice_slow.lib", fast = "build/pme_slice/views/pme_slice_fast.lib", typical = "build/pme_slice/views/pme_slice_typical.lib" }
 
 [[macro]]
 name = "pme_hub"
 lef = "build/pme_hub/views/pme_hub.lef"
 gds = "build/pme_hub/flow/results/asap7/pme_hub/base/6_final.gds"
-lib = { slow = "build/pme_hub/views/pme_hub_slow.lib", fast = "build/pme_hub/views/pme_hub_fast.lib" }
+lib = { slow = "build/pme_hub/views/pme_hub_slow.lib", fast = "build/pme_hub/views/pme_hub_fast.lib", typical = "build/pme_hub/views/pme_hub_typical.lib" }
 
 [[macro]]
 name = "fakeram_256x128"
