@@ -231,6 +231,26 @@ check-cases:
 			--work $(CHECKS)/cases/$(case)/sim $(CHECKS)/cases/$(case)/chains.v,\
 			$(CHECKS)/cases/$(case).log,1 of 3 chains broken) &&) true
 
+# HAND-OFF VIEWS
+# Each routed level's views for chip integration in build/handoff/NAME: GDS, DEF, netlist,
+# the flow's SPEF, the sign-off SDCs by mode with the core SDC that they read, and for a
+# partition its LEF and its Liberty at the slow, fast and typical corners.
+.PHONY: handoff $(addprefix handoff-,$(LEVELS))
+handoff: $(addprefix handoff-,$(LEVELS))
+
+$(addprefix handoff-,$(PARTITIONS)): handoff-%: abstract-%
+$(addprefix handoff-,$(LEVELS)): handoff-%: final-%
+	$(MAKE) --no-print-directory $(BUILD)/$*/layout/final.def
+	rm -rf $(BUILD)/handoff/$*
+	mkdir -p $(BUILD)/handoff/$*
+	cp $(call layout_results,$*)/6_final.gds $(BUILD)/handoff/$*/$*.gds
+	cp $(call layout_results,$*)/6_final.spef $(BUILD)/handoff/$*/$*.spef
+	cp $(BUILD)/$*/layout/final.def $(BUILD)/handoff/$*/$*.def
+	cp $(BUILD)/$*/layout/final.v $(BUILD)/handoff/$*/$*.v
+	cp constraints/$*.core.sdc constraints/$*.func.sdc constraints/$*.shift.sdc $(BUILD)/handoff/$*/
+	$(if $(filter $*,$(PARTITIONS)),cp $(BUILD)/$*/views/$*.lef $(BUILD)/$*/views/$*_*.lib $(BUILD)/handoff/$*/)
+	ls -l $(BUILD)/handoff/$*
+
 # PICTURES
 # The layout picture of each routed level; the top draws its partitions as their abstracts.
 # The top's is committed as doc/images/layout.png for the README, and each level's under runs/,
