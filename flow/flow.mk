@@ -32,18 +32,35 @@ report_stage_cts   = 4_cts
 report_stage_grt   = 5_1_grt
 report_stage_final = 6_final
 
+# Paths in a stamp count from the project, so that a stamp holds in any checkout.
+flow_relative = $(patsubst $(FLOW_PROJECT)/%,%,$(abspath $(1)))
+
+# The top's layout reads its partitions' views.
+flow_view_targets_adak_pme = abstract-pme_slice abstract-pme_hub
+flow_view_files_adak_pme = $(foreach part,pme_slice pme_hub,$(call flow_views,$(part))/$(part).lef \
+	$(call flow_views,$(part))/$(part)_slow.lib $(call flow_views,$(part))/$(part)_fast.lib)
+
 define flow_level
 FLOW_SDC_$(1) ?= $(FLOW_PROJECT)/constraints/$(1).flow.sdc
 FLOW_NETLIST_$(1) ?= $(FLOW_BUILD)/$(1)/synth/$(1).v
 
-$(call flow_results,$(1))/1_2_yosys.v: $$(FLOW_NETLIST_$(1))
+# The flow's inputs by content: netlist, SDCs, the level's and the common settings and
+# scripts, and for the top its partitions' views. The stamp changes only with their content,
+# and then the level's layout starts again from the floorplan.
+$(FLOW_BUILD)/$(1)/flow_inputs: $$(FLOW_NETLIST_$(1)) $(flow_view_targets_$(1)) FORCE
+	$$(call stamp,$$(call flow_relative,$$(FLOW_NETLIST_$(1)) $$(FLOW_SDC_$(1)) \
+		$(FLOW_PROJECT)/constraints/$(1).core.sdc \
+		$$(sort $$(wildcard $(FLOW_PROJECT)/flow/$(1)/* $(FLOW_PROJECT)/flow/common/*)) \
+		$$(wildcard $(flow_view_files_$(1)))),$(FLOW_DONT_USE) $(FLOW_CORES))
+
+$(call flow_results,$(1))/1_2_yosys.v: $(FLOW_BUILD)/$(1)/flow_inputs
 	mkdir -p $$(@D)
-	cp $$< $$@
+	cp $$(FLOW_NETLIST_$(1)) $$@
 
 # The SDC is sourced from its own folder, where the files it sources lie.
-$(call flow_results,$(1))/1_2_yosys.sdc: $$(FLOW_SDC_$(1))
+$(call flow_results,$(1))/1_2_yosys.sdc: $(FLOW_BUILD)/$(1)/flow_inputs
 	mkdir -p $$(@D)
-	echo 'source $$<' > $$@
+	echo 'source $$(FLOW_SDC_$(1))' > $$@
 
 .PHONY: floorplan-$(1) place-$(1) report-place-$(1) report-cts-$(1) report-grt-$(1) report-final-$(1) congestion-$(1) abstract-$(1) cts-$(1)
 .PHONY: grt-$(1) route-$(1) final-$(1) check-floorplan-$(1) clean-flow-$(1)
