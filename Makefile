@@ -170,7 +170,7 @@ flat_env = FLAT_TOP=adak_pme FLAT_SDC=constraints/adak_pme.func.sdc \
 	$(foreach slice,0 1 2 3,u_slice$(slice)=$(call final_spef,pme_slice,$(1)))"
 
 .PHONY: checks check-reset check-reset-netlist check-slvt check-channels check-flat-timing \
-	check-clock-skew check-scan check-cases
+	check-clock-skew check-scan check-power check-cases
 
 check-reset:
 	SIM='$(CHECK_SIM)' python3 scripts/reset_xcheck.py --work $(CHECKS)/reset_xcheck/rtl \
@@ -197,7 +197,11 @@ check-scan:
 	SIM='$(CHECK_SIM_NETLIST)' python3 scripts/scan_shift.py --top adak_pme --work $(CHECKS)/scan_shift/adak_pme \
 		$(addprefix --model ,$(sram_models)) $(foreach level,$(LEVELS),$(call stitched_netlist,$(level)))
 
-checks: check-reset check-reset-netlist check-slvt check-channels check-flat-timing check-clock-skew check-scan
+check-power:
+	python3 scripts/power_sum.py signoff/adak_pme.toml $(BUILD)/signoff/adak_pme/report.json $(call final_def,adak_pme) \
+		$(foreach part,$(PARTITIONS),$(part)=$(BUILD)/signoff/$(part)/report.json)
+
+checks: check-reset check-reset-netlist check-slvt check-channels check-flat-timing check-clock-skew check-scan check-power
 
 # BAD INPUTS
 # Every check is shown failing once. $(1) command, $(2) log, $(3) text that its FAIL line must hold.
@@ -208,6 +212,9 @@ tiny_flat = FLAT_TOP=tiny_top FLAT_SDC=$(CHECK_CASES)/flat_timing/tiny_top.sdc \
 patched = rm -rf $(2) && mkdir -p $(2) && cp -r $(1) $(2)/ && patch -s -p1 -d $(2) < $(3)
 
 check-cases:
+	$(call expect_fail,python3 scripts/power_sum.py $(CHECK_CASES)/power_sum/top.toml $(CHECK_CASES)/power_sum/top_report.json \
+		$(CHECK_CASES)/power_sum/top.def pme_slice=$(CHECK_CASES)/power_sum/slice_report.json \
+		pme_hub=$(CHECK_CASES)/power_sum/hub_report.json,$(CHECKS)/cases/power_sum.log,pme_hub is given 0.0 mW)
 	$(foreach case,no_ready_reset no_walk_state_reset,\
 		$(call patched,rtl,$(CHECKS)/cases/$(case),$(CHECK_CASES)/reset_xcheck/$(case).patch) && \
 		$(call expect_fail,SIM='$(CHECK_SIM)' python3 scripts/reset_xcheck.py --work $(CHECKS)/cases/$(case)/sim \
@@ -271,16 +278,17 @@ $(addprefix picture-,$(LEVELS)): picture-%: $(BUILD)/%/layout/final.def
 		|| { tail -20 $(BUILD)/pictures/$*.log; exit 1; }
 
 # CI
-# The design, bench and mutant checks, the CI level through global placement and its floorplan check,
-# the placed netlist proved equal to the RTL, and every level's constraints before routing.
+# The design, bench, coverage and mutant checks, the CI level through global placement and its
+# floorplan check, the project's checks each on its bad input, the placed netlist proved equal to
+# the RTL, and every level's constraints before routing.
 $(eval $(call equivalence,$(CI_LEVEL),placed,$(call placed_netlist,$(CI_LEVEL))))
 
 # Every step runs, so that one report shows all that failed, and the target then fails.
 ci_steps := signoff-ci place-$(CI_LEVEL) check-placed-$(CI_LEVEL) test-check-placed check-floorplan-$(CI_LEVEL) \
-	$(BUILD)/$(CI_LEVEL)/equivalence/placed.pass early
+	test-check-floorplan check-cases $(BUILD)/$(CI_LEVEL)/equivalence/placed.pass early
 
 signoff-ci:
-	$(SIGNOFF) run signoff/adak_pme.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff_ci
+	$(SIGNOFF) run signoff/adak_pme.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff_ci
 
 ci:
 	@failed=""; for step in $(ci_steps); do \
