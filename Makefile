@@ -4,6 +4,8 @@ PARTITIONS := pme_slice pme_hub
 CI_LEVEL := pme_slice
 SIGNOFF := signoff
 SIGNOFF_CORES := 4
+# The top runs alone, after both partitions, and its DRC sample of about 280 windows takes most of it.
+SIGNOFF_CORES_adak_pme := 10
 
 .DEFAULT_GOAL := all
 .DELETE_ON_ERROR:
@@ -88,7 +90,7 @@ signoff:
 
 $(addprefix signoff-,$(LEVELS)): signoff-%: final-%
 	$(MAKE) --no-print-directory $(BUILD)/$*/layout/final.def
-	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run signoff/$*.toml -j $(or $(SIGNOFF_CORES_$*),$(SIGNOFF_CORES)) $(SIGNOFF_FLAGS)
 
 signoff-adak_pme: views
 
