@@ -138,8 +138,10 @@ plan already contain every fix.
        drops far more.
      - high
      - The top's IR analysis is given each partition's total power from the partition runs, and a script
-       checks that the analysed total equals the sum.
-     - top static IR at sign-off, power sum script
+       checks that the analysed total equals the sum. With that load the top's grid needed M8 straps at
+       twice the M9 density.
+     - top static IR at sign-off, ``make check-power``, run record *Top IR drop with the partitions'
+       power*
    * - 18
      - ``core_rst_n`` alone is asserted after beat 20 of a 64-beat segment. After the walk the first beat
        taken has ``in_start`` low, and it would be scanned from a zero context at offset 0. The tail of a

@@ -325,12 +325,12 @@ two slices plus H1 (2 x 175.77 + 11.88 = 363.42 um). The top is W, two slices, V
 and E across, and S and the hub high. These outlines, the pin positions and the channels are frozen at A0 for
 B0.
 
-B0's cell area is projected, since there is no B0 netlist yet. The slice's 1,882 um2 routed at A0 averages
-0.15 um2 per placed cell, so the B0 drop of about 2,800 cells brings it to about 2,300 um2. The hub's share
-of about 750 cells at the same average brings its 3,692 um2 to about 3,800 um2.
+B0's cell area is projected, since there is no B0 netlist yet. The slice's 1,896 um2 routed at A0 averages
+0.145 um2 per placed cell, so the B0 drop of about 2,800 cells brings it to about 2,300 um2. The hub's share
+of about 750 cells at its own average (0.144 um2) brings its 3,623 um2 to about 3,730 um2.
 
-.. list-table:: Outlines for five lanes. Partition figures are from run record *Partitions with five lanes:
-   tree, routing and views*, top figures from the top's routed layout on those partitions' views.
+.. list-table:: Outlines for five lanes. Figures are from the sign-off reports of run *release* (run record
+   *Release sign-off*).
    :header-rows: 1
    :widths: 34 22 22 22
 
@@ -346,17 +346,21 @@ of about 750 cells at the same average brings its 3,692 um2 to about 3,800 um2.
      - 22,780
      - 23,844
      - 139,916
+   * - core area less the macros' outlines (um2)
+     - 6,325
+     - 11,686
+     - n/a
    * - cell area A0, routed (um2)
-     - 1,882
-     - 3,692
-     - 3,253
+     - 1,896
+     - 3,623
+     - see run record
    * - cell area B0, projected (um2)
      - about 2,300
-     - about 3,800
+     - about 3,730
      - n/a
    * - utilization A0 routed / B0 projected
-     - 29.8% / 36.3%
-     - 31.6% / 33.0%
+     - 30.0% / 36.4%
+     - 31.0% / 31.9%
      - n/a
    * - utilization target, B0
      - 55%, unmet
@@ -368,16 +372,26 @@ of about 750 cells at the same average brings its 3,692 um2 to about 3,800 um2.
      - 12 um for W, V1, V2 and E, 11.88 um for S, H1 and H2
    * - global route
      - no edge short of tracks
+     - no edge short of tracks (context read split, run record *Hub context read split by floorplan
+       half*)
      - no edge short of tracks
-     - no edge short of tracks
-   * - router markers, final check
-     - 0
-     - 0
-     - 0
+   * - sign-off DRC
+     - 0 beyond stock rules
+     - 0 beyond stock rules
+     - see run record
 
 Both utilization targets are unmet. The SRAMs set the outlines and the logic measured a third of the
-estimate, so no outline can shrink far enough. The floorplan check reports both as unmet, and they stay open.
-Macros are neither shrunk nor logic added to reach them.
+estimate, so no outline can shrink far enough.
+
+* Slice. B0 at 55% needs 2,300 / 0.55 = 4,180 um2 of free core, a core of 15,800 + 4,180 = 19,980 um2. The
+  three columns of lane slots alone (3 x 38.84 um by 173.61 um) take 20,230 um2 before the control strip,
+  and their 5.4 um loop gaps hold each lane's next-state logic beside its tables' pins.
+* Hub. B0 at 54% needs 3,730 / 0.54 = 6,910 um2 of free core. At the fixed height of two slices and H1 that
+  is a logic column of about 17 um between the two bank columns, and columns of 18 um and 24 um overflowed
+  global routing in the trial floorplans.
+
+The floorplan check reports both as unmet, and they stay open. Macros are neither shrunk nor logic added to
+reach them.
 
 The slice's hub-facing edge carries 524 pins in about 176 um, and each long face of the hub about 1,250 in
 363 um. Both come to about 0.3 um per pin, spread over M4 and M6.
@@ -502,19 +516,23 @@ Power
 -----
 
 Partitions use M1 to M6, with their grid and power pins up to M6. The top routes signals up to M7 and
-carries power on M8 and M9, fed from the bump sources given to sign-off, with stacked vias down to the
-partitions' M6 pins and to the rails in the channels.
+carries power on M7, M8 and M9, with stacked vias down to the partitions' M6 pins and to the rails in the
+channels. M7 straps are 0.544 um wide every 10.8 um, M8 and M9 straps 1.6 um wide, M8 every 10.8 um and M9
+every 21.6 um. Sign-off feeds the grid over the M9 straps, since the specification places no bumps.
 
-The static drop limit of 3% per rail is divided between the levels, because their drops add. At 0.63 V that is
-18.9 mV, split as 12.6 mV (2%) for the top and 6.3 mV (1%) for each partition.
+The static drop limit of 3% per rail is divided between the levels, because their drops add. At 0.7 V
+(the typical corner, where sign-off reads power) that is 21 mV, split as 14 mV (2%) for the top and 7 mV
+(1%) for each partition.
 
 SRAM power for the IR analysis is 1.5 mW per 256x128, 1.0 mW per 256x64 and 0.6 mW per 256x32. That is
 17.6 mW per slice and 12 mW for the hub. The top's analysis must carry the current of everything its M8 and
 M9 feed, so it is given each partition's total power (SRAM, logic and clock) from that partition's own run
-with the workload's activity. A short script checks that the top's analysed power equals the sum of the top's
-own power and the five partitions'.
+with the workload's activity. ``make check-power`` checks that these figures are the partitions' own and
+that the top's analysed macro power is their sum over the five copies. With that load the top first dropped
+2.10%, and M8 went from the M9 pitch to half of it (run record *Top IR drop with the partitions' power*).
 
-.. list-table:: Partition power for the top's IR analysis, to be filled from the partition runs
+.. list-table:: Partition power for the top's IR analysis, from the partitions' sign-off runs (typical
+   corner, workload run)
    :header-rows: 1
 
    * - partition
@@ -523,12 +541,12 @@ own power and the five partitions'.
      - total mW
    * - ``pme_slice`` (each of four)
      - 17.6
-     -
-     -
+     - 37.6
+     - 55.2
    * - ``pme_hub``
      - 12.0
-     -
-     -
+     - 8.9
+     - 20.9
 
 Scan and clock gating
 ---------------------

@@ -22,7 +22,7 @@ TARGETS = {
     "pme_hub": {
         "top_layer": "M6",
         "b0_utilization_pct": 54.0,
-        "b0_added_cells": 1200,
+        "b0_added_cells": 750,
         "pin_edges": {"s0_*": "west", "s1_*": "west", "seg_*": "west", "cfg_*": "west",
                       "hub_idle": "west", "walk_done": "west", "s2_*": "east", "s3_*": "east",
                       "ft*": "east", "rpt_written*": "east", "*": "south"},
