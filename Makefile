@@ -156,14 +156,18 @@ test-check-placed: $(foreach name,$(check_placed_case_names),$(check_placed_test
 CHECKS := $(BUILD)/checks
 CHECK_CASES := tests/cases/checks
 final_netlist = $(BUILD)/signoff/$(1)/layout/final.v
-final_spef = $(BUILD)/signoff/$(1)/parasitics/$(2).spef
+# Sign-off names its parasitics by the kit's corners: SS for slow, FF for fast.
+spef_corner_slow := SS
+spef_corner_fast := FF
+final_spef = $(BUILD)/signoff/$(1)/parasitics/$(spef_corner_$(2)).spef
 stitched_netlist = $(BUILD)/$(1)/layout/final.v
 final_def = $(BUILD)/$(1)/layout/final.def
 partition_lefs := $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views/$(level).lef)
 sram_models := $(filter tb/models/fakeram%,$(SIM_MODELS))
 
 # $(1) command, $(2) log. The tool's output goes to the log, the verdict and its detail to the screen.
-logged = mkdir -p $(dir $(2)) && { $(1) > $(2) 2>&1; status=$$?; grep -E '^(PASS|FAIL|Worst|Earliest|Latest|  )' $(2); exit $$status; }
+# The subshell's exit ends only this command, so that a list of them runs on.
+logged = mkdir -p $(dir $(2)) && ( $(1) > $(2) 2>&1; status=$$?; grep -E '^(PASS|FAIL|Worst|Earliest|Latest|  )' $(2); exit $$status )
 
 # The flat session reads every level's final netlist and the parasitics of each copy.
 flat_env = FLAT_TOP=adak_pme FLAT_SDC=constraints/adak_pme.func.sdc \
@@ -230,6 +234,10 @@ check-cases:
 		$(CHECK_CASES)/flat_timing/boundary_net_load.patch) && \
 	$(call expect_fail,$(call tiny_flat,$(CHECKS)/cases/boundary_net_load/tiny_part.spef) FLAT_CORNER=slow \
 		$(CHECK_TIMEOUT) $(CHECK_STA) scripts/flat_timing.tcl,$(CHECKS)/cases/boundary_net_load.log,setup WNS -)
+	$(call patched,$(CHECK_CASES)/flat_timing/tiny_part.spef,$(CHECKS)/cases/missing_net,\
+		$(CHECK_CASES)/flat_timing/missing_net.patch) && \
+	$(call expect_fail,$(call tiny_flat,$(CHECKS)/cases/missing_net/tiny_part.spef) FLAT_CORNER=slow \
+		$(CHECK_TIMEOUT) $(CHECK_STA) scripts/flat_timing.tcl,$(CHECKS)/cases/missing_net.log,connected drivers without parasitics)
 	$(call patched,$(CHECK_CASES)/flat_timing/tiny_part.spef,$(CHECKS)/cases/clock_leaf_load,\
 		$(CHECK_CASES)/flat_timing/clock_leaf_load.patch) && \
 	$(call expect_fail,$(call tiny_flat,$(CHECKS)/cases/clock_leaf_load/tiny_part.spef) \

@@ -73,7 +73,7 @@ if { $sram_cells != "" } {
   set_timing_derate -late 1.10 -cell_check $sram_cells
 }
 
-# Every connected driver must be annotated; a mismatched file leaves whole levels bare.
+# Every driver with a load must be annotated; a mismatched file leaves whole levels bare.
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
@@ -90,8 +90,14 @@ foreach line [split $annotation "\n"] {
   if { $pin == "" } {
     continue
   }
+  # A driver whose net reaches no input pin or port (an unused adder output) has no wire to annotate.
   set net [get_nets -quiet -of_objects $pin]
-  if { $net != "" && $net != "NULL" } {
+  if { $net == "" || $net == "NULL" } {
+    continue
+  }
+  set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+  set ports [get_ports -quiet -of_objects $net]
+  if { [llength $loads] + [llength $ports] > 0 } {
     lappend unannotated $name
   }
 }
