@@ -90,9 +90,15 @@ grt-$(1): cts-$(1)
 route-$(1): grt-$(1)
 	$$(call flow_make,$(1)) SDC_FILE=$(call flow_results,$(1))/1_2_yosys.sdc route
 
-# Filler cells, the final report and the GDS
-final-$(1): route-$(1)
+# Filler cells, the final report and the GDS. The stock flow merges the GDS again at every
+# call, which changes its bytes and so the layout that sign-off judged, so the stage runs only
+# when the flow's inputs have changed.
+final-$(1): $(FLOW_BUILD)/$(1)/final.done
+
+$(FLOW_BUILD)/$(1)/final.done: $(call flow_results,$(1))/1_2_yosys.v $(call flow_results,$(1))/1_2_yosys.sdc
+	$$(MAKE) --no-print-directory route-$(1)
 	$$(call flow_make,$(1)) SDC_FILE=$(call flow_results,$(1))/1_2_yosys.sdc finish
+	touch $$@
 
 # Views of the routed partition for the top, one session for each corner:
 # with several corners loaded the fast view gets the slow clock-to-output.
@@ -112,7 +118,7 @@ check-floorplan-$(1):
 		--db $(call flow_results,$(1))/3_place.odb --pending $(FLOW_PROJECT)/signoff/pending
 
 clean-flow-$(1):
-	rm -rf $(call flow_root,$(1))
+	rm -rf $(call flow_root,$(1)) $(FLOW_BUILD)/$(1)/final.done
 endef
 
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))
