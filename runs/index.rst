@@ -138,3 +138,73 @@ row names sign-off. Area is the die. Each run has a record in this folder.
      - 0 (152 slew misses)
      - 139,916
      - Top level: trunk, channels and routing
+   * - clean
+     - ``pme_hub``
+     - global route
+     - n/a
+     - n/a
+     - n/a
+     - 2,625 edges over, 645 short (GRT-0116)
+     - n/a
+     - 23,844
+     - Hub context read split by floorplan half
+   * - clean
+     - ``pme_hub``
+     - routed, GDS, sign-off (context read split)
+     - +95.3
+     - 0
+     - +7.0
+     - 19 edges over, none short
+     - 0
+     - 23,844
+     - Hub context read split by floorplan half
+   * - top IR
+     - ``adak_pme``
+     - routed, power and IR checks, M8 at 21.6 um
+     - +34.8 (flow)
+     - 0
+     - n/a
+     - none short
+     - n/a
+     - 139,916
+     - Top IR drop with the partitions' power
+   * - top IR
+     - ``adak_pme``
+     - routed, power and IR checks, M8 at 10.8 um
+     - +38.6 (flow)
+     - 0
+     - n/a
+     - none short
+     - n/a
+     - 139,916
+     - Top IR drop with the partitions' power
+   * - release
+     - ``pme_slice``
+     - sign-off, PASS
+     - +222.5 (sign-off)
+     - 0
+     - +8.1
+     - none short
+     - 0
+     - 22,780
+     - Release sign-off
+   * - release
+     - ``pme_hub``
+     - sign-off, OPEN (mutants)
+     - +95.3 (sign-off)
+     - 0
+     - +7.0
+     - none short
+     - 0
+     - 23,844
+     - Release sign-off
+   * - release
+     - ``adak_pme``
+     - sign-off, OPEN (levels, from the hub)
+     - +80.7 (sign-off)
+     - 0
+     - +9.6
+     - none short
+     - 0
+     - 139,916
+     - Release sign-off
