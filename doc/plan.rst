@@ -642,7 +642,7 @@ The project's own scripts cover what sign-off does not measure.
 * Utilization, channel widths, pin sides, macro orientation, taps in every row, chains and routing layers,
   held by the CI floorplan check.
 * The top's analysed power against the sum of the levels' power.
-* An empty pin-position diff between the A0 and B0 partitions.
+* At B0, an empty pin-position diff between the A0 and B0 partitions (not built yet, since B0 is not).
 
 Sign-off also grades the bench by mutants, 30 drawn over all modules of a level and 20 in control logic,
 of which 26 and 14 must be caught. The top and the slice meet both bars. The hub, run in the top's bench,
