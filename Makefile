@@ -86,7 +86,9 @@ signoff:
 	$(MAKE) --no-print-directory -k $(addprefix signoff-,$(PARTITIONS)) || failed="partitions"; \
 	$(MAKE) --no-print-directory signoff-adak_pme || failed="$$failed adak_pme"; \
 	$(MAKE) --no-print-directory -k checks || failed="$$failed checks"; \
-	if [ -n "$$failed" ]; then echo "SIGN-OFF FAILED:$$failed"; exit 1; fi; echo "SIGN-OFF PASSED"
+	if [ -n "$$failed" ]; then echo "SIGN-OFF FAILED:$$failed"; exit 1; fi; \
+	verdicts="$$(for level in $(LEVELS); do printf '%s ' "$$level=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' $(BUILD)/signoff/$$level/report.json)"; done)"; \
+	case "$$verdicts" in *OPEN*) echo "SIGN-OFF OPEN, the checks passed: $$verdicts";; *) echo "SIGN-OFF PASSED: $$verdicts";; esac
 
 $(addprefix signoff-,$(LEVELS)): signoff-%: final-%
 	$(MAKE) --no-print-directory $(BUILD)/$*/layout/final.def
