@@ -27,4 +27,4 @@ Two measurements stand, and they differ by the load beside them.
 
 The second figure is the one against the 20-minute aim, which it meets with about six minutes
 to spare. No check was dropped. The first was slowed by the sign-off run, which shared the cores
-and the disk. Most of the time goes to the top's mutant draw and the slice's placement.
+and the disk. The time of each step alone was not measured.
