@@ -297,6 +297,7 @@ $(addprefix picture-,$(LEVELS)): picture-%: $(BUILD)/%/layout/final.def
 	python3 scripts/png_note.py $(PICTURES)/$*_routed.png "$(call picture_note,$*,flow/common/picture.tcl)"
 
 publish-pictures:
+	mkdir -p runs/images doc/images
 	cp $(foreach level,$(LEVELS),$(PICTURES)/$(level)_floorplan.png $(PICTURES)/$(level)_routed.png) runs/images/
 	cp $(PICTURES)/adak_pme_floorplan.png doc/images/floorplan.png
 

@@ -6,7 +6,8 @@ every level from the RTL to GDS, the sign-off command on both partitions and the
 the project's own checks. Its figures are in ``runs/signoff.csv``, and the short report excerpts
 of each level are the generated records *Sign-off of pme_slice*, *Sign-off of pme_hub* and
 *Sign-off of adak_pme* (``runs/signoff_NAME.rst``, written by ``scripts/signoff_excerpt.py``). The
-layout pictures are ``runs/images/NAME.png``.
+pictures ``runs/images/NAME_floorplan.png`` and ``runs/images/NAME_routed.png`` were made from
+this run's routed layouts by ``make pictures``.
 
 Verdicts
 --------
