@@ -2,7 +2,13 @@ lassign $argv top sdc out file_list
 set blackboxes [lrange $argv 4 end]
 set kit $env(PLATFORM_DIR)/lib/NLDM
 
-set_thread_count 4
+set_thread_count [expr {[info exists env(SYNTH_THREADS)] ? $env(SYNTH_THREADS) : 4}]
+
+# A count by unit keeps every module and still optimizes across their borders, so that the
+# total matches the flat run's. Its netlist is for counting only.
+if {[info exists env(SYNTH_BY_UNIT)]} {
+    set_keep_hierarchy -all -across
+}
 
 # LIBRARIES
 # LVT comes first, so it sets the units and gives the registers and tie cells. SLVT is there for

@@ -39,6 +39,18 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call synthesis,$(level))))
 
+# CELLS BY UNIT
+# The level's synthesis again, with its modules kept, and its cells rolled up by unit.
+.PHONY: $(addprefix units-,$(LEVELS))
+$(addprefix units-,$(LEVELS)): units-%:
+	@mkdir -p $(BUILD)/$*/units
+	printf '%s\n' $(rtl_$*) > $(BUILD)/$*/units/files.f
+	SYNTH_BY_UNIT=1 SYNTH_THREADS=$(or $(SYNTH_THREADS),4) $(GATESYN) tools/synth.tcl $* constraints/$*.flow.sdc \
+		$(BUILD)/$*/units $(BUILD)/$*/units/files.f $(synth_boxes_$*) > $(BUILD)/$*/units/synth.log 2>&1 \
+		|| { tail -20 $(BUILD)/$*/units/synth.log; exit 1; }
+	grep -h "FLOW-040" $(BUILD)/$*/units/synth.log
+	python3 tools/cells_by_unit.py $* $(BUILD)/$*/units/cells.txt $(synth_boxes_$*)
+
 # LAYOUT EXPORT
 # Sign-off and the equivalence check read DEF and Verilog, since OpenROAD cannot read laypnr's
 # database. $(1) level, $(2) name of the export, $(3) database of the flow.
