@@ -11,40 +11,55 @@ sizes and margins that the floorplan, clocking and power plans rest on.
 Levels and units
 ----------------
 
-.. list-table::
+.. list-table:: Cells of each level, measured at A0 in run *release* (run record *Release sign-off*), with the
+   planning estimates beside them
    :header-rows: 1
-   :widths: 18 18 20 14 14 16
+   :widths: 9 13 17 12 11 11 10 17
 
    * - level
      - module
      - instances
-     - cells B0
-     - cells A0
+     - A0 synthesized
+     - A0 placed
+     - A0 estimate
+     - B0 estimate
      - SRAMs
    * - top
      - ``adak_pme``
      - 1
-     - 9,900
+     - 14,029
+     - 20,705
      - about 9,450
+     - 9,900
      - none
    * - hub
      - ``pme_hub``
      - ``u_hub``
-     - 20,300
+     - 16,399
+     - 25,163
      - about 19,550
+     - 20,300
      - 8 x 256x128
    * - slice
      - ``pme_slice``
      - ``u_slice0`` to ``u_slice3``
-     - 24,300
+     - 9,104
+     - 13,074
      - 21,500
+     - 24,300
      - 10 x 256x128, 2 x 256x64, 1 x 256x32
 
+Synthesized cells are counted in each level's netlist, with registers kept, before scan, clock tree and
+repair. Placed cells are those of the routed layout, clock tree and repair buffers included, without fill,
+taps and decap. Neither count includes the SRAMs or, at the top, the partitions. The whole design places
+98,164 cells (4 x 13,074 + 25,163 + 20,705) against the 127,400 estimated for B0. B0 has not been
+synthesized, so its column holds the estimate alone.
+
 Both partitions are hardened and placed as macros in the top, with sign-off configurations
-``signoff/adak_pme.toml``, ``signoff/pme_hub.toml`` and ``signoff/pme_slice.toml``. The cell counts are
-estimates. The B0 drop adds 2,800 cells to each slice and 1,200 to hub and top together, split here as
-750 in the hub and 450 in the top so that the A0 utilizations would come out at the required 49% and 52%
-(see Outlines).
+``signoff/adak_pme.toml``, ``signoff/pme_hub.toml`` and ``signoff/pme_slice.toml``. The estimates were made
+for B0. The B0 drop adds 2,800 cells to each slice and 1,200 to hub and top together, split here as 750 in
+the hub and 450 in the top so that the A0 utilizations would come out at the required 49% and 52% (see
+Outlines). The A0 estimates are the B0 ones less that drop.
 
 ``LANES`` was set once, from the first synthesis, which is A0. The slice was synthesized with 3, 4 and 5
 lanes and kept the count nearest the A0 estimate of 21,500 cells. ``LANES`` is 5. Each slice then holds ten
@@ -90,7 +105,8 @@ class map (``fakeram7_256x32``), 13 in all, and the design holds 60.
 Nothing was padded or cut to move these counts. With ``LANES`` set the slice stays about 59% short of its
 estimate, because a lane is only two table SRAMs, a state register and a 16:1 select, and most of the
 slice's registers sit in the two job shadows and the report queue. The hub is about 14% under. The top is
-about 50% over, mostly the storage flops of the merger's input buffers and the report FIFO.
+about 50% over, mostly the storage flops of the merger's input buffers and the report FIFO (see Top cells
+by unit).
 
 Units
 ~~~~~
@@ -105,6 +121,77 @@ Units
   16-entry report queue with a fence gate per half, and the configuration port.
 * Lane (``slice_lane``). Two 256x128 table SRAMs addressed by the current state, classes 0 to 7 in the low
   SRAM and 8 to 15 in the high one, and in B0 the repeat counter, 16 bounds and the fail state.
+
+Top cells by unit
+~~~~~~~~~~~~~~~~~
+
+The top synthesizes to 14,029 cells against 9,900 estimated for B0 (about 9,450 for A0). The estimate has no
+split by unit, so the table below gives what each unit holds. The counts come from ``make units-adak_pme``,
+a second synthesis of the top that keeps its modules but still optimizes across their borders. It gives the
+same 14,029 cells and 4,407 registers as the flat run.
+
+.. list-table:: Top cells by unit, A0
+   :header-rows: 1
+   :widths: 16 18 10 11 45
+
+   * - unit
+     - module
+     - cells
+     - registers
+     - what the registers hold
+   * - report merger
+     - ``top_merger``
+     - 6,798
+     - 2,515
+     - four 8-entry input FIFOs of 64-bit reports (2,048), the capture stage of the four slice inputs (260),
+       the held read report and its header (94), the written counts (64), pointers, counts and arbiter
+   * - report FIFO
+     - ``top_report_fifo``
+     - 4,839
+     - 1,142
+     - 16 entries of 64 bits (1,024), the ``rpt_data`` and ``rpt_valid`` flops (65), the pointers and
+       flush handshake (27), and their synchronizers (26)
+   * - ingress
+     - ``top_ingress``
+     - 1,244
+     - 549
+     - the port register stage (84), a four-beat buffer of 81-bit beats (324), the segment outputs (82),
+       the drop and truncation counters (32), and the framing, credit and walk state
+   * - configuration
+     - ``top_config``
+     - 313
+     - 179
+     - the packet header (32) and the 128-bit row being assembled, behind clock gates, and the issue and
+       drain state
+   * - reset
+     - ``top_reset``
+     - 60
+     - 22
+     - two synchronizers and two stretchers (14), and the registered resets of the units and partitions
+       (8)
+   * - top module
+     - ``adak_pme``
+     - 775
+     - 0
+     - none, since the module only connects the units. Its cells (506 of them inverters) are what the
+       count puts there after optimizing across the units' borders
+   * - total
+     -
+     - 14,029
+     - 4,407
+     -
+
+The two report buffers account for the excess. The merger's input FIFOs and the report FIFO store 3,072
+bits in flops. The register cell (``DFFHQNx1``) has no enable and an inverted output, so each stored bit
+also takes a hold multiplexer and an inverter, and the read multiplexers come on top. The merger's 2,515
+registers come with 1,881 inverters and 2,132 ``AO32`` and ``OAI22`` gates, and the FIFO's 1,142 with 1,013
+inverters and 1,722 ``AO32`` and ``OA332`` gates for the hold and read multiplexers. Together the two units
+take 11,637 cells, more than the whole estimate. The rest of the top (ingress, configuration, reset and the
+top module) takes 2,392 cells.
+
+The placed top has 6,676 cells more than its netlist. Most are repair buffers, counted by the names that the
+repair steps give them: 2,949 for slew, 1,735 for hold and 1,395 on rebuffered nets. The clock tree has 265
+cells, and 120 are the fixed repeaters in S.
 
 Slice pipeline
 --------------
