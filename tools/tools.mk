@@ -40,7 +40,9 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call synthesis,$(level))))
 
 # CELLS BY UNIT
-# The level's synthesis again, with its modules kept, and its cells rolled up by unit.
+# The level's synthesis again, with its modules kept, and its cells rolled up by unit. SRAMs and
+# partitions are left out of the counts, as in the plan's table of levels.
+units_macros := fakeram_256x128 fakeram_256x64 fakeram7_256x32
 .PHONY: $(addprefix units-,$(LEVELS))
 $(addprefix units-,$(LEVELS)): units-%:
 	@mkdir -p $(BUILD)/$*/units
@@ -49,7 +51,7 @@ $(addprefix units-,$(LEVELS)): units-%:
 		$(BUILD)/$*/units $(BUILD)/$*/units/files.f $(synth_boxes_$*) > $(BUILD)/$*/units/synth.log 2>&1 \
 		|| { tail -20 $(BUILD)/$*/units/synth.log; exit 1; }
 	grep -h "FLOW-040" $(BUILD)/$*/units/synth.log
-	python3 tools/cells_by_unit.py $* $(BUILD)/$*/units/cells.txt $(synth_boxes_$*)
+	python3 tools/cells_by_unit.py $* $(BUILD)/$*/units/cells.txt $(synth_boxes_$*) $(units_macros)
 
 # LAYOUT EXPORT
 # Sign-off and the equivalence check read DEF and Verilog, since OpenROAD cannot read laypnr's
