@@ -378,6 +378,14 @@ east-west top wire runs in a horizontal channel or through a partition as a regi
 * Rows shorter than 14 um beside a macro get no taps from the stock step, so a script places taps in every
   row, channels and the hub's logic column included.
 
+The floorplan picture of each level (``runs/images/NAME_floorplan.png``, drawn by ``make pictures`` from run
+*release*) shows the macros by role, the standard cells coloured by unit and the clock tree, without supply
+or signal wires. ``NAME_routed.png`` beside it shows the signal wires. Most cells carry no instance path,
+because synthesis numbers its cells and the repair steps add buffers, so the picture gives such a cell the
+unit of the cells it drives. That share agrees roughly with the count by module of synthesis: the hub's
+in-flight table holds 73% of the placed cells in the picture and 71% of the synthesized ones, the slice's
+report queue 32% and 38%.
+
 Outlines
 ~~~~~~~~
 
