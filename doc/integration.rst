@@ -1,0 +1,649 @@
+ADAK-PME integration notes
+==========================
+
+ADAK-PME is a session-aware DFA stream scanner for the chip's inspection path. It takes reassembled TCP
+segments on a 64-bit ingress stream on ``core_clk`` (900 MHz), scans each segment one byte per cycle in one
+of four slices, and sends match reports on a 64-bit stream on ``fab_clk`` (625 MHz). Configuration travels
+in-band on the ingress stream. What the ports do is given in the *ADAK-PME interface specification*, and how
+the block is built in the *ADAK-PME design plan*. These notes give the chip team what it needs to place the block,
+connect it, clock it, reset it, test it and power it.
+
+The block is handed over as one hardened top, ``adak_pme``, which holds two kinds of hardened partition.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 22 20 26
+
+   * - level
+     - module
+     - instances
+     - SRAMs
+     - hand-off views
+   * - top
+     - ``adak_pme``
+     - 1
+     - none of its own
+     - GDS, DEF, netlist, SPEF, SDC per mode
+   * - hub partition
+     - ``pme_hub``
+     - ``u_hub``
+     - 8 x 256x128
+     - the above, LEF, Liberty at slow, fast and typical
+   * - slice partition
+     - ``pme_slice``
+     - ``u_slice0`` to ``u_slice3``
+     - 10 x 256x128, 2 x 256x64, 1 x 256x32
+     - the above, LEF, Liberty at slow, fast and typical
+
+``make handoff`` gathers these views under ``build/handoff``. The chip instantiates ``adak_pme`` only. The
+partition views are given so that the top's timing can be redone in the chip's own session. There is no LEF
+or Liberty view of ``adak_pme`` itself yet, so the chip's floorplan must take the top's outline, pins and
+obstructions from its DEF until one is written.
+
+The block comes in two revisions. A0 is the base. B0 adds one 12-bit bounded-repeat counter per lane inside
+the slices, with the bounds and fail states behind it and their configuration path through the hub. No pin
+differs between A0 and B0 at any level, and the outlines, pin positions and channels are frozen at A0.
+
+Every figure below is from run *release*, a clean build of commit ``84c315c`` (record *Release sign-off* in
+``runs/``), unless another run is named. Run *release* is A0. B0 has not been built yet.
+
+Outlines and pins
+-----------------
+
+The top is a rectangle of 372.81 x 375.3 um. The hub stands in the middle column with two slices on each side,
+separated by channels of at most 12 um (W, V1, V2 and E are 12 um wide, and S, H1 and H2 are 11.7 to 11.9 um
+as placed). The outlines are today's. Both partitions' die areas are above the goals in the locked limits
+(20,600 um2 for the slice and 19,000 um2 for the hub), and a smaller floorplan is being judged, so the
+partition outlines and the top's size may change in a later run. ``flow/adak_pme/pins.tcl`` computes the top's
+pin positions from the partitions' heights and the channel widths in ``flow/adak_pme/config.mk``, and never
+from the netlist. A new partition outline will therefore move the top's ingress, report and scan pins.
+
+The top's pins are placed by interface.
+
+* Ingress on the west edge, level with channel H1, in the order ``in_ready``, ``in_valid``, ``in_start``,
+  ``in_end``, ``in_bytes``, ``in_type``, ``in_session``, ``in_data``, from south to north, alternating M4 and
+  M6. The reassembler is expected to abut this edge.
+* Report egress and ``fab_clk`` on the east edge, level with channel H2, in the order ``rpt_ready``,
+  ``rpt_valid``, ``rpt_data``, alternating M4 and M6, with ``fab_clk`` on M4 just north of them.
+* ``core_clk`` on M5 at the southwest corner, 1.02 um from the west edge.
+* Resets, ``test_mode``, ``scan_en`` and the scan ports on the south edge, all on M5. Each scan port sits
+  below the channel through which its chain reaches its partition. Slices 0 and 1 use the group below V1,
+  slices 2 and 3 the group below V2, the hub and the resets sit below the hub, and the top's own three
+  chains sit below slice 0.
+* Nothing is placed on the north edge.
+
+In each partition the signal pins face the hub. Every slice pin is on M4 on the slice's east edge (as placed
+R0). The clock pin is at the north end, next to the H channel, followed by the reset and test pins and then the
+data groups (reports, saves, jobs, configuration and segment writes). The hub carries one port group per slice
+on M6, at the same heights as that slice's pins, mirrored for the slices placed MX and R180, so every wire
+crosses V1 or V2 straight. The hub's ingress and configuration pins are on its west face and its report
+feedthroughs on its east face, between the two slice groups. Its clock, reset and test pins are on its south
+edge.
+
+.. include:: integration_pins.rst
+
+Clocks
+------
+
+.. list-table:: Clocks
+   :header-rows: 1
+   :widths: 14 30 14 42
+
+   * - clock
+     - entry
+     - period
+     - domain
+   * - ``core_clk``
+     - top pin on the south edge at the southwest corner, M5
+     - 1,111 ps
+     - ingress, configuration, hub, slices, merger and the write side of the report FIFO
+   * - ``fab_clk``
+     - top pin on the east edge at H2, M4
+     - 1,600 ps
+     - read side of the report FIFO and the report port, asynchronous to ``core_clk``
+   * - ``scan_clk``
+     - both functional clock pins, ``shift`` mode only
+     - 10,000 ps
+     - every scan flop
+
+The only crossing between ``core_clk`` and ``fab_clk`` is the report FIFO and the reset handshake, inside
+the top. The chip needs no relation between the two clocks. There is no separate scan clock pin, so the chip
+must drive the tester's clock onto both ``core_clk`` and ``fab_clk`` in shift mode.
+
+The ``core_clk`` trunk is built inside the block. It runs east along channel S from the southwest pin, splits
+below the hub, and climbs V1 and V2 to taps level with H1 and H2. Each tap drives the clock pins of the two
+slices beside it and delay chains to the top's registers on its side. The hub's branch leaves at the split.
+``fab_clk`` has its own small tree in channel H2 with a delay chain at its root.
+
+The chip sees ``core_clk`` as one pin with a long internal insertion. The figures below are the rising edge's
+arrival at each partition's clock pin, from the top's pin, read from run *release*'s routed top with its
+sign-off parasitics and the ``func`` SDC (the late figure carries the 5% late derate, the early one the 5%
+early derate). They were read in a timing session of their own on those files, not by a sign-off check.
+
+.. list-table:: ``core_clk`` at the partitions' clock pins, run *release* (ps)
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - pin
+     - SS early
+     - SS late
+     - FF early
+     - FF late
+   * - ``u_hub/core_clk``
+     - 192.9
+     - 220.7
+     - 114.0
+     - 129.8
+   * - ``u_slice0/core_clk``
+     - 217.7
+     - 250.5
+     - 139.4
+     - 159.7
+   * - ``u_slice1/core_clk``
+     - 217.9
+     - 250.8
+     - 139.7
+     - 160.0
+   * - ``u_slice2/core_clk``
+     - 226.6
+     - 259.7
+     - 145.8
+     - 166.4
+   * - ``u_slice3/core_clk``
+     - 226.6
+     - 259.7
+     - 145.8
+     - 166.5
+
+Inside the partitions the insertion is the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of each
+partition's Liberty view. At a clock-pin slew of 40 ps they give the following. At SS the hub's pin sees
+about 61 ps of slew, which adds about 3 ps, and the slices' pins about 18 ps, which takes about 4 ps off.
+
+.. list-table:: Partition clock insertion from the views, run *release*, rising edge at 40 ps input slew (ps)
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - partition
+     - slow (min to max)
+     - typical
+     - fast
+   * - ``pme_slice``
+     - 184.0 to 218.6
+     - 139.4 to 164.4
+     - 113.6 to 134.8
+   * - ``pme_hub``
+     - 211.1 to 249.3
+     - 167.2 to 197.5
+     - 143.4 to 170.9
+
+The flow's tree step of the top, which builds the trunk and then sets the branch delays from these views,
+reported the slices' registers at 469.0 ps (pin plus 218.6 ps inside), the hub's at 470.8 ps, the ``in_ready``
+flop at 470.5 ps and the ``fab_clk`` registers at 461.4 ps, at SS before routing.
+
+Flat across all levels, the project's clock skew check (run *release*) measured 18,139 ``core_clk`` sinks
+between 448.6 and 498.9 ps at SS, a skew of 50.2 ps against 100 ps and an insertion of 498.9 ps against 595 ps.
+The top's sign-off gives the mean arrival at the registers as follows.
+
+.. list-table:: Mean clock arrival at the registers, top sign-off of run *release* (ps)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - clock
+     - SS
+     - TT
+     - FF
+   * - ``core_clk``
+     - 456.0
+     - 344.3
+     - 280.4
+   * - ``fab_clk``
+     - 458.7
+     - 331.4
+     - 256.5
+   * - ``scan_clk`` (``shift``)
+     - 456.0
+     - 344.0
+     - 279.9
+
+Port budgets
+------------
+
+Every port budget counts from the mean clock arrival at the block's registers, not from the edge at the clock
+pin. The chip's clock tree must therefore treat the ``core_clk`` and ``fab_clk`` pins as sinks with the
+insertion of the table above, and balance the reassembler's and the verdict engine's registers to it. The
+top's port registers lie within 24.6 ps of that mean at every corner (sign-off figure ``port_skew_ns``).
+
+The handed-off SDCs take the mean arrival from the sign-off command's helper (``at_mean_arrival`` in
+``/opt/signoff/sdc.tcl``), which they source. A timing session without that helper must set the same budgets
+with a ``-reference_pin`` on a register at the mean arrival, or add that arrival to every budget. At SS, for
+example, an ingress input is then due 456 + 400 ps after the edge at the ``core_clk`` pin.
+
+All top inputs are timed with a ``BUFx4_ASAP7_75t_L`` driver. Outputs are timed into 4 fF, and the report
+outputs into 10 fF.
+
+.. list-table:: ``adak_pme`` port budgets (``constraints/adak_pme.*.sdc``, with the ``[[timing.port]]`` limits of
+   ``signoff/adak_pme.limits.toml`` and ``signoff/adak_pme.toml``)
+   :header-rows: 1
+   :widths: 30 10 14 14 32
+
+   * - ports
+     - mode
+     - clock
+     - delay outside, min and max (ps)
+     - note
+   * - ``in_valid``, ``in_data``, ``in_start``, ``in_end``, ``in_bytes``, ``in_type``, ``in_session``
+     - ``func``
+     - ``core_clk``
+     - input 0, 400
+     - reassembler on the west edge
+   * - ``in_ready``
+     - ``func``
+     - ``core_clk``
+     - output 0, 500
+     - driven from its own flop on its own clock branch
+   * - ``rpt_valid``, ``rpt_data``
+     - ``func``
+     - ``fab_clk``
+     - output 0, 720
+     - 10 fF load, verdict engine across the die
+   * - ``rpt_ready``
+     - ``func``
+     - ``fab_clk``
+     - input 0, 720
+     -
+   * - ``scan_in[21:0]``, ``scan_out[21:0]``
+     - ``func``
+     - ``core_clk``
+     - 0, 667
+     - no functional data. 60% of the period outside, as at a partition boundary
+   * - ``scan_in[22]``, ``scan_out[22]``
+     - ``func``
+     - ``fab_clk``
+     - 0, 960
+     - the ``fab_clk`` chain, 60% of its period
+   * - ``core_rst_n``, ``fab_rst_n``
+     - ``func``
+     - none
+     - at most one period of their clock to the synchronizer, no hold check
+     - asynchronous
+   * - ``scan_en``, ``test_mode``
+     - ``func``
+     - none
+     - held 0 by case analysis
+     -
+   * - every port
+     - ``shift``
+     - ``scan_clk``
+     - input and output 0, 3,000
+     - ``scan_en`` and ``test_mode`` held 1, resets timed as data
+
+The top met every budget at sign-off in both modes. Its worst setup slack was +80.7 ps (``func``, SS) and its
+worst hold slack +9.6 ps (``func``, FF).
+
+The partitions are timed only inside the top, but their budgets matter if the chip team times the top again
+from the views. Every partition port is a flop on both sides, so each side gets 40% of the period and the top's
+wire across the channel gets the remaining 20%.
+
+.. list-table:: Partition port budgets (``constraints/pme_hub.*.sdc``, ``constraints/pme_slice.*.sdc``,
+   ``[[timing.port]]`` of ``signoff/pme_hub.toml`` and ``signoff/pme_slice.toml``)
+   :header-rows: 1
+   :widths: 24 12 16 48
+
+   * - ports
+     - mode
+     - clock
+     - delay outside, min and max (ps)
+   * - every data port
+     - ``func``
+     - ``core_clk``
+     - input and output 0, 667, with at most 150 ps of slew at each output
+   * - every port
+     - ``shift``
+     - ``scan_clk``
+     - input and output 0, 3,000
+
+Flat timing across all levels, with each level's own parasitics (project check, run *release*), gave a setup
+WNS of +34.4 ps at SS and a hold WNS of +8.1 ps at FF, so the boundary paths close with the top's wires in.
+
+Resets
+------
+
+Both resets are active low and asynchronous at the top's pins, and the two domains are reset independently.
+Each reset goes through a two-flop synchronizer in the top, which it clears at once, and the synchronized
+reset is then held for 16 more cycles of its clock. Everything after the synchronizers uses synchronous reset,
+because the ASAP7 scan flops have none. The reset port must therefore be free of glitches, since a glitch of
+any width resets its domain. Its clock must run for the release to complete.
+
+.. list-table:: Reset sequencing (interface specification, section Resets; ``rtl/top_reset.sv``,
+   ``rtl/top_reset_stretch.sv``)
+   :header-rows: 1
+   :widths: 26 37 37
+
+   * - step
+     - ``core_rst_n``
+     - ``fab_rst_n``
+   * - assertion
+     - ``in_ready`` falls at the next ``core_clk`` edge
+     - ``rpt_valid`` falls at the next ``fab_clk`` edge, ``rpt_ready`` is ignored
+   * - release to the logic
+     - 2 synchronizer cycles and 16 stretch cycles, then one registered stage per destination (ingress,
+       merger, hub, each slice)
+     - 2 synchronizer cycles and 16 stretch cycles, then one registered stage
+   * - after release
+     - the hub clears all 2,048 contexts in 256 cycles. ``in_ready`` rises within 300 ``core_clk`` cycles
+       of release (279 in the reset check of run *release*)
+     - reports resume within 64 ``fab_clk`` cycles of release, if ``rpt_ready`` is high
+   * - what is lost
+     - every segment, job and report in the ``core_clk`` domain and the report FIFO's contents
+     - the presented report and the FIFO's contents, at most 17 reports
+   * - what is kept
+     - the transition tables and class maps. A report already presented on ``rpt_data`` stays until taken
+     - everything in the ``core_clk`` domain. The core side waits for the restart handshake
+
+No order between the two resets is required, and both together act as their union. Each side of the report
+FIFO sees the other side's stretched reset through a synchronizer, so a one-cycle pulse on either reset has
+its full effect. Tables and class maps are SRAMs that power up undefined, and reset does not clear them, so
+after power-up software must write every reachable row before it sends traffic. In ``test_mode`` both
+synchronized resets are held inactive, so the tester's reset pins do not disturb a scan load.
+
+The project's four-state check (run *release*) found no unknown ``in_ready`` sample in 420 core cycles and no
+unknown ``rpt_valid`` sample in 292 fab cycles after reset, on the RTL and on the synthesized netlists.
+
+Scan and test
+-------------
+
+Scan is full, on ``SDFHx1`` flops, with 23 chains brought to top pins. ``scan_en`` selects shift and
+``test_mode`` opens every clock gate (it drives the gates' SE pins) and holds the synchronized resets inactive.
+Two modes are signed off.
+
+.. list-table:: Test modes
+   :header-rows: 1
+   :widths: 14 14 14 58
+
+   * - mode
+     - ``scan_en``
+     - ``test_mode``
+     - clocks
+   * - ``func``
+     - 0
+     - 0
+     - ``core_clk`` 900 MHz, ``fab_clk`` 625 MHz
+   * - ``shift``
+     - 1
+     - 1
+     - ``scan_clk`` 100 MHz on both clock pins
+
+.. list-table:: Scan chains, run *release* (the flow's chain reports and the project's scan shift simulation)
+   :header-rows: 1
+   :widths: 22 30 14 14 20
+
+   * - chains (``scan_in``/``scan_out`` bit)
+     - level
+     - clock
+     - flops each
+     - output
+   * - 0 to 3
+     - ``u_hub``
+     - ``core_clk``
+     - 1,075 or 1,076
+     - chains 0 and 2 inverted
+   * - 4 to 7, 8 to 11, 12 to 15, 16 to 19
+     - ``u_slice0`` to ``u_slice3``, four each
+     - ``core_clk``
+     - 591 or 592
+     - first chain of each slice inverted
+   * - 20, 21
+     - top
+     - ``core_clk``
+     - 2,146 and 2,147
+     - chain 21 inverted
+   * - 22
+     - top
+     - ``fab_clk``
+     - 84
+     - not inverted
+
+The scan shift simulation (``scripts/scan_shift.py``, run *release*) traced all 23 chains through the routed
+netlists, 18,147 flops, and shifted a pattern through each with no wrong bit. The longest chain has 2,147 flops,
+so one load takes 2,147 shift cycles, 21.5 us at 100 MHz. The top's two ``core_clk`` chains set that figure.
+They are about twice as long as the hub's and nearly four times the slices', because the top's own registers
+have only two chains. No chain ends on a synchronizer's first stage.
+
+Capture at speed is not a signed-off mode. Only shift is timed with ``test_mode`` high, and no ATPG patterns
+are part of the hand-off.
+
+Power
+-----
+
+The block has one supply, ``VDD`` and ``VSS``, with no power domains or switches. The chip feeds it on M8 and
+M9, where the top's grid has its supply pins.
+
+.. list-table:: Power grid (``flow/adak_pme/pdn.tcl``, ``flow/common/pdn_partition.tcl``)
+   :header-rows: 1
+   :widths: 18 14 24 44
+
+   * - level
+     - layer
+     - straps
+     - use
+   * - top
+     - M1, M2
+     - 0.018 um rails on the 0.54 um rows
+     - standard cells in the channels
+   * - top
+     - M5, M6
+     - 0.12 um and 0.288 um, pairs every 5.4 um
+     - channel grid, stopping 0.4 um short of the partitions
+   * - top
+     - M7
+     - 0.544 um, pairs every 10.8 um
+     - over the partitions, dropping onto their M6 supply pins
+   * - top
+     - M8
+     - 1.6 um, pairs every 10.8 um
+     - mesh, supply pins
+   * - top
+     - M9
+     - 1.6 um, pairs every 21.6 um
+     - mesh, supply pins, fed by the chip's bumps
+   * - partitions
+     - M1, M2
+     - 0.018 um rails on the rows
+     - standard cells
+   * - partitions
+     - M5, M6
+     - 0.12 um and 0.288 um, pairs every 5.4 um
+     - core grid. The M6 straps are the partition's supply pins
+   * - partitions
+     - M4 to M5
+     - vias only
+     - the SRAMs' M4 rails, reached from the M5 straps
+
+The specification's static drop of 3% per rail is shared between the levels, because their drops add. The top
+has 2% and each partition 1%. Sign-off reads power at the typical corner (0.7 V) with the activity of the
+testbench's sustained workload.
+
+.. list-table:: Static IR drop, run *release*
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - level
+     - limit
+     - worst drop
+     - mV
+     - power (mW)
+   * - ``adak_pme`` (own grid)
+     - 2%
+     - 1.56% (VSS, VDD 1.42%)
+     - 10.9
+     - 249.3 in all
+   * - ``pme_hub``
+     - 1%
+     - 0.34%
+     - 2.4
+     - 20.9
+   * - ``pme_slice``
+     - 1%
+     - 0.46%
+     - 3.2
+     - 55.2 each
+
+The worst sum over the levels is 1.56% + 0.46% = 2.02%, inside the 3%. The top's analysis carries each
+partition copy at its own sign-off power, given in the ``[power]`` table of ``signoff/adak_pme.toml``
+(``macro_mw.pme_slice = 55.169``, ``macro_mw.pme_hub = 20.927``), because a timing view carries no power. Of
+the top's 249.3 mW, 241.6 mW is the partitions' (4 x 55.169 + 20.927) and 7.7 mW the top's own cells. The
+drop is analysed with the M9 straps as ideal sources, as the specification places no bumps, so the drop
+along M9 to the chip's bumps comes on top and must be kept within what the chip allows (run record *Top IR
+drop with the partitions' power*).
+
+Routing layers and views
+------------------------
+
+.. list-table:: Routing layers (``MIN_ROUTING_LAYER`` and ``MAX_ROUTING_LAYER`` in ``flow/*/config.mk``)
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - level
+     - signals
+     - supply
+     - pins
+   * - ``pme_slice``
+     - M2 to M6
+     - M1, M2, M5, M6
+     - signals on M4, supply on M6
+   * - ``pme_hub``
+     - M2 to M6
+     - M1, M2, M5, M6
+     - slice groups on M6, the rest on M4, M5 and M6, supply on M6
+   * - ``adak_pme``
+     - M2 to M7
+     - M1, M2, M5 to M9
+     - signals on M4, M5 and M6, supply on M8 and M9
+
+M8 and M9 over the block carry only its power mesh. Over the partitions the top routes only on M7, which is
+vertical in ASAP7.
+
+The partition views are abstracts and leave things out.
+
+* LEF. Each partition's LEF holds its outline, its signal pins, its M6 supply pins and one obstruction over the
+  whole outline on M1 to M6 and the threshold-voltage layers. It gives no antenna data, which ASAP7 does not
+  need, and no internal routing, so nothing can be routed through a partition below M7.
+* Liberty. The slow, fast and typical views hold the port timing and the clock tree path, written from the
+  routed partition without the driving cell that the partition SDC sets. They hold no power, so the top's
+  power and IR analysis take each partition's power from its own sign-off run (see Power). Their SRAM arcs
+  come from a typical-only model (see below).
+* GDS. The kit's SRAM models have no layout, so each SRAM is an empty cell in the partitions' GDS and in the
+  merged top GDS. DRC and LVS of the block cover everything but the SRAMs' insides, and the chip must put
+  in real SRAM layouts of the same footprint and pins.
+
+SRAM figures resting on a typical-only model
+--------------------------------------------
+
+The kit's SRAMs come with a typical-corner Liberty only (0.7 V, 25 C). The partitions' SDCs derate their
+delays and checks by 10% each way at every corner. Every figure below that depends on them is an estimate
+until the chip's SRAMs and their corner models replace the kit's.
+
+.. list-table:: SRAM macros
+   :header-rows: 1
+   :widths: 24 18 18 40
+
+   * - macro
+     - per slice
+     - in the hub
+     - use
+   * - ``fakeram_256x128``
+     - 10
+     - 8
+     - lane transition tables (two per lane), hub context banks
+   * - ``fakeram_256x64``
+     - 2
+     -
+     - segment buffers, ping-pong
+   * - ``fakeram7_256x32``
+     - 1
+     -
+     - class map
+
+.. list-table:: Figures that rest on the typical-only SRAM model (estimates)
+   :header-rows: 1
+   :widths: 44 56
+
+   * - figure
+     - value, run *release*
+   * - lane loop margin, A0 and B0 (design plan, section Lane loop)
+     - 549 and 486 ps, from a clock-to-output of 218 ps and a setup of 50 ps (typical), plus 10%
+   * - setup and hold slack of the partitions and the top, every path through an SRAM
+     - within the signed-off figures (slice +222.5 ps, hub +95.3 ps, top +80.7 ps setup)
+   * - the partitions' Liberty views
+     - every arc through an SRAM, and the clock tree path to the SRAMs' clock pins
+   * - SRAM power
+     - the model's own power (about 2.6 mW per slice SRAM, 0.14 mW per hub bank), plus the specification's
+       1.5, 1.0 and 0.6 mW per 256x128, 256x64 and 256x32, which sign-off adds to each instance
+   * - partition power
+     - slice 55.2 mW (51.4 mW of it SRAM), hub 20.9 mW (13.1 mW of it SRAM)
+   * - top power and every IR drop figure
+     - 249.3 mW, and the drops of section Power
+
+Note that the SRAM power is counted twice. The model's own tables give power for each instance, and sign-off
+adds the specification's figure on top of it. The slice's SRAMs see the clock in every cycle, and the model
+gives each about 2.6 mW whatever its size, so they carry 51.4 mW against the specification's 17.6 mW. The
+hub's idle banks are gated and add only 1.1 mW to its 12 mW. The power and IR figures above are therefore
+pessimistic rather than optimistic.
+
+A0 and B0
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - item
+     - A0
+     - B0
+   * - pins, outlines, pin positions, channels
+     - as in these notes
+     - the same
+   * - revision register
+     - ``0x000000A0``
+     - ``0x000000B0``
+   * - repeat counter per lane, 16 bounds, fail state
+     - none. Counter-op and bound fields of a transition are stored and ignored, bound and fail-state writes
+       are accepted and ignored, and the counter bits of a context are 0
+     - in every lane, configured over the same ports (``cfg_word`` 1 and 2)
+   * - cells, estimate
+     - as built
+     - about 2,800 more per slice and 1,200 more in the hub and top together
+
+B0's utilization at the A0 outlines is projected at 36.4% for the slice and 31.9% for the hub. Until B0 is
+built and compared with A0, the claim that no pin moves rests on the pin scripts, which place every pin from
+fixed numbers and not from the netlist.
+
+Open items
+----------
+
+These are the rows of ``signoff/pending`` and the other gaps at run *release*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - state
+   * - ``pme_hub`` mutants
+     - 24 of 30 caught against 26 (control mutants 16 of 20, met). The six survivors cannot show at the top's
+       ports. The hub's verdict is SIGNOFF OPEN, and the top's follows it
+   * - slice utilization
+     - 30.0% routed (A0) and 36.4% projected (B0) against 55%. The thirteen SRAMs set the outline
+   * - hub utilization
+     - 31.0% routed (A0) and 31.9% projected (B0) against 54%. The SRAMs and the 30 um logic column set
+       the outline
+   * - slice die area goal
+     - 22,780 um2 against 20,600 um2. A smaller floorplan is being judged, so the slice outline may change
+   * - hub die area goal
+     - 23,844 um2 against 19,000 um2. A narrower logic column is being judged, so the hub outline may change
+   * - B0
+     - not built. Its databases, its sign-off and the pin-position comparison with A0 are still to come
+   * - SRAM models
+     - typical-only. Every figure of the previous section is an estimate
+   * - abstract of the top
+     - no LEF or Liberty of ``adak_pme`` in the hand-off
