@@ -2,11 +2,11 @@ ADAK-PME integration notes
 ==========================
 
 ADAK-PME is a session-aware DFA stream scanner for the chip's inspection path. It takes reassembled TCP
-segments on a 64-bit ingress stream on ``core_clk`` (900 MHz), scans each segment one byte per cycle in one
-of four slices, and sends match reports on a 64-bit stream on ``fab_clk`` (625 MHz). Configuration travels
+segments on a 64-bit ingress stream on ``core_clk`` (900 MHz), scans each segment one byte per cycle in one of
+four slices, and sends match reports on a 64-bit stream on ``fab_clk`` (625 MHz). Configuration travels
 in-band on the ingress stream. What the ports do is given in the *ADAK-PME interface specification*, and how
-the block is built in the *ADAK-PME design plan*. These notes give the chip team what it needs to place the block,
-connect it, clock it, reset it, test it and power it.
+the block is built in the *ADAK-PME design plan*. These notes give the chip team what it needs to place the
+block, connect it, clock it, reset it, test it and power it.
 
 The block is handed over as one hardened top, ``adak_pme``, which holds two kinds of hardened partition.
 
@@ -36,9 +36,9 @@ The block is handed over as one hardened top, ``adak_pme``, which holds two kind
      - the above, LEF, Liberty at slow, fast and typical
 
 ``make handoff`` gathers these views under ``build/handoff``. The chip instantiates ``adak_pme`` only. The
-partition views are given so that the top's timing can be redone in the chip's own session. There is no LEF
-or Liberty view of ``adak_pme`` itself yet, so the chip's floorplan must take the top's outline, pins and
-obstructions from its DEF until one is written.
+partition views are given so that the top's timing can be redone in the chip's own session. There is no LEF or
+Liberty view of ``adak_pme`` itself yet. Until one is written, the chip's floorplan must take the top's
+outline, pins and obstructions from its DEF.
 
 The block comes in two revisions. A0 is the base. B0 adds one 12-bit bounded-repeat counter per lane inside
 the slices, with the bounds and fail states behind it and their configuration path through the hub. No pin
@@ -53,10 +53,10 @@ Outlines and pins
 The top is a rectangle of 372.81 x 375.3 um. The hub stands in the middle column with two slices on each side,
 separated by channels of at most 12 um (W, V1, V2 and E are 12 um wide, and S, H1 and H2 are 11.7 to 11.9 um
 as placed). The outlines are today's. Both partitions' die areas are above the goals in the locked limits
-(20,600 um2 for the slice and 19,000 um2 for the hub), and a smaller floorplan is being judged, so the
-partition outlines and the top's size may change in a later run. ``flow/adak_pme/pins.tcl`` computes the top's
-pin positions from the partitions' heights and the channel widths in ``flow/adak_pme/config.mk``, and never
-from the netlist. A new partition outline will therefore move the top's ingress, report and scan pins.
+(20,600 um2 for the slice and 19,000 um2 for the hub). A smaller floorplan is being judged, and the partition
+outlines and the top's size may change in a later run. ``flow/adak_pme/pins.tcl`` computes the top's pin
+positions from the partitions' heights and the channel widths in ``flow/adak_pme/config.mk``, and never from
+the netlist. A new partition outline will therefore move the top's ingress, report and scan pins.
 
 The top's pins are placed by interface.
 
@@ -73,10 +73,10 @@ The top's pins are placed by interface.
 * Nothing is placed on the north edge.
 
 In each partition the signal pins face the hub. Every slice pin is on M4 on the slice's east edge (as placed
-R0). The clock pin is at the north end, next to the H channel, followed by the reset and test pins and then the
-data groups (reports, saves, jobs, configuration and segment writes). The hub carries one port group per slice
-on M6, at the same heights as that slice's pins, mirrored for the slices placed MX and R180, so every wire
-crosses V1 or V2 straight. The hub's ingress and configuration pins are on its west face and its report
+R0). The clock pin is at the north end, next to the H channel, followed by the reset and test pins and then
+the data groups (reports, saves, jobs, configuration and segment writes). The hub carries one port group per
+slice on M6, at the same heights as that slice's pins, mirrored for the slices placed MX and R180, so every
+wire crosses V1 or V2 straight. The hub's ingress and configuration pins are on its west face and its report
 feedthroughs on its east face, between the two slice groups. Its clock, reset and test pins are on its south
 edge.
 
@@ -106,9 +106,9 @@ Clocks
      - 10,000 ps
      - every scan flop
 
-The only crossing between ``core_clk`` and ``fab_clk`` is the report FIFO and the reset handshake, inside
-the top. The chip needs no relation between the two clocks. There is no separate scan clock pin, so the chip
-must drive the tester's clock onto both ``core_clk`` and ``fab_clk`` in shift mode.
+The only crossing between ``core_clk`` and ``fab_clk`` is the report FIFO and the reset handshake, inside the
+top. The chip needs no relation between the two clocks. There is no separate scan clock pin. In shift mode the
+chip must drive the tester's clock onto both ``core_clk`` and ``fab_clk``.
 
 The ``core_clk`` trunk is built inside the block. It runs east along channel S from the southwest pin, splits
 below the hub, and climbs V1 and V2 to taps level with H1 and H2. Each tap drives the clock pins of the two
@@ -118,7 +118,9 @@ slices beside it and delay chains to the top's registers on its side. The hub's 
 The chip sees ``core_clk`` as one pin with a long internal insertion. The figures below are the rising edge's
 arrival at each partition's clock pin, from the top's pin, read from run *release*'s routed top with its
 sign-off parasitics and the ``func`` SDC (the late figure carries the 5% late derate, the early one the 5%
-early derate). They were read in a timing session of their own on those files, not by a sign-off check.
+early derate). They were read as ``arrival_min_rise`` and ``arrival_max_rise`` in a timing session of its own
+on the top sign-off's database, SPEF and libraries (under ``build/signoff/adak_pme``), not by a sign-off
+check.
 
 .. list-table:: ``core_clk`` at the partitions' clock pins, run *release* (ps)
    :header-rows: 1
@@ -156,8 +158,8 @@ early derate). They were read in a timing session of their own on those files, n
      - 166.5
 
 Inside the partitions the insertion is the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of each
-partition's Liberty view. At a clock-pin slew of 40 ps they give the following. At SS the hub's pin sees
-about 61 ps of slew, which adds about 3 ps, and the slices' pins about 18 ps, which takes about 4 ps off.
+partition's Liberty view. At a clock-pin slew of 40 ps they give the following. At SS the hub's pin sees about
+61 ps of slew, which adds about 3 ps, and the slices' pins about 18 ps, which takes about 4 ps off.
 
 .. list-table:: Partition clock insertion from the views, run *release*, rising edge at 40 ps input slew (ps)
    :header-rows: 1
@@ -181,8 +183,8 @@ reported the slices' registers at 469.0 ps (pin plus 218.6 ps inside), the hub's
 flop at 470.5 ps and the ``fab_clk`` registers at 461.4 ps, at SS before routing.
 
 Flat across all levels, the project's clock skew check (run *release*) measured 18,139 ``core_clk`` sinks
-between 448.6 and 498.9 ps at SS, a skew of 50.2 ps against 100 ps and an insertion of 498.9 ps against 595 ps.
-The top's sign-off gives the mean arrival at the registers as follows.
+between 448.6 and 498.9 ps at SS, a skew of 50.2 ps against 100 ps and an insertion of 498.9 ps against 595
+ps. The top's sign-off gives the mean arrival at the registers as follows.
 
 .. list-table:: Mean clock arrival at the registers, top sign-off of run *release* (ps)
    :header-rows: 1
@@ -221,8 +223,8 @@ example, an ingress input is then due 456 + 400 ps after the edge at the ``core_
 All top inputs are timed with a ``BUFx4_ASAP7_75t_L`` driver. Outputs are timed into 4 fF, and the report
 outputs into 10 fF.
 
-.. list-table:: ``adak_pme`` port budgets (``constraints/adak_pme.*.sdc``, with the ``[[timing.port]]`` limits of
-   ``signoff/adak_pme.limits.toml`` and ``signoff/adak_pme.toml``)
+.. list-table:: ``adak_pme`` port budgets (``constraints/adak_pme.*.sdc``, with the ``[[timing.port]]``
+   limits of ``signoff/adak_pme.limits.toml`` and ``signoff/adak_pme.toml``)
    :header-rows: 1
    :widths: 30 10 14 14 32
 
@@ -281,8 +283,8 @@ The top met every budget at sign-off in both modes. Its worst setup slack was +8
 worst hold slack +9.6 ps (``func``, FF).
 
 The partitions are timed only inside the top, but their budgets matter if the chip team times the top again
-from the views. Every partition port is a flop on both sides, so each side gets 40% of the period and the top's
-wire across the channel gets the remaining 20%.
+from the views. Every partition port is a flop on both sides. Each side gets 40% of the period and the top's
+wire across the channel the remaining 20%.
 
 .. list-table:: Partition port budgets (``constraints/pme_hub.*.sdc``, ``constraints/pme_slice.*.sdc``,
    ``[[timing.port]]`` of ``signoff/pme_hub.toml`` and ``signoff/pme_slice.toml``)
@@ -303,7 +305,8 @@ wire across the channel gets the remaining 20%.
      - input and output 0, 3,000
 
 Flat timing across all levels, with each level's own parasitics (project check, run *release*), gave a setup
-WNS of +34.4 ps at SS and a hold WNS of +8.1 ps at FF, so the boundary paths close with the top's wires in.
+WNS of +34.4 ps at SS and a hold WNS of +8.1 ps at FF. The boundary paths therefore close with the top's wires
+in.
 
 Resets
 ------
@@ -342,9 +345,9 @@ any width resets its domain. Its clock must run for the release to complete.
 
 No order between the two resets is required, and both together act as their union. Each side of the report
 FIFO sees the other side's stretched reset through a synchronizer, so a one-cycle pulse on either reset has
-its full effect. Tables and class maps are SRAMs that power up undefined, and reset does not clear them, so
-after power-up software must write every reachable row before it sends traffic. In ``test_mode`` both
-synchronized resets are held inactive, so the tester's reset pins do not disturb a scan load.
+its full effect. Tables and class maps are SRAMs that power up undefined, and reset does not clear them. After
+power-up, software must write every reachable row before it sends traffic. In ``test_mode`` both synchronized
+resets are held inactive, and the reset pins cannot disturb a scan load.
 
 The project's four-state check (run *release*) found no unknown ``in_ready`` sample in 420 core cycles and no
 unknown ``rpt_valid`` sample in 292 fab cycles after reset, on the RTL and on the synthesized netlists.
@@ -353,8 +356,8 @@ Scan and test
 -------------
 
 Scan is full, on ``SDFHx1`` flops, with 23 chains brought to top pins. ``scan_en`` selects shift and
-``test_mode`` opens every clock gate (it drives the gates' SE pins) and holds the synchronized resets inactive.
-Two modes are signed off.
+``test_mode`` opens every clock gate (it drives the gates' SE pins) and holds the synchronized resets
+inactive. Two modes are signed off.
 
 .. list-table:: Test modes
    :header-rows: 1
@@ -404,10 +407,10 @@ Two modes are signed off.
      - not inverted
 
 The scan shift simulation (``scripts/scan_shift.py``, run *release*) traced all 23 chains through the routed
-netlists, 18,147 flops, and shifted a pattern through each with no wrong bit. The longest chain has 2,147 flops,
-so one load takes 2,147 shift cycles, 21.5 us at 100 MHz. The top's two ``core_clk`` chains set that figure.
-They are about twice as long as the hub's and nearly four times the slices', because the top's own registers
-have only two chains. No chain ends on a synchronizer's first stage.
+netlists, 18,147 flops, and shifted a pattern through each with no wrong bit. The longest chain has 2,147
+flops, so one load takes 2,147 shift cycles, 21.5 us at 100 MHz. The top's two ``core_clk`` chains set that
+figure. They are about twice as long as the hub's and nearly four times the slices', because the top's own
+registers have only two chains. No chain ends on a synchronizer's first stage.
 
 Capture at speed is not a signed-off mode. Only shift is timed with ``test_mode`` high, and no ATPG patterns
 are part of the hand-off.
@@ -428,7 +431,7 @@ M9, where the top's grid has its supply pins.
      - use
    * - top
      - M1, M2
-     - 0.018 um rails on the 0.54 um rows
+     - 0.018 um rails along the rows
      - standard cells in the channels
    * - top
      - M5, M6
@@ -448,7 +451,7 @@ M9, where the top's grid has its supply pins.
      - mesh, supply pins, fed by the chip's bumps
    * - partitions
      - M1, M2
-     - 0.018 um rails on the rows
+     - 0.018 um rails along the rows
      - standard cells
    * - partitions
      - M5, M6
@@ -491,10 +494,10 @@ testbench's sustained workload.
 The worst sum over the levels is 1.56% + 0.46% = 2.02%, inside the 3%. The top's analysis carries each
 partition copy at its own sign-off power, given in the ``[power]`` table of ``signoff/adak_pme.toml``
 (``macro_mw.pme_slice = 55.169``, ``macro_mw.pme_hub = 20.927``), because a timing view carries no power. Of
-the top's 249.3 mW, 241.6 mW is the partitions' (4 x 55.169 + 20.927) and 7.7 mW the top's own cells. The
-drop is analysed with the M9 straps as ideal sources, as the specification places no bumps, so the drop
-along M9 to the chip's bumps comes on top and must be kept within what the chip allows (run record *Top IR
-drop with the partitions' power*).
+the top's 249.3 mW, 241.6 mW is the partitions' (4 x 55.169 + 20.927) and 7.7 mW the top's own cells. The drop
+is analysed with the M9 straps as ideal sources, because the specification places no bumps. The drop along M9
+to the chip's bumps comes on top and must be kept within what the chip allows (run record *Top IR drop with
+the partitions' power*).
 
 Routing layers and views
 ------------------------
@@ -525,14 +528,14 @@ vertical in ASAP7.
 
 The partition views are abstracts and leave things out.
 
-* LEF. Each partition's LEF holds its outline, its signal pins, its M6 supply pins and one obstruction over the
-  whole outline on M1 to M6 and the threshold-voltage layers. It gives no antenna data, which ASAP7 does not
-  need, and no internal routing, so nothing can be routed through a partition below M7.
+* LEF. Each partition's LEF holds its outline, its signal pins, its M6 supply pins and one obstruction over
+  the whole outline on M1 to M6 and the threshold-voltage layers. It gives no antenna data, which ASAP7 does
+  not need, and no internal routing, so nothing can be routed through a partition below M7.
 * Liberty. The slow, fast and typical views hold the port timing and the clock tree path, written from the
-  routed partition without the driving cell that the partition SDC sets. They hold no power, so the top's
+  routed partition without the driving cell that the partition SDC sets. They hold no power. The top's
   power and IR analysis take each partition's power from its own sign-off run (see Power). Their SRAM arcs
   come from a typical-only model (see below).
-* GDS. The kit's SRAM models have no layout, so each SRAM is an empty cell in the partitions' GDS and in the
+* GDS. The kit's SRAM models have no layout, and each SRAM is an empty cell in the partitions' GDS and in the
   merged top GDS. DRC and LVS of the block cover everything but the SRAMs' insides, and the chip must put
   in real SRAM layouts of the same footprint and pins.
 
@@ -610,9 +613,9 @@ A0 and B0
      - none. Counter-op and bound fields of a transition are stored and ignored, bound and fail-state writes
        are accepted and ignored, and the counter bits of a context are 0
      - in every lane, configured over the same ports (``cfg_word`` 1 and 2)
-   * - cells, estimate
-     - as built
-     - about 2,800 more per slice and 1,200 more in the hub and top together
+   * - placed cells
+     - 98,164 in all (4 x 13,074 + 25,163 + 20,705)
+     - about 2,800 more per slice and 1,200 more in the hub and top together (estimate)
 
 B0's utilization at the A0 outlines is projected at 36.4% for the slice and 31.9% for the hub. Until B0 is
 built and compared with A0, the claim that no pin moves rests on the pin scripts, which place every pin from
@@ -638,9 +641,9 @@ These are the rows of ``signoff/pending`` and the other gaps at run *release*.
      - 31.0% routed (A0) and 31.9% projected (B0) against 54%. The SRAMs and the 30 um logic column set
        the outline
    * - slice die area goal
-     - 22,780 um2 against 20,600 um2. A smaller floorplan is being judged, so the slice outline may change
+     - 22,780 um2 against 20,600 um2. A smaller floorplan is being judged, and the slice outline may change
    * - hub die area goal
-     - 23,844 um2 against 19,000 um2. A narrower logic column is being judged, so the hub outline may change
+     - 23,844 um2 against 19,000 um2. A narrower logic column is being judged, and the hub outline may change
    * - B0
      - not built. Its databases, its sign-off and the pin-position comparison with A0 are still to come
    * - SRAM models
