@@ -215,8 +215,8 @@ pin. The chip's clock tree must therefore treat the ``core_clk`` and ``fab_clk``
 insertion of the table above, and balance the reassembler's and the verdict engine's registers to it. The
 top's port registers lie within 24.6 ps of that mean at every corner (sign-off figure ``port_skew_ns``).
 
-The handed-off SDCs take the mean arrival from the sign-off command's helper (``at_mean_arrival`` in
-``/opt/signoff/sdc.tcl``), which they source. A timing session without that helper must set the same budgets
+The handed-off SDCs take the mean arrival from a procedure of the sign-off command (``at_mean_arrival``
+in ``/opt/signoff/sdc.tcl``), which they source. A timing session without that file must set the same budgets
 with a ``-reference_pin`` on a register at the mean arrival, or add that arrival to every budget. At SS, for
 example, an ingress input is then due 456 + 400 ps after the edge at the ``core_clk`` pin.
 
