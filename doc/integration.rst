@@ -183,8 +183,8 @@ reported the slices' registers at 469.0 ps (pin plus 218.6 ps inside), the hub's
 flop at 470.5 ps and the ``fab_clk`` registers at 461.4 ps, at SS before routing.
 
 Flat across all levels, the project's clock skew check (run *release*) measured 18,139 ``core_clk`` sinks
-between 448.6 and 498.9 ps at SS, a skew of 50.2 ps against 100 ps and an insertion of 498.9 ps against 595
-ps. The top's sign-off gives the mean arrival at the registers as follows.
+between 448.6 and 498.9 ps at SS, a skew of 50.2 ps against 100 ps and an insertion of 498.9 ps against
+595 ps. The top's sign-off gives the mean arrival at the registers as follows.
 
 .. list-table:: Mean clock arrival at the registers, top sign-off of run *release* (ps)
    :header-rows: 1
@@ -502,7 +502,8 @@ the partitions' power*).
 Routing layers and views
 ------------------------
 
-.. list-table:: Routing layers (``MIN_ROUTING_LAYER`` and ``MAX_ROUTING_LAYER`` in ``flow/*/config.mk``)
+.. list-table:: Routing layers (``MIN_ROUTING_LAYER`` and ``MAX_ROUTING_LAYER`` in ``flow/adak_pme/config.mk``
+   and ``flow/common/partition.mk``)
    :header-rows: 1
    :widths: 20 20 20 40
 
