@@ -619,29 +619,47 @@ The static drop limit of 3% per rail is divided between the levels, because thei
 (the typical corner, where sign-off reads power) that is 21 mV, split as 14 mV (2%) for the top and 7 mV
 (1%) for each partition.
 
-SRAM power for the IR analysis is 1.5 mW per 256x128, 1.0 mW per 256x64 and 0.6 mW per 256x32. That is
-17.6 mW per slice and 12 mW for the hub. The top's analysis must carry the current of everything its M8 and
-M9 feed, so it is given each partition's total power (SRAM, logic and clock) from that partition's own run
-with the workload's activity. ``make check-power`` checks that these figures are the partitions' own and
-that the top's analysed macro power is their sum over the five copies. With that load the top first dropped
-2.10%, and M8 went from the M9 pitch to half of it (run record *Top IR drop with the partitions' power*).
+The specification gives SRAM power as 1.5 mW per 256x128, 1.0 mW per 256x64 and 0.6 mW per 256x32, which
+is 17.6 mW per slice and 12 mW for the hub. The top's analysis must carry the current of everything its M8
+and M9 feed, so it is given each partition's total power from that partition's own run with the workload's
+activity. ``make check-power`` checks that these figures are the partitions' own and that the top's analysed
+macro power is their sum over the five copies. With that load the top first dropped 2.10%, and M8 went from
+the M9 pitch to half of it (run record *Top IR drop with the partitions' power*).
 
-.. list-table:: Partition power for the top's IR analysis, from the partitions' sign-off runs (typical
-   corner, workload run)
+.. list-table:: Partition power from the partitions' sign-off runs of run *release* (typical corner, workload
+   run), in the groups of the power report (mW)
    :header-rows: 1
 
    * - partition
-     - SRAM mW
-     - logic and clock mW
-     - total mW
+     - SRAM, kit's Liberty
+     - SRAM, specification's figure
+     - registers
+     - logic
+     - clock tree
+     - total
    * - ``pme_slice`` (each of four)
+     - 33.8
      - 17.6
-     - 37.6
+     - 2.09
+     - 0.45
+     - 1.24
      - 55.2
    * - ``pme_hub``
+     - 1.1
      - 12.0
-     - 8.9
+     - 4.90
+     - 0.66
+     - 2.22
      - 20.9
+
+The slice's own logic and clock take 3.8 mW and the hub's 7.8 mW, and the SRAMs take the rest. Note that
+the analysis counts SRAM power twice. The kit's SRAM Liberty gives each instance its own power, about 2.6 mW
+for every slice SRAM whatever its size, because each sees the clock in every cycle, and about 0.14 mW for
+each gated hub bank. Sign-off then adds the specification's figure (``macro_mw``) to each instance on top of
+that. Either count alone would stand for the SRAMs, so each slice total holds 33.8 mW or 17.6 mW too much,
+and the hub's 1.1 mW or 12.0 mW, depending on which count is taken as right. At the top the same excess is
+136.3 mW or 82.4 mW of the 249.3 mW analysed. The power and IR figures are therefore pessimistic, and the
+limits stay as the specification sets them.
 
 Scan and clock gating
 ---------------------
