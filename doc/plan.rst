@@ -318,9 +318,10 @@ report FIFO sit in E and H2 next to the report pins. No top layer crosses the hu
 between the west and east units, such as the read echo and the read-written signal, run through channel S
 from register to register (see Top floorplan).
 
-``in_ready`` comes from its own flop placed at the pin, on its own clock branch (see Clocking). A second flop
-with the same input, on the normal branch, drives the acceptance logic inside H1, so the early flop feeds no
-internal path and creates no hold path.
+``in_ready`` comes from one flop in the ingress unit, on a clock branch of its own (see Clocking). The same
+flop feeds the acceptance logic (``port_ready`` and the ingress buffer's space count). In run *release* it is
+placed in V1 beside H1, about 143 um from the pin, and reaches the pin through an inverter and three repair
+buffers.
 
 The ``in_ready`` flop and the ``rpt_valid`` flop each take the reset synchronizer's output as well as the
 registered reset of their domain. The synchronizer output asserts without waiting for a clock edge, so each
@@ -541,24 +542,30 @@ and 100 ps of skew, flat across the hierarchy.
      - 490 to 560
    * - ``in_ready`` output flop branch
      - own
-     - 460 to 473
+     - within 55.6 of the registers' mean
    * - limits
      - 595 insertion
      - 100 skew
 
-The ``in_ready`` branch is derived from the port budget. The output delay of 500 ps is counted from the edge
-at the ``core_clk`` port, so ``in_ready`` must be at its pin by 1,111 - 500 - 35 = 576 ps. With the 5% late
-derate on clock and data, the flop's insertion L must satisfy 1.05 x (L + 68 + 5) <= 576, where 68 ps is an
-SLVT scan flop of drive 4 driving the pin's 4 fF and about 2 fF of wire at SS, and 5 ps the wire. That gives
-L <= 473 ps. At the matched 560 ps the path would miss by about 90 ps, and no data repair can help a path
-that is already one flop and a wire. The flat skew sets the floor, since the latest sinks land at 560 ps, so
-L >= 460 ps. The branch is built to 465 ps. The setup path into this flop then loses up to 95 ps, leaving
-about 980 ps for the small ready logic in H1.
+The ``in_ready`` branch is bounded by sign-off's rule for port registers rather than by the port budget.
+The output delay of 500 ps counts from the mean clock arrival at the top's ``core_clk`` registers, as every
+port budget in the SDCs and at sign-off does, and not from the edge at the ``core_clk`` pin. ``in_ready`` must
+therefore be at its pin by that mean plus 1,111 - 500 - 35 = 576 ps. A flop clocked near the mean meets this
+with hundreds of picoseconds to spare, so the budget puts no bound on the flop's insertion. Sign-off does
+require every register on a port path to lie within 5% of the period (55.6 ps) of the mean at every corner,
+and the branch keeps the flop there. The tree step aims it at 465 ps.
 
-Input hold at the ingress needs the same care. The input budget allows data to change right at the port
-edge, while the capturing flops are clocked some 300 ps later at the fast corner (estimate). Hold repair
-therefore delays every ingress input by about that much. At the slow corner that delay costs about 500 ps,
-against about 1,100 ps of setup room (1,111 + 490 - 400 - 35, less wire and derate), which is enough.
+In run *release* the mean arrival at SS is 456.0 ps and the ``in_ready`` flop is clocked at 452.1 ps, both
+without derate. The pin sees ``in_ready`` at 737.8 ps against 1,064.8 ps required, a slack of +326.9 ps
+(+407.9 ps at TT and +455.3 ps at FF, top sign-off). The path from the flop's clock to the pin takes 253.9 ps,
+since the flop is an ``SDFHx1`` placed about 143 um from the pin and repair put an inverter and three buffers
+on the way. The setup path into the flop keeps +517.1 ps of slack at SS.
+
+Input hold at the ingress needs no delay of its own either. The input budgets also count from the mean
+arrival, and the top's ``core_clk`` port registers lie within 15.3 ps of it at SS and 12.1 ps at FF. The
+estimate had counted from the pin, with the capturing flops some 300 ps after the port edge at the fast
+corner and a hold repair costing about 500 ps of the 1,100 ps of setup room at the slow corner. In run
+*release* the worst ingress input has +34.1 ps of hold slack at FF and +368.2 ps of setup slack at SS.
 
 The flat skew script measures top, hub and slice registers together, which sign-off does not do across the
 levels.
@@ -852,9 +859,9 @@ Main sizes and margins
    * - ``core_clk`` skew, flat, as built (estimate)
      - about 33 ps
      - 100
-   * - ``in_ready`` at its pin, with derate
-     - 565 ps
-     - 576
+   * - ``in_ready`` setup slack at its pin, SS, run *release*
+     - +326.9 ps
+     - 0
    * - static IR drop, top and each partition
      - to be measured
      - 12.6 and 6.3 mV
