@@ -489,8 +489,12 @@ estimate, so no outline can shrink far enough.
 The floorplan check reports both as unmet, and they stay open. Macros are neither shrunk nor logic added to
 reach them.
 
-The slice's hub-facing edge carries 524 pins in about 176 um, and each long face of the hub about 1,250 in
-363 um. Both come to about 0.3 um per pin, spread over M4 and M6.
+Every signal pin of the slice is on M4, and all 596 stand on its hub-facing edge of 175.77 um, about 0.29 um
+per pin. The hub's slice port groups are on M6, because over the SRAM columns only M6 reaches the logic
+column. Its ingress, configuration and report feedthrough pins, in the span level with H1 and H2, alternate
+between M4 and M6, and its clock, reset and test pins are on M5 at the south edge. The hub's west face carries
+1,400 pins and its east face 1,104 in 363.42 um, about 0.26 and 0.33 um per pin. The counts are those of run
+*release*'s partition views.
 
 Top floorplan
 ~~~~~~~~~~~~~
