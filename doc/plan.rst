@@ -591,32 +591,46 @@ port budgets count from the mean arrival over all its registers, which the ``cor
 Without the chain the output of the ``fab_clk`` scan chain missed hold by 5.2 ps at the fast corner. The
 functional budgets of the report port follow ``fab_clk``'s own registers and do not move.
 
-.. list-table:: ``core_clk`` as built at the slow corner, from run record *Partitions with five lanes: tree,
-   routing and views* and the top's tree and routed layouts
+.. list-table:: ``core_clk`` as built at the slow corner in run *release*, beside the figures of run record
+   *Partitions with five lanes: tree, routing and views* and the estimates made from the views
    :header-rows: 1
-   :widths: 60 40
+   :widths: 40 30 30
 
    * - point
-     - ps
-   * - slice clock pins
+     - run *release*, ps
+     - before, ps
+   * - slice clock pins, early to late derate
+     - 217.7 to 259.7
      - about 234 to 257
-   * - hub clock pin
+   * - hub clock pin, early to late derate
+     - 192.9 to 220.7
      - about 223 to 237
-   * - slice tree, pin to registers and SRAMs
+   * - slice tree, pin to registers and SRAMs (view)
+     - 184.0 to 218.6
      - 189 to 213
-   * - hub tree, pin to registers and SRAMs
+   * - hub tree, pin to registers and SRAMs (view)
+     - 211.1 to 249.3
      - 213 to 233
-   * - ``in_ready`` flop
+   * - ``in_ready`` flop, early to late derate
+     - 420.4 to 483.9
      - about 436 to 459
-   * - all sinks, flat (estimate from the views)
-     - about 423 to 474
-   * - flat skew (estimate from the views)
-     - about 33
+   * - all sinks, flat, late derate
+     - 448.6 to 498.9
+     - about 423 to 474 (estimate)
+   * - flat skew
+     - 50.2
+     - about 33 (estimate)
+   * - skew within each level (sign-off), slice, hub and top
+     - 24.0, 25.4 and 32.2
+     -
 
-The sinks landed earlier than budgeted, so the ``in_ready`` flop stays within its bound of 473 ps and
-within 100 ps of the latest sink. The flat figures add each partition's tree from its timing view to the
-top's pin arrivals. The flat skew script's measured figure comes from the sign-off runs and is not yet
-entered.
+The flat figures are measured by the flat skew script over all 18,139 ``core_clk`` sinks of the top, the hub
+and the four slices, with each level's parasitics and each sink's latest arrival under the SDC's derates. The
+earlier estimate added each partition's tree from its timing view to the top's pin arrivals. The sinks still
+land earlier than budgeted, and the flat skew stays within its limit of 100 ps. The earliest sinks are the
+report queues of slices 0 and 1 (448.6 ps) and the latest the merger's registers in the top (498.9 ps). The
+tree figures of the partitions are the clock tree arcs of their slow views at 40 ps of pin slew, and the pin
+arrivals were read on the top sign-off's database and parasitics.
 
 Power
 -----
@@ -857,11 +871,11 @@ Main sizes and margins
    * - throughput, random sessions
      - 3.97 bytes per cycle
      - 3.8
-   * - ``core_clk`` insertion, latest sink, as built (estimate)
-     - about 474 ps
+   * - ``core_clk`` insertion, latest sink, flat, run *release*
+     - 498.9 ps (estimate about 474)
      - 595
-   * - ``core_clk`` skew, flat, as built (estimate)
-     - about 33 ps
+   * - ``core_clk`` skew, flat, run *release*
+     - 50.2 ps (estimate about 33)
      - 100
    * - ``in_ready`` setup slack at its pin, SS, run *release*
      - +326.9 ps
