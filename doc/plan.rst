@@ -644,6 +644,30 @@ The static drop limit of 3% per rail is divided between the levels, because thei
 (the typical corner, where sign-off reads power) that is 21 mV, split as 14 mV (2%) for the top and 7 mV
 (1%) for each partition.
 
+.. list-table:: Static IR drop at sign-off, run *release* (run record *Top IR drop with the partitions' power*)
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - level
+     - worst drop
+     - mV
+     - limit
+   * - ``adak_pme``
+     - 1.56% (VSS, VDD 1.42%)
+     - 10.9
+     - 2% (14 mV)
+   * - ``pme_slice``
+     - 0.46% (VSS, VDD 0.41%)
+     - 3.2
+     - 1% (7 mV)
+   * - ``pme_hub``
+     - 0.34% (VDD, VSS 0.31%)
+     - 2.4
+     - 1% (7 mV)
+
+The worst sum over the levels, top and slice, is 2.02% against the 3%. These drops rest on power that
+counts the SRAMs twice (see below).
+
 The specification gives SRAM power as 1.5 mW per 256x128, 1.0 mW per 256x64 and 0.6 mW per 256x32, which
 is 17.6 mW per slice and 12 mW for the hub. The top's analysis must carry the current of everything its M8
 and M9 feed, so it is given each partition's total power from that partition's own run with the workload's
@@ -880,9 +904,9 @@ Main sizes and margins
    * - ``in_ready`` setup slack at its pin, SS, run *release*
      - +326.9 ps
      - 0
-   * - static IR drop, top and each partition
-     - to be measured
-     - 12.6 and 6.3 mV
+   * - static IR drop, top, slice and hub, run *release*
+     - 1.56%, 0.46% and 0.34% (10.9, 3.2 and 2.4 mV)
+     - 2% and 1% (14 and 7 mV)
    * - match reports of one slice, count behind a fence
      - at most 32
      - 32,767
