@@ -282,6 +282,48 @@ The SRAM figures come from a typical-only model, so the table is an estimate. Th
 and the wire, which the lane's floorplan keeps short by placing each lane's two SRAMs face to face with the
 loop logic between their pin edges.
 
+The loop was timed on the routed slice of run *release* at SS, in a timing session on the slice sign-off's
+database, parasitics and SDC, with the SRAMs' typical model derated by 10% as at sign-off. The worst loop path
+runs from lane 3's low table to its high table and keeps +365.8 ps of slack, against the 549 ps estimated. The
+entry select and address mux came out as four gates, slower than estimated, and hold repair put four buffers
+into the loop, which the estimate did not allow for. B0's counter test adds its estimated 63 ps to this path,
+which would leave about 300 ps.
+
+.. list-table:: Worst lane loop path at SS, A0, run *release*
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - step
+     - estimate ps
+     - run *release* ps
+   * - SRAM clock to output
+     - 240
+     - 239.8
+   * - entry select and address mux, wire included
+     - 200
+     - 276.2
+   * - hold buffers (four)
+     -
+     - 131.5
+   * - 5% late derate on the data path
+     - 22
+     - in the rows above
+   * - SRAM address setup
+     - 55
+     - 55.0
+   * - clock skew between the lane's two SRAMs, less the common-path credit
+     - 10
+     - 7.7
+   * - setup uncertainty
+     - 35
+     - 35.0
+   * - total
+     - 562
+     - 745.2
+   * - margin
+     - 549
+     - 365.8
+
 Hub pipeline
 ------------
 
@@ -583,8 +625,8 @@ top registers hang on leaf branches behind delay chains from its tap, lengthened
 slices' registers. The configuration unit's three clock gates each get a branch of their own, because on a
 shared leaf their registers came 80 ps after the rest.
 
-The hub's tree uses SLVT buffers, about 150 cells. With LVT buffers its insertion was 256 to 269 ps, because
-the north banks stand 360 um from the south clock pin.
+The hub's tree uses SLVT buffers, 193 of them in run *release* (about 150 estimated). With LVT buffers its
+insertion was 256 to 269 ps, because the north banks stand 360 um from the south clock pin.
 
 ``fab_clk``'s tree has a delay chain at its root. In ``shift`` mode ``scan_clk`` drives both trees, and its
 port budgets count from the mean arrival over all its registers, which the ``core_clk`` registers set.
@@ -644,7 +686,8 @@ The static drop limit of 3% per rail is divided between the levels, because thei
 (the typical corner, where sign-off reads power) that is 21 mV, split as 14 mV (2%) for the top and 7 mV
 (1%) for each partition.
 
-.. list-table:: Static IR drop at sign-off, run *release* (run record *Top IR drop with the partitions' power*)
+.. list-table:: Static IR drop at sign-off, run *release* (run record *Top IR drop with the partitions'
+   power*)
    :header-rows: 1
    :widths: 25 25 25 25
 
@@ -733,7 +776,9 @@ Throughput
 
 A 512-byte segment is written in 64 cycles and scanned in 512. The next job's context is already in its
 shadow when the current job ends, so a slice loses only the four-cycle stream restart per job. Four slices
-then scan 4 x 512 / 516 = 3.97 bytes per cycle, against the 3.8 required.
+then scan 4 x 512 / 516 = 3.97 bytes per cycle, against the 3.8 required. In run *release* the workload run
+measured 3.992 bytes per cycle, and the run with session clears 3.932. The bench counts the bytes accepted
+between two marked beats at the ingress over the cycles between them.
 
 With a random session per segment, at most eight sessions are in flight, so a new segment meets its own
 session with a probability below 7 / 2,048 = 0.34%. Even if each such wait cost a whole segment time, the
@@ -743,11 +788,13 @@ full.
 Only the oldest segment of a session can run, so bursts of one session are slower. In a four-segment burst
 the k-th segment waits for k - 1 scans. A buffer is then held on average for 64 + 8 + 2.5 x 521 cycles, about
 1,370, and eight buffers carry at most 8 x 512 / 1,370 = 3.0 bytes per cycle. Segments waiting in the same
-slice as a ready one take some of that, so about 2.9 is expected, and the burst run records its figure.
+slice as a ready one take some of that, so about 2.9 was expected. The burst run measured 2.697 bytes per
+cycle in run *release*, below that estimate. The specification sets no bar on it.
 
 Report egress takes one report per ``fab_clk`` cycle, 0.69 per ``core_clk`` cycle. The workload's tables
 match less than once per 64 bytes, about 0.06 reports per cycle at 3.97 bytes per cycle, so egress does
-not limit it.
+not limit it. In run *release* the workload run received 2,519 reports in 80,916 ``core_clk`` cycles, about
+0.03 per cycle.
 
 Verification
 ------------
@@ -883,8 +930,8 @@ Main sizes and margins
    * - figure
      - plan
      - limit
-   * - lane loop margin, A0 and B0 (estimate)
-     - 549 and 486 ps
+   * - lane loop margin at SS, A0 in run *release*, and B0
+     - 365.8 ps (estimate 549), B0 about 300 ps (estimate 486)
      - 0
    * - restore to slice
      - 5 cycles
@@ -892,8 +939,8 @@ Main sizes and margins
    * - session hand-off
      - 7 cycles
      - 10
-   * - throughput, random sessions
-     - 3.97 bytes per cycle
+   * - throughput, random sessions, run *release*
+     - 3.992 bytes per cycle (derived 3.97)
      - 3.8
    * - ``core_clk`` insertion, latest sink, flat, run *release*
      - 498.9 ps (estimate about 474)
