@@ -362,8 +362,8 @@ from register to register (see Top floorplan).
 
 ``in_ready`` comes from one flop in the ingress unit, on a clock branch of its own (see Clocking). The same
 flop feeds the acceptance logic (``port_ready`` and the ingress buffer's space count). In run *release* it is
-placed in V1 beside H1, about 143 um from the pin, and reaches the pin through an inverter and three repair
-buffers.
+placed in V1 just above H1, about 143 um east of the pin, and reaches the pin through an inverter and three
+repair buffers.
 
 The ``in_ready`` flop and the ``rpt_valid`` flop each take the reset synchronizer's output as well as the
 registered reset of their domain. The synchronizer output asserts without waiting for a clock edge, so each
@@ -604,8 +604,8 @@ and the branch keeps the flop there. The tree step aims it at 465 ps.
 In run *release* the mean arrival at SS is 456.0 ps and the ``in_ready`` flop is clocked at 452.1 ps, both
 without derate. The pin sees ``in_ready`` at 737.8 ps against 1,064.8 ps required, a slack of +326.9 ps
 (+407.9 ps at TT and +455.3 ps at FF, top sign-off). The path from the flop's clock to the pin takes 253.9 ps,
-since the flop is an ``SDFHx1`` placed about 143 um from the pin and repair put an inverter and three buffers
-on the way. The setup path into the flop keeps +517.1 ps of slack at SS.
+since the flop is an ``SDFHx1`` placed about 143 um east of the pin and repair put an inverter and three
+buffers on the way. The setup path into the flop keeps +517.1 ps of slack at SS.
 
 Input hold at the ingress needs no delay of its own either. The input budgets also count from the mean
 arrival, and the top's ``core_clk`` port registers lie within 15.3 ps of it at SS and 12.1 ps at FF. The
