@@ -22,7 +22,7 @@ TARGETS = {
     "pme_hub": {
         "top_layer": "M6",
         "b0_utilization_pct": 54.0,
-        "b0_added_cells": 750,
+        "b0_added_cells": 0,
         "pin_edges": {"s0_*": "west", "s1_*": "west", "seg_*": "west", "cfg_*": "west",
                       "hub_idle": "west", "walk_done": "west", "s2_*": "east", "s3_*": "east",
                       "ft*": "east", "rpt_written*": "east", "*": "south"},
@@ -118,7 +118,8 @@ def check(level, facts, settings, results):
     # UTILIZATION
     # Standard cells without fill, taps and decap over the core less the
     # macros. B0 is projected by adding its cells at this layout's mean cell
-    # area; the hub is given all of the hub's and top's B0 cells.
+    # area. B0's hub netlist is the same as A0's, since the counters travel in
+    # context bits that the hub already stores, so the hub adds none.
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     macro_area = sum((m["box"][2] - m["box"][0]) * (m["box"][3] - m["box"][1]) for m in macros)
     logic = [c for c in cells if not FILL_OR_DECAP.match(c[0]) and not TAP.match(c[0])]
