@@ -5,10 +5,13 @@ LEVEL_DIR           := $(FLOW_DIR)/pme_hub
 include $(FLOW_DIR)/common/partition.mk
 
 # FLOORPLAN
-# Two slices and H1 (11.88 um) tall; two SRAM columns and a 30 um logic
-# column wide. An 18 um column overflowed global routing in half the die.
-export DIE_AREA      = 0 0 65.61 363.42
-export CORE_AREA     = 1.08 1.08 64.53 362.34
+# Two slices and H1 (11.88 um) tall; two SRAM columns and a 24 um logic
+# column wide. The column carries every wire between the north and the south
+# half, since the banks block M1 to M4: at 20.3 um global routing ran short
+# of tracks beside the middle, and at 16.7 um (the B0 utilization target)
+# two thirds of the die asked for more than the tracks there.
+export DIE_AREA      = 0 0 59.616 363.42
+export CORE_AREA     = 1.08 1.08 58.536 362.34
 export FOOTPRINT_TCL       = $(LEVEL_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
 
