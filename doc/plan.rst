@@ -410,7 +410,7 @@ east-west top wire runs in a horizontal channel or through a partition as a regi
 * Ingress pins are on the west edge at H1, report pins and ``fab_clk`` on the east edge at H2, ``core_clk``
   at the southwest corner, and resets and test ports on the south edge.
 * In the hub the eight context SRAMs stand in two columns of four with their pins toward a central logic
-  column 30 um wide. The hub has one port group per slice on the face toward that slice.
+  column 24 um wide. The hub has one port group per slice on the face toward that slice.
 * A slice has six slots in three columns of two rows. Five hold a lane each and the last, in the column
   next to the hub-facing edge, holds the two segment buffers and the class map. In each slot two 16.72 um
   wide SRAMs face each other (one mirrored) across a 5.4 um gap that holds the lane's loop logic. A
@@ -449,9 +449,10 @@ partitions are bound by their SRAMs and step 2 cannot be met. The trial floorpla
 placed the slice at 27.0% and the hub at 26.6% at A0 (run record *Trial floorplans with four lanes*). The
 trial also settled two questions of the floorplan.
 
-* The hub's logic column needs 30 um. The eight banks' read and write buses run through it on M3 and M5,
-  and global routing overflowed in 53% of the hub at 18 um and in 44% at 24 um. At 30 um every gcell kept
-  free tracks.
+* The hub's logic column needed 30 um with the context read as one choice of eight. The eight banks' read
+  and write buses run through it on M3 and M5, and global routing overflowed in 53% of the hub at 18 um and
+  in 44% at 24 um. At 30 um every gcell kept free tracks. Once the read was split by floorplan half, 24 um
+  was enough (see the hub bullet below).
 * The top needs the W and E channels, which the plan allowed for. Without them the merger and report FIFO
   spread along V2 and S, and placed WNS was -1,162 ps. With them it was -155 ps, on a path from the
   configuration unit's read report in H1 through the merger's arbiter into the report FIFO in H2.
@@ -463,9 +464,10 @@ two slices plus H1 (2 x 175.77 + 11.88 = 363.42 um). The top is W, two slices, V
 and E across, and S and the hub high. These outlines, the pin positions and the channels are frozen at A0 for
 B0.
 
-B0's cell area is projected, since there is no B0 netlist yet. The slice's 1,896 um2 routed at A0 averages
-0.145 um2 per placed cell, so the B0 drop of about 2,800 cells brings it to about 2,300 um2. The hub's share
-of about 750 cells at its own average (0.144 um2) brings its 3,623 um2 to about 3,730 um2.
+The slice's B0 cell area is projected. Its 1,896 um2 routed at A0 averages 0.145 um2 per placed cell, so
+the B0 drop of about 2,800 cells brings it to about 2,300 um2. The hub's B0 netlist has been synthesized and
+is the same as A0's, because the repeat counters travel in context bits that the hub already stores, so its
+B0 cell area is its A0 area. The table below still gives the hub its earlier share of 750 cells.
 
 .. list-table:: Outlines for five lanes. Figures are from the sign-off reports of run *release* (run record
    *Release sign-off*).
@@ -524,9 +526,14 @@ estimate, so no outline can shrink far enough.
 * Slice. B0 at 55% needs 2,300 / 0.55 = 4,180 um2 of free core, a core of 15,800 + 4,180 = 19,980 um2. The
   three columns of lane slots alone (3 x 38.84 um by 173.61 um) take 20,230 um2 before the control strip,
   and their 5.4 um loop gaps hold each lane's next-state logic beside its tables' pins.
-* Hub. B0 at 54% needs 3,730 / 0.54 = 6,910 um2 of free core. At the fixed height of two slices and H1 that
-  is a logic column of about 17 um between the two bank columns, and columns of 18 um and 24 um overflowed
-  global routing in the trial floorplans.
+* Hub. B0 at 54% needs 3,623 / 0.54 = 6,710 um2 of free core. At the fixed height of two slices and H1 that
+  is a logic column of about 17 um between the two bank columns. The banks block M1 to M4, so every wire
+  between the north and the south half runs on M3 in the column or on M5 across the whole width. At a
+  16.7 um column (a die of 19,000 um2) about 1,410 nets must cross the lower edge of the north banks against
+  1,230 tracks, and global routing stops. A 20.3 um column ran short of tracks, and 24 um is the narrowest
+  that routed with no more overflow than 30 um. The hub is therefore 59.616 x 363.42 um (21,666 um2), and
+  places at 34.8% at A0 and B0 (run record *Hub floorplan with a 24 um logic column*). The table above
+  holds the release figures of the 30 um column.
 
 The floorplan check reports both as unmet, and they stay open. Macros are neither shrunk nor logic added to
 reach them.
