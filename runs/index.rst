@@ -208,3 +208,23 @@ row names sign-off. Area is the die. Each run has a record in this folder.
      - 0
      - 139,916
      - Release sign-off
+   * - hub floorplan
+     - ``pme_hub``
+     - global route, 24 um column (A0 and B0)
+     - 0 (placed)
+     - 0
+     - -6.0 (placed, ideal clock)
+     - 9 edges over adjusted capacity, none short
+     - n/a
+     - 21,666
+     - Hub floorplan with a 24 um logic column
+   * - hub floorplan
+     - ``pme_hub``
+     - global route failed, 16.7 um column
+     - -8.6 (placed)
+     - -8.6
+     - -8.8 (placed, ideal clock)
+     - GRT-0116, 1,409 nets for 1,230 tracks
+     - n/a
+     - 18,997
+     - Hub floorplan with a 24 um logic column
