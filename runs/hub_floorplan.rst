@@ -237,7 +237,15 @@ and core areas change.
 Not checked
 -----------
 
-Detailed routing, the clock tree's insertion and skew at the new width, sign-off and the top's layout
-were not run. The 59.616 um outline asks more of detailed routing than the 30 um one did at the first
+At 59.616 um the flow's own reports give, with the tree built and at global route:
+
+.. code-block:: text
+
+   4_cts  slow setup_worst_slack_ps 77.9  fast hold_worst_slack_ps 10.0
+   5_1_grt slow setup_worst_slack_ps 91.7  fast hold_worst_slack_ps 10.1
+   core_clk sinks 4310 insertion_min_ps 219.2 insertion_max_ps 231.1 skew_ps 11.9
+
+The insertion stays within the partition's 260 ps and the skew within its 40 ps. Detailed routing,
+sign-off and the top's layout were not run. The 59.616 um outline asks more of detailed routing than the 30 um one did at the first
 route (25.7% of the die above 100% against 20.8%, peak 123% against 118%), so a detailed route must
 confirm it before the top takes the new outline.
