@@ -9,7 +9,7 @@ export CORNER        = WC
 # Views of the placed partitions; flow.mk passes their folders.
 export SLICE_WIDTH   = 129.6
 export SLICE_HEIGHT  = 175.77
-export HUB_WIDTH     = 65.61
+export HUB_WIDTH     = 59.616
 export HUB_HEIGHT    = 363.42
 PARTITION_LEFS       = $(PME_SLICE_VIEWS)/pme_slice.lef $(PME_HUB_VIEWS)/pme_hub.lef
 export ADDITIONAL_LEFS = $(PARTITION_LEFS)
