@@ -228,3 +228,13 @@ row names sign-off. Area is the die. Each run has a record in this folder.
      - n/a
      - 18,997
      - Hub floorplan with a 24 um logic column
+   * - b0 trial
+     - ``pme_slice``
+     - B0, global route after the tree
+     - +108.2 (worst slack)
+     - 0
+     - +6.6
+     - 28 edges over adjusted capacity, all with free tracks
+     - n/a
+     - 22,780
+     - B0 trial netlist
