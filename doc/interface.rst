@@ -529,7 +529,8 @@ Partition ports
 ---------------
 
 Every partition output is driven straight from a flop and every input is captured straight into a flop.
-All partition ports are on ``core_clk`` and are the same in A0 and B0.
+All partition ports are on ``core_clk`` and are the same in A0 and B0. The hub is also the same in both,
+because it stores and forwards every context whole, so the repeat counters need no change to the hand-off.
 
 .. list-table:: ``pme_slice``
    :header-rows: 1
@@ -620,7 +621,8 @@ All partition ports are on ``core_clk`` and are the same in A0 and B0.
 
 Ops 1 and 3 are class-map accesses when ``cfg_word`` is 0. B0 uses ``cfg_word`` 1 for a bound (index in
 ``cfg_addr[3:0]``, value in ``job_data[11:0]``) and 2 for a fail state (``job_data[7:0]``), so B0 needs no
-new pins. The A0 hub always sends ``cfg_word`` 0 with ops 1 and 3.
+new pins. A B0 slice ignores a write with ``cfg_word`` 3 and answers a read with ``cfg_word`` 3 by a read
+report of 0. The A0 hub always sends ``cfg_word`` 0 with ops 1 and 3.
 
 The hub's ports toward slice k (k from 0 to 3) carry the slice's names with the prefix ``s<k>_`` and the
 opposite direction, for example ``s0_wr_valid`` out and ``s0_save_context`` in. ``s<k>_rpt_written`` exists

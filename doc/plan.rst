@@ -108,6 +108,10 @@ slice's registers sit in the two job shadows and the report queue. The hub is ab
 about 50% over, mostly the storage flops of the merger's input buffers and the report FIFO (see Top cells
 by unit).
 
+The B0 trial synthesis (run record *B0 trial netlist*) measured the drop at 3,602 cells in the slice, none
+in the hub and 215 in the top, against the 2,800, 750 and 450 assumed above. The slice's share is mostly
+the 80 bounds of 12 bits and their compares, and the hub is unchanged because B0 adds nothing to it.
+
 Units
 ~~~~~
 
@@ -323,6 +327,27 @@ which would leave about 300 ps.
    * - margin
      - 549
      - 365.8
+
+B0 is built as follows.
+
+* Each lane keeps its counter, its 16 bounds and its fail state in its own unit (``slice_counter``). The
+  bounds and fail states are configuration registers behind clock gates. Core reset opens every gate while
+  the shared write value is held at zero, so they clear without a reset mux on each bit.
+* Each lane also keeps a one-hot copy of its class, loaded from the byte stream's head one cycle ahead. The
+  entry select is then a plain AND-OR of the table outputs, and the stream's shared class register no
+  longer fans out into five loops. On the trial placement that shared register's path into lane 0's
+  tables was the slice's worst path.
+* The choice between the fail state and the held state is made from registers ahead of the edge. The late
+  test then picks between that choice and the entry's next state, so only one mux follows the bound-bit
+  select.
+* The counters are loaded one cycle after the states. In that cycle no byte is taken, because the tables
+  latch the loaded state only then, and the counters still hold the finished job's values, which its save
+  takes. So the save needs no second copy of the counters.
+
+The trial placement of B0 (run record *B0 trial netlist*) shows that the bound-bit select and the fail-state
+mux cost far more than the 60 ps above. Lanes 0, 2, 3 and 4 kept 201 to 248 ps of placed loop slack
+against 379 to 485 ps at A0, and lane 1 kept 10.7 ps, because the placer put its select next to the
+bounds in the control strip. The margin row above is therefore not met by the trial and stays open.
 
 Hub pipeline
 ------------
@@ -858,7 +883,9 @@ The project's own scripts cover what sign-off does not measure.
 * Utilization, channel widths, pin sides, macro orientation, taps in every row, chains and routing layers,
   held by the CI floorplan check.
 * The top's analysed power against the sum of the levels' power.
-* At B0, an empty pin-position diff between the A0 and B0 partitions (not built yet, since B0 is not).
+* At B0, an empty pin-position diff between the A0 and B0 partitions (not built yet). The port lists of
+  the top and both partitions (name, direction, width and order) are compared with the frozen A0 RTL by
+  ``make check-ports``.
 
 Sign-off also grades the bench by mutants, 30 drawn over all modules of a level and 20 in control logic,
 of which 26 and 14 must be caught. The top and the slice meet both bars. The hub, run in the top's bench,
@@ -902,6 +929,9 @@ exact counts, and that it never deadlocks.
    * - one session, four jobs, clears allowed
      - 994,534
      - 15 s
+
+B0 leaves the model as it is. The counters travel inside the context record, which the hub stores and
+forwards whole, so the hand-off and the fence are the same in both revisions.
 
 Every configuration passes, and ``make model`` fails any configuration that runs past five minutes. Nine
 broken variants each change one design choice and must fail, and each does:
