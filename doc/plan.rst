@@ -347,7 +347,8 @@ B0 is built as follows.
 The trial placement of B0 (run record *B0 trial netlist*) shows that the bound-bit select and the fail-state
 mux cost far more than the 60 ps above. Lanes 0, 2, 3 and 4 kept 201 to 248 ps of placed loop slack
 against 379 to 485 ps at A0, and lane 1 kept 10.7 ps, because the placer put its select next to the
-bounds in the control strip. The margin row above is therefore not met by the trial and stays open.
+bounds in the control strip. After the clock tree and timing repair the loops keep 144 to 206 ps, against
+387 to 478 ps at A0. The margin row above is therefore not met by the trial and stays open.
 
 Hub pipeline
 ------------
