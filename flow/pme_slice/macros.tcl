@@ -1,11 +1,13 @@
 # SLICE MACRO PLACEMENT
 # Slots of one lane pair each stand in two rows, column by column from the
-# west. In a lane slot the low table is mirrored so that both tables face
-# the lane's loop logic across lane_gap. The last slot, in the column next
-# to the hub-facing edge and at its far end from the clock pin, holds the
-# two segment buffers stacked and the class map facing them, with the byte
-# stream between them. East of the last column a strip takes the port
-# registers and the job and report control.
+# west, and three columns fill the core, so the lane gap is the width that
+# the outline leaves over the tables. In a lane slot the low table is
+# mirrored so that both tables face the lane's loop logic across the gap.
+# The last slot, in the column next to the hub-facing edge and at its far
+# end from the clock pin, holds the two segment buffers stacked and the
+# class map facing them, with the byte stream between them. East of the
+# class map the slot's free area takes the port registers and the job and
+# report control, beside the pins.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set x0 [ord::dbu_to_microns [$core xMin]]
@@ -13,7 +15,6 @@ set y0 [ord::dbu_to_microns [$core yMin]]
 set x1 [ord::dbu_to_microns [$core xMax]]
 set y1 [ord::dbu_to_microns [$core yMax]]
 set ::core_top $y1
-set lane_gap 5.4
 
 proc macros_of { block master } {
   set found {}
@@ -59,12 +60,14 @@ if { [llength $buffers] != 2 || [llength $class_map] != 1 } {
 
 lassign [master_size $block [lindex [dict get $lanes [lindex [dict keys $lanes] 0]] 0]] \
   table_width table_height
-set slot_width [expr { 2 * $table_width + $lane_gap }]
 set slot_count [expr { [dict size $lanes] + 1 }]
 set columns [expr { ($slot_count + 1) / 2 }]
-if { $x0 + $columns * $slot_width > $x1 || 2 * $table_height > $y1 - $y0 } {
-  utl::error FLW 114 "$columns columns of lane pairs do not fit the core"
+set slot_width [expr { ($x1 - $x0) / $columns }]
+set lane_gap [expr { $slot_width - 2 * $table_width }]
+if { $lane_gap < 2 * $::env(MACRO_ROWS_HALO_X) + 1.0 || 2 * $table_height > $y1 - $y0 } {
+  utl::error FLW 114 "$columns columns of lane pairs leave a lane gap of $lane_gap um"
 }
+utl::info FLW 115 "lane gap [format %.3f $lane_gap] um in $columns columns"
 
 # Slot k is in column k/2, the north row first, so the last slot lands in
 # the south row of the east column when the lane count is odd.
