@@ -24,6 +24,22 @@ foreach corner $::env(CORNERS) {
     $corner [expr { min($setup, 0) }] $tns $setup $hold]
 }
 
+# LANE LOOP
+# Table SRAM back to a table's address pins, the one-cycle loop of the slice
+set tables [get_cells -quiet *u_table_*]
+if { [llength $tables] > 0 } {
+  foreach corner $::env(CORNERS) {
+    set worst {}
+    foreach path [find_timing_paths -from $tables -to $tables -path_delay max -corner $corner -group_path_count 1] {
+      set slack [get_property $path slack]
+      if { $worst == "" || $slack < $worst } { set worst $slack }
+    }
+    if { $worst != "" } {
+      puts $report [format "%s lane_loop_worst_slack_ps %.1f" $corner $worst]
+    }
+  }
+}
+
 # CLOCK ARRIVALS AT THE REGISTERS
 # Rising edge at the slow corner, registers and SRAMs; clock gates left out.
 if { ![string match 3_* $stage] } {
