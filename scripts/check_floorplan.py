@@ -12,7 +12,8 @@ TARGETS = {
     "pme_slice": {
         "top_layer": "M6",
         "b0_utilization_pct": 55.0,
-        "b0_added_cells": 2800,
+        # B0's trial netlist placed 793 um2 more cell area than A0's on this outline
+        "b0_added_area_um2": 793.0,
         "pin_edges": {"*": "east"},
         "clock_end": ("core_clk", "east", "north"),
         "orients": {"fakeram_256x128": {"MY", "R0"}, "fakeram_256x64": {"MY"},
@@ -117,9 +118,10 @@ def check(level, facts, settings, results):
 
     # UTILIZATION
     # Standard cells without fill, taps and decap over the core less the
-    # macros. B0 is projected by adding its cells at this layout's mean cell
-    # area. B0's hub netlist is the same as A0's, since the counters travel in
-    # context bits that the hub already stores, so the hub adds none.
+    # macros. B0 is projected by adding the area that its trial netlist
+    # placed beyond A0's where that was measured, else its cells at this
+    # layout's mean cell area. B0's hub netlist is the same as A0's, since the
+    # counters travel in context bits that the hub already stores.
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     macro_area = sum((m["box"][2] - m["box"][0]) * (m["box"][3] - m["box"][1]) for m in macros)
     logic = [c for c in cells if not FILL_OR_DECAP.match(c[0]) and not TAP.match(c[0])]
@@ -127,7 +129,8 @@ def check(level, facts, settings, results):
     mean_area = cell_area / max(len(logic), 1)
     free = core_area - macro_area
     utilization = 100.0 * cell_area / free if free > 0 else 100.0
-    b0 = 100.0 * (cell_area + target["b0_added_cells"] * mean_area) / free if free > 0 else 100.0
+    added = target.get("b0_added_area_um2", target.get("b0_added_cells", 0) * mean_area)
+    b0 = 100.0 * (cell_area + added) / free if free > 0 else 100.0
     detail = (f"A0 {utilization:.1f}%, B0 {b0:.1f}% ({cell_area:.0f} um2 of cells over {free:.0f} um2, "
               f"core {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um)")
     goal = target["b0_utilization_pct"]
