@@ -238,3 +238,33 @@ row names sign-off. Area is the die. Each run has a record in this folder.
      - n/a
      - 22,780
      - B0 trial netlist
+   * - fp_slice_a0
+     - ``pme_slice``
+     - global route, 119.232 um
+     - +90.4 (global route)
+     - 0
+     - -10.6 (ideal clock)
+     - 16 edges over adjusted capacity
+     - n/a
+     - 20,957
+     - Slice floorplan without the control strip
+   * - fp_slice_b0
+     - ``pme_slice``
+     - global route, 119.232 um, B0 trial netlist
+     - +111.9 (global route)
+     - 0
+     - -12.6 (ideal clock)
+     - 58 edges over adjusted capacity
+     - n/a
+     - 20,957
+     - Slice floorplan without the control strip
+   * - fp_slice_goal
+     - ``pme_slice``
+     - global route, 117.072 um, B0 trial netlist
+     - -128.2 (global route)
+     - -9,770
+     - n/a
+     - 834 edges over adjusted capacity
+     - n/a
+     - 20,578
+     - Slice floorplan without the control strip
