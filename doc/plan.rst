@@ -439,9 +439,10 @@ east-west top wire runs in a horizontal channel or through a partition as a regi
   column 24 um wide. The hub has one port group per slice on the face toward that slice.
 * A slice has six slots in three columns of two rows. Five hold a lane each and the last, in the column
   next to the hub-facing edge, holds the two segment buffers and the class map. In each slot two 16.72 um
-  wide SRAMs face each other (one mirrored) across a 5.4 um gap that holds the lane's loop logic. A
-  10.9 um strip along the hub-facing edge holds the port registers and the job and report control. SRAMs
-  stacked in a column stand 0.54 um apart, so that the router can reach the lowest pins of the upper one.
+  wide SRAMs face each other (one mirrored) across a 5.584 um gap that holds the lane's loop logic. The
+  three columns fill the core. The port registers and the job and report control sit in the last slot's
+  free area east of the class map, beside the pins. SRAMs stacked in a column stand 0.54 um apart, so
+  that the router can reach the lowest pins of the upper one.
 * Channels V1, V2, H1, H2 and S are each at most 12 um wide. The top also needs the W and E channels,
   12 um wide, which hold the ingress and report logic.
 * Rows shorter than 14 um beside a macro get no taps from the stock step, so a script places taps in every
@@ -484,8 +485,10 @@ trial also settled two questions of the floorplan.
   configuration unit's read report in H1 through the merger's arbiter into the report FIFO in H2.
   Registering the read report at the merger (see Top) removed that path.
 
-The five-lane outlines follow from the macros. The slice's six slots give a die of 129.6 x 175.77 um with a
-core of 127.44 x 173.61 um. The hub's two SRAM columns and its logic column give its width, and its height is
+The five-lane outlines follow from the macros. The slice's six slots first gave a die of 129.6 x 175.77 um,
+with a 10.9 um control strip along the hub-facing edge. Without the strip the slice is 119.232 x 175.77 um
+(core 117.072 x 173.61 um), the width at which B0's trial netlist places at 55% (run record *Slice
+floorplan without the control strip*). The table below is still the release run's, on the first outline. The hub's two SRAM columns and its logic column give its width, and its height is
 two slices plus H1 (2 x 175.77 + 11.88 = 363.42 um). The top is W, two slices, V1, the hub, V2, two slices
 and E across, and S and the hub high. These outlines, the pin positions and the channels are frozen at A0 for
 B0.
@@ -546,12 +549,13 @@ B0 cell area is its A0 area. The table below still gives the hub its earlier sha
      - 0 beyond stock rules
      - see run record
 
-Both utilization targets are unmet. The SRAMs set the outlines and the logic measured a third of the
-estimate, so no outline can shrink far enough.
+In the release run both utilization targets were unmet, because the SRAMs set the outlines and the logic
+measured a third of the estimate.
 
-* Slice. B0 at 55% needs 2,300 / 0.55 = 4,180 um2 of free core, a core of 15,800 + 4,180 = 19,980 um2. The
-  three columns of lane slots alone (3 x 38.84 um by 173.61 um) take 20,230 um2 before the control strip,
-  and their 5.4 um loop gaps hold each lane's next-state logic beside its tables' pins.
+* Slice. B0's trial netlist placed 2,496 um2 of cells, about 800 um2 more than A0 and more than the
+  2,300 um2 projected above. At 55% that needs 4,540 um2 of free core, which the outline without the
+  control strip gives (55.2% placed). The goal of 20,600 um2 was set from the projection. At that outline
+  B0 places at 59.8% and global routing fails, so the slice stays 357 um2 above it.
 * Hub. B0 at 54% needs 3,623 / 0.54 = 6,710 um2 of free core. At the fixed height of two slices and H1 that
   is a logic column of about 17 um between the two bank columns. The banks block M1 to M4, so every wire
   between the north and the south half runs on M3 in the column or on M5 across the whole width. At a
@@ -561,7 +565,7 @@ estimate, so no outline can shrink far enough.
   places at 34.8% at A0 and B0 (run record *Hub floorplan with a 24 um logic column*). The table above
   holds the release figures of the 30 um column.
 
-The floorplan check reports both as unmet, and they stay open. Macros are neither shrunk nor logic added to
+The floorplan check reports the hub's as unmet, and it stays open. Macros are neither shrunk nor logic added to
 reach them.
 
 Every signal pin of the slice is on M4, and all 596 stand on its hub-facing edge of 175.77 um, about 0.29 um
