@@ -222,7 +222,9 @@ Checks
 B0 by the plan's estimate of 2,800 cells at the layout's mean cell area, which gave 47.0% where
 B0's trial netlist measures 55.2%. The slice's projection now adds the 793 um2 that B0's trial
 netlist placed beyond A0's on this outline. The utilization item therefore passes (A0 37.6%,
-B0 55.2%) and its pending row is removed. The die-area goal stays pending at 20,957 um2.
+B0 55.2%) and its pending row is removed. The die-area goal stays pending at 20,957 um2. Once the
+build's netlist is B0's, the added area must be set to zero, or the check counts B0 twice (72.7% on
+the B0 layout).
 
 .. code-block:: text
 
