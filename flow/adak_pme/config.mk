@@ -7,7 +7,7 @@ export CORNER        = WC
 
 # PARTITIONS
 # Views of the placed partitions; flow.mk passes their folders.
-export SLICE_WIDTH   = 129.6
+export SLICE_WIDTH   = 119.232
 export SLICE_HEIGHT  = 175.77
 export HUB_WIDTH     = 59.616
 export HUB_HEIGHT    = 363.42
