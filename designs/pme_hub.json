@@ -24,46 +24,24 @@
     "sync": true
   },
   "bench": {
-    "top": "adak_pme_tb",
+    "top": "pme_hub_tb",
     "files": [
-      "rtl/sram_256x64.sv",
-      "rtl/sram_256x32.sv",
-      "rtl/slice_config.sv",
-      "rtl/slice_control.sv",
-      "rtl/slice_fence_check.sv",
-      "rtl/slice_lane.sv",
-      "rtl/slice_report_queue.sv",
-      "rtl/slice_stream.sv",
-      "rtl/pme_slice.sv",
-      "rtl/sync_2ff.sv",
-      "rtl/top_config.sv",
-      "rtl/top_ingress.sv",
-      "rtl/top_merger.sv",
-      "rtl/top_report_fifo.sv",
-      "rtl/top_reset.sv",
-      "rtl/top_reset_stretch.sv",
-      "rtl/adak_pme.sv",
-      "tb/adak_pme_tb.sv"
+      "tb/pme_hub_tb.sv"
     ],
     "inc": [],
-    "data": [
-      "tests/cases"
-    ],
-    "seconds": 40,
-    "instance": "dut.u_hub",
+    "data": [],
+    "seconds": 10,
     "plusargs": [
       "+test=directed",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=workload",
-      "+test=clears",
-      "+test=burst",
-      "+test=chains",
-      "+test=backpressure",
-      "+test=core_reset",
-      "+test=fab_reset",
-      "+test=protocol",
-      "+test=fence"
+      "+test=random +seed=3",
+      "+test=random +seed=4",
+      "+test=chains +seed=1",
+      "+test=chains +seed=2",
+      "+test=reset +seed=1",
+      "+test=reset +seed=2",
+      "+test=workload"
     ]
   },
   "spec": "doc/interface.rst",

@@ -17,13 +17,6 @@ sdc = ["constraints/pme_hub.shift.sdc"]
 [[macro]]
 name = "fakeram_256x128"
 
-# The slices' memories are in the bench, which tests the hub where it stands in the top.
-[[macro]]
-name = "fakeram_256x64"
-
-[[macro]]
-name = "fakeram7_256x32"
-
 # Both sides of the boundary register every port, so the partition is given 40% of the period
 # inside and the top the rest.
 [[timing.port]]
