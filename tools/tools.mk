@@ -124,6 +124,24 @@ $(BUILD)/sim/run%.pass: $(BUILD)/sim/inputs
 
 sim: $(foreach run,$(sim_runs),$(BUILD)/sim/run$(run).pass)
 
+# Every run of the hub's own bench on the hub's RTL, with the same models.
+.PHONY: sim-hub
+HUB_SIM_LIST := tb/pme_hub_tb.f
+hub_sim_runs := $(shell seq 0 $$(( $(call design_size,pme_hub,bench.plusargs) - 1 )))
+hub_sim_period := $(call design_list,pme_hub,clocks.0.period_ns)
+
+$(BUILD)/sim_hub/inputs: FORCE
+	$(call stamp,$(rtl_pme_hub) $(HUB_SIM_LIST) $(shell cat $(HUB_SIM_LIST)) designs/pme_hub.json,$(poppy_version))
+
+$(BUILD)/sim_hub/run%.pass: $(BUILD)/sim_hub/inputs
+	$(POPPY) sim $(rtl_pme_hub) -f $(HUB_SIM_LIST) --top pme_hub_tb --threads 2 --cache $(BUILD)/sim_hub/cache \
+		$(call design_list,pme_hub,bench.plusargs.$*) +period_ns=$(hub_sim_period) > $(BUILD)/sim_hub/run$*.log 2>&1 \
+		|| { tail -20 $(BUILD)/sim_hub/run$*.log; exit 1; }
+	tail -1 $(BUILD)/sim_hub/run$*.log | grep -qx "BENCH PASS" || { tail -20 $(BUILD)/sim_hub/run$*.log; exit 1; }
+	touch $@
+
+sim-hub: $(foreach run,$(hub_sim_runs),$(BUILD)/sim_hub/run$(run).pass)
+
 # PROJECT CHECKS
 # The simulator and timer commands of the project's own checks. {files}, {top} and {work} are
 # filled in by the scripts.
