@@ -268,3 +268,13 @@ row names sign-off. Area is the die. Each run has a record in this folder.
      - n/a
      - 20,578
      - Slice floorplan without the control strip
+   * - hub bench
+     - ``pme_hub``
+     - bench, coverage, mutants and gatesim on the hub's own bench, all passed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - Mutant survivors
