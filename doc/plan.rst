@@ -893,17 +893,20 @@ The project's own scripts cover what sign-off does not measure.
   ``make check-ports``.
 
 Sign-off also grades the bench by mutants, 30 drawn over all modules of a level and 20 in control logic,
-of which 26 and 14 must be caught. The top and the slice meet both bars. The hub, run in the top's bench,
-catches 16 of the 20 control mutants but only 24 of the 30, so its bar stays open (run record *Mutant
-survivors*). Each survivor was applied to a copy of the RTL and every bench run was run on it, and an unmodified
-copy counted every cycle in which the mutated value would differ where it is used. None ever does under
-traffic the ports can bring. The survivors include the following kinds.
+of which 26 and 14 must be caught. The top and the slice meet both bars with the top's bench. The hub is
+signed off on a bench of its own, ``pme_hub_tb``, which drives the partition ports as the specification
+allows and saves random 128-bit records (testbench notes, section Hub bench). It catches 27 of the 30 and
+17 of the 20, where the top's bench caught 24 of the 30, because the top never sets the reserved context
+bits and never passes a beat without start outside a packet (run record *Mutant survivors*). The six
+survivors never change a hub output under traffic the ports can bring. They include the following kinds.
 
-* Mutants of context bits that A0 reserves (a repeat counter field and the flags). A0 saves them as 0 and
-  the slice never loads them.
+* Terms of a condition that no reachable state makes matter: the free and filling states in the link
+  candidate, and the clear flag of an open packet.
 * Register enables whose value is used only in cycles when the loaded and the held value are equal.
 * A bank write enable stuck on. The extra write only touches a row that the same session's next job saves
   over before the row is read again.
+* The job issue ignoring a configuration transfer. A transfer waits for the drain, so it never meets a
+  ready job.
 
 Protocol model
 ~~~~~~~~~~~~~~
