@@ -57,6 +57,12 @@ Four survivors of the top's bench are now caught, each by the ``directed`` run:
 The uncovered branch is the write slot held without a grant. Only the reset walk withholds the
 grant, and no save can be pending during the walk, because every job was lost with the reset.
 
+A second draw (``--only mutants --seed 2``, output in ``build/so_seed2``) caught 28 of 30 (one
+more proved equivalent and one set aside) and 17 of 20. Its five survivors are of the same kinds:
+the job issue ignoring a configuration transfer (twice), the job-data and configuration-op
+registers changed in cycles without their valid bit, and one free buffer left out of the choice,
+which only delays a segment until another buffer frees.
+
 Not visible at the hub's ports
 ------------------------------
 
