@@ -9,7 +9,7 @@ module pme_hub_tb;
   localparam int MAX_ERRORS    = 20;
   localparam int WALK_LIMIT    = 300;    // cycles from reset release to walk_done
   localparam int IDLE_LAG      = 2;      // hub_idle trails the traffic by this many cycles
-  localparam int IDLE_LIMIT    = 5000;   // cycles without progress while the bench waits for hub_idle
+  localparam int IDLE_LIMIT    = 100;    // cycles from the bench's drain to hub_idle
   localparam int CFG_LIMIT     = 6;      // cycles from cfg_valid to the slices
   localparam int FENCE_WINDOW  = 7;      // oldest save a fence may still show, in cycles
   localparam int STALL_LIMIT   = 20000;  // cycles without any transfer
@@ -304,7 +304,7 @@ module pme_hub_tb;
   longint       last_beat_cycle = -100;
   longint       reset_release_cycle = 0;
   longint       reset_assert_cycle = 0;
-  longint       wait_start = 0;
+  longint       drained_since = 0;
   longint       cycle_limit = 400000;
   int           errors = 0;
   bit           in_reset = 1'b1;
@@ -312,7 +312,6 @@ module pme_hub_tb;
   bit           walk_seen = 1'b0;
   int           reset_cycles_left = 0;
   int           gap_left = 0;
-  bit           waiting = 1'b0;
   bit           drained [8];                    // drain condition of the last cycles
   bit           finished = 1'b0;
 
@@ -760,8 +759,10 @@ module pme_hub_tb;
     end
     for (int slice = 0; slice < 4; slice++) begin
       // A large lead, left by the jumps that wrap the counts, is closed in a few steps.
-      if (written[slice] < generated[slice] && chance(written_percent))
+      if (written[slice] < generated[slice] && chance(written_percent)) begin
         written[slice] += pick(1, 4) + (generated[slice] - written[slice]) / 8;
+        last_progress = cycle;
+      end
       if (written[slice] > generated[slice])
         written[slice] = generated[slice];
       counts[16*slice +: 16] = 16'(written[slice]);
@@ -948,6 +949,8 @@ module pme_hub_tb;
       end
 
       drained[cycle % 8] = model_drained() && !seg_valid;
+      if (!drained[cycle % 8] || !walk_seen)
+        drained_since = cycle;
     end
   end
 
@@ -994,25 +997,17 @@ module pme_hub_tb;
         void'(actions.pop_front());
       end
       CONFIG, WAIT_IDLE: begin
-        if (!waiting) begin
-          waiting = 1'b1;
-          wait_start = cycle;
-        end
         // A draining command goes out only on hub_idle after three quiet cycles, as from the top.
         if (walk_seen && checks_active && hub_idle && cycle - last_beat_cycle > 3) begin
-          waiting = 1'b0;
           last_progress = cycle;
           if (seg_credits != SEG_CREDITS)
             fail($sformatf("hub idle with %0d of %0d ingress credits returned", seg_credits, SEG_CREDITS));
           if (action.kind == CONFIG)
             send_config(action);
           void'(actions.pop_front());
-        end else if (cycle - ((wait_start > last_progress) ? wait_start : last_progress) > IDLE_LIMIT) begin
-          fail($sformatf("hub_idle not seen within %0d cycles: %0d beats unwritten, %0d segments unissued, %0d jobs running, packet open %b, report counts %p written %p",
-                         IDLE_LIMIT, expected_writes.size(), open_items, running_jobs, frame_open, last_saved, written));
-          $display("queued jobs %0d %0d %0d %0d, due %p, job items %p, generated %p, written percent %0d", slice_jobs[0].size(), slice_jobs[1].size(),
-                   slice_jobs[2].size(), slice_jobs[3].size(), save_due, job_item, generated, written_percent);
-          waiting = 1'b0;
+        end else if (walk_seen && cycle - drained_since > IDLE_LIMIT) begin
+          fail($sformatf("hub_idle still low %0d cycles after the last segment was saved and its reports counted",
+                         IDLE_LIMIT));
           void'(actions.pop_front());
         end
       end
