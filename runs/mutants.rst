@@ -25,8 +25,8 @@ the routed netlist of the release run, whose hub RTL is the same. The layout was
    control pass 85 % (at least 70), 17 of 20 caught (0 others proved equivalent)
    lines pass 100 % (at least 90), 378 of 378 covered
    branches pass 99.31 % (at least 90), 144 of 145 covered; not rtl/hub_flight.sv:273 (else)
-   PASS  gatesim      20 of 20 items passed, 294 s
-   PASS  mutants      2 of 2 items passed, 407 s
+   PASS  gatesim      20 of 20 items passed, 321 s
+   PASS  mutants      2 of 2 items passed, 409 s
    SIGNOFF PARTIAL pme_hub (not signed off): 6 passed
 
 .. list-table::
