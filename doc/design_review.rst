@@ -6,8 +6,8 @@ requirements: area and pins against the floorplan, timing budgets across boundar
 and power plans, and the design's own hazards. Each row is a fault shown by such a case, with the fix made
 in the plan and the test or run that shows the fix holds. Rows 14 to 18 come from a second pass over the
 revised plan. The report fence changed the architecture after those passes and had the same review. Rows 19
-to 21 are its faults, each with a failing case from the protocol model. The interface specification and the
-plan already contain every fix.
+to 21 are its faults, each with a failing case from the protocol model. Rows 22 to 27 are findings on the
+signed-off A0 layout and its records. The interface specification and the plan already contain every fix.
 
 .. list-table::
    :header-rows: 1
@@ -175,3 +175,46 @@ plan already contain every fix.
      - ``save_count``, each ``job_fence`` field and each ``rpt_written`` field are 16 bits, whose signed
        window of 32,767 holds both the lead of 10,240 and the lag of 32.
      - ``make model`` and its broken variants, ``test=protocol``
+   * - 22
+     - The hub's mutants were judged only at the top's ports, where the slices never set the reserved context
+       bits and the ingress never passes a beat without start outside a packet. Six survivors changed a hub
+       output that the top never shows, and the hub missed its bar (24 of 30 against 26).
+     - medium
+     - The hub is signed off on its own bench, which drives every hub port as the specification allows and
+       saves and restores records with every bit random.
+     - hub sign-off on ``pme_hub_tb`` (mutants 27 of 30 and 17 of 20), run record *Mutant survivors*
+   * - 23
+     - The slice's sixth slot was half empty while a 10.9 um control strip ran its full height, and the hub's
+       30 um logic column dated from the eight-way context read that the split read removed. Both outlines
+       were larger than their data flow needs.
+     - medium
+     - The slice's control moves into the sixth slot (119.232 um wide), and the hub's column narrows to
+       24 um (59.616 um wide). Smaller outlines failed global routing or B0's utilization, and both goals stay
+       listed with their figures.
+     - run records *Slice floorplan without the control strip* and *Hub floorplan with a 24 um logic column*
+   * - 24
+     - The outlines for B0 rested on a projection of B0's logic, and B0 adds its compare logic inside the
+       lane loop and the slice's fullest region.
+     - high
+     - B0's trial netlist was synthesized at every level and placed in the slice before the outlines were
+       fixed. The lane loop takes a per-lane class copy and an early fail-or-held choice.
+     - run record *B0 trial netlist*
+   * - 25
+     - The layout pictures showed mostly the M8 and M9 straps and the routing, so neither the slots, the
+       channels nor the placement could be seen.
+     - low
+     - Each level has a floorplan picture without supply and signal wires, with macros by role, cells by unit
+       and the clock tree, beside its routed picture.
+     - ``make pictures``, ``runs/images/NAME_floorplan.png``
+   * - 26
+     - CI took about 30 minutes in a fresh clone, against an aim of 20.
+     - low
+     - That run shared the machine with a sign-off. Alone, CI takes 806 s with every check in place.
+     - run record *CI time*
+   * - 27
+     - The plan's table of levels gave the estimates as planned sizes, and the top's 14,029 cells stood
+       against an estimate of 9,900 without an account.
+     - low
+     - The table gives the measured cells with the estimates beside them, and the top's cells are counted by
+       unit. The merger's input FIFOs and the report FIFO take 11,637 of them.
+     - ``make units-adak_pme``, plan section *Top cells by unit*
