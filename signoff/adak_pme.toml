@@ -37,10 +37,11 @@ name = "fakeram7_256x32"
 
 # POWER
 # A partition's timing view carries no power, so each copy is given its own sign-off run's total
-# (SRAM, logic and clock, typical corner, the workload run) from runs/signoff.csv.
+# (SRAM, logic and clock, typical corner, the workload run) from runs/signoff.csv. The hub's comes
+# from its own bench's workload run.
 [power]
-macro_mw.pme_slice = 55.169
-macro_mw.pme_hub = 20.927
+macro_mw.pme_slice = 55.349
+macro_mw.pme_hub = 25.784
 
 # CLOCK-DOMAIN CROSSINGS
 # core_clk and fab_clk meet only in the report FIFO and the reset block.
