@@ -178,7 +178,7 @@ flat_env = FLAT_TOP=adak_pme FLAT_SDC=constraints/adak_pme.func.sdc \
 	$(foreach slice,0 1 2 3,u_slice$(slice)=$(call final_spef,pme_slice,$(1)))"
 
 .PHONY: checks check-reset check-reset-netlist check-slvt check-channels check-flat-timing \
-	check-clock-skew check-scan check-power check-cases
+	check-clock-skew check-scan check-power check-pins a0-pins check-cases
 
 check-reset:
 	SIM='$(CHECK_SIM)' python3 scripts/reset_xcheck.py --work $(CHECKS)/reset_xcheck/rtl \
@@ -209,6 +209,16 @@ check-power:
 	python3 scripts/power_sum.py signoff/adak_pme.toml $(BUILD)/signoff/adak_pme/report.json $(call final_def,adak_pme) \
 		$(foreach part,$(PARTITIONS),$(part)=$(BUILD)/signoff/$(part)/report.json)
 
+# Pin positions of every level against those of A0, which B0 keeps. The reference is written
+# from A0's routed DEFs by make a0-pins.
+A0_PINS := signoff/a0_pins.txt
+
+check-pins:
+	python3 scripts/pin_positions.py compare $(A0_PINS) $(foreach level,$(LEVELS),$(level)=$(call final_def,$(level)))
+
+a0-pins:
+	python3 scripts/pin_positions.py write $(foreach level,$(LEVELS),$(level)=$(call final_def,$(level))) > $(A0_PINS)
+
 checks: check-reset check-reset-netlist check-slvt check-channels check-flat-timing check-clock-skew check-scan check-power
 
 # BAD INPUTS
@@ -220,6 +230,8 @@ tiny_flat = FLAT_TOP=tiny_top FLAT_SDC=$(CHECK_CASES)/flat_timing/tiny_top.sdc \
 patched = rm -rf $(2) && mkdir -p $(2) && cp -r $(1) $(2)/ && patch -s -p1 -d $(2) < $(3)
 
 check-cases:
+	$(call expect_fail,python3 scripts/pin_positions.py compare $(CHECK_CASES)/pin_positions/reference.txt \
+		tiny=$(CHECK_CASES)/pin_positions/moved.def,$(CHECKS)/cases/pin_positions.log,2 pin shapes differ)
 	$(call expect_fail,python3 scripts/power_sum.py $(CHECK_CASES)/power_sum/top.toml $(CHECK_CASES)/power_sum/top_report.json \
 		$(CHECK_CASES)/power_sum/top.def pme_slice=$(CHECK_CASES)/power_sum/slice_report.json \
 		pme_hub=$(CHECK_CASES)/power_sum/hub_report.json,$(CHECKS)/cases/power_sum.log,pme_hub is given 0.0 mW)
