@@ -263,24 +263,15 @@ check-cases:
 			$(CHECKS)/cases/$(case).log,1 of 3 chains broken) &&) true
 
 # HAND-OFF VIEWS
-# Each routed level's views for chip integration in build/handoff/NAME: GDS, DEF, netlist,
-# the flow's SPEF, the sign-off SDCs by mode with the core SDC that they read, and for a
-# partition its LEF and its Liberty at the slow, fast and typical corners.
-.PHONY: handoff $(addprefix handoff-,$(LEVELS))
-handoff: $(addprefix handoff-,$(LEVELS))
-
-$(addprefix handoff-,$(PARTITIONS)): handoff-%: abstract-%
-$(addprefix handoff-,$(LEVELS)): handoff-%: final-%
-	$(MAKE) --no-print-directory $(BUILD)/$*/layout/final.def
-	rm -rf $(BUILD)/handoff/$*
-	mkdir -p $(BUILD)/handoff/$*
-	cp $(call layout_results,$*)/6_final.gds $(BUILD)/handoff/$*/$*.gds
-	cp $(call layout_results,$*)/6_final.spef $(BUILD)/handoff/$*/$*.spef
-	cp $(BUILD)/$*/layout/final.def $(BUILD)/handoff/$*/$*.def
-	cp $(BUILD)/$*/layout/final.v $(BUILD)/handoff/$*/$*.v
-	cp constraints/$*.core.sdc constraints/$*.func.sdc constraints/$*.shift.sdc $(BUILD)/handoff/$*/
-	$(if $(filter $*,$(PARTITIONS)),cp $(BUILD)/$*/views/$*.lef $(BUILD)/$*/views/$*_*.lib $(BUILD)/handoff/$*/)
-	ls -l $(BUILD)/handoff/$*
+# HAND-OFF
+# The views of one tagged revision for chip integration, collected from a clean checkout of the
+# tag into build/handoff/TAG with a manifest of the commit, verdicts and file digests. Without
+# HANDOFF_CHECKOUT the tag is cloned there and built with make signoff first.
+.PHONY: handoff
+handoff:
+	@test -n "$(HANDOFF_TAG)" || { echo "FAIL handoff: give HANDOFF_TAG"; exit 1; }
+	python3 scripts/handoff.py --tag $(HANDOFF_TAG) --out $(BUILD)/handoff/$(HANDOFF_TAG) \
+		$(if $(HANDOFF_CHECKOUT),--checkout $(HANDOFF_CHECKOUT))
 
 # PICTURES
 # Two pictures of each routed level. The floorplan picture leaves out supply and signal wires and

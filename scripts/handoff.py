@@ -1,0 +1,125 @@
+#!/usr/bin/env python3
+"""Collect the hand-off views of one tagged revision from a clean checkout of that tag.
+
+    handoff.py --tag TAG --out DIR [--checkout CHECKOUT] [--repository REPO]
+
+Without --checkout the tag is cloned into DIR/checkout and built there with make signoff. The
+checkout must stand at the tag's commit with no change to a tracked file. Every level gets its
+GDS, DEF, netlist, database, SPEF at each sign-off corner and SDC for each mode; a partition
+also gets its LEF and its Liberty at the slow, fast and typical corners. MANIFEST.txt names the
+tag, the commit, each level's sign-off verdict and every file's SHA-256. A missing file fails.
+"""
+import argparse
+import hashlib
+import json
+import os
+import shutil
+import subprocess
+import sys
+
+LEVELS = ("pme_slice", "pme_hub", "adak_pme")
+PARTITIONS = ("pme_slice", "pme_hub")
+CORNERS = ("SS", "TT", "FF")
+MODES = ("core", "func", "shift")
+VIEW_CORNERS = ("slow", "fast", "typical")
+
+
+def fail(message):
+    print(f"FAIL handoff: {message}")
+    sys.exit(1)
+
+
+def git(checkout, *arguments):
+    result = subprocess.run(["git", "-C", checkout, *arguments], capture_output=True, text=True)
+    if result.returncode != 0:
+        fail(f"git {' '.join(arguments)} in {checkout}: {result.stderr.strip()}")
+    return result.stdout.strip()
+
+
+def sources(checkout, level):
+    build = os.path.join(checkout, "build")
+    results = os.path.join(build, level, "flow", "results", "asap7", level, "base")
+    files = {
+        f"{level}.gds": os.path.join(results, "6_final.gds"),
+        f"{level}.odb": os.path.join(results, "6_final.odb"),
+        f"{level}.def": os.path.join(build, level, "layout", "final.def"),
+        f"{level}.v": os.path.join(build, level, "layout", "final.v"),
+    }
+    for corner in CORNERS:
+        files[f"{level}_{corner}.spef"] = os.path.join(build, "signoff", level, "parasitics", f"{corner}.spef")
+    for mode in MODES:
+        files[f"{level}.{mode}.sdc"] = os.path.join(checkout, "constraints", f"{level}.{mode}.sdc")
+    if level in PARTITIONS:
+        views = os.path.join(build, level, "views")
+        files[f"{level}.lef"] = os.path.join(views, f"{level}.lef")
+        for corner in VIEW_CORNERS:
+            files[f"{level}_{corner}.lib"] = os.path.join(views, f"{level}_{corner}.lib")
+    return files
+
+
+def digest(path):
+    hasher = hashlib.sha256()
+    with open(path, "rb") as handle:
+        for block in iter(lambda: handle.read(1 << 20), b""):
+            hasher.update(block)
+    return hasher.hexdigest()
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--tag", required=True)
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--checkout")
+    parser.add_argument("--repository", default=".")
+    options = parser.parse_args()
+
+    out = os.path.abspath(options.out)
+    commit = git(options.repository, "rev-parse", f"{options.tag}^{{commit}}")
+    checkout = options.checkout
+    if checkout is None:
+        checkout = os.path.join(out, "checkout")
+        if not os.path.isdir(checkout):
+            os.makedirs(out, exist_ok=True)
+            subprocess.run(["git", "clone", "-q", os.path.abspath(options.repository), checkout], check=True)
+            git(checkout, "checkout", "-q", commit)
+        built = subprocess.run(["make", "-C", checkout, "signoff"])
+        print(f"make signoff in {checkout} ended with status {built.returncode}")
+    checkout = os.path.abspath(checkout)
+
+    head = git(checkout, "rev-parse", "HEAD")
+    if head != commit:
+        fail(f"{checkout} stands at {head}, not at {options.tag} ({commit})")
+    changed = git(checkout, "status", "--porcelain", "--untracked-files=no")
+    if changed:
+        fail(f"{checkout} has changed tracked files:\n{changed}")
+
+    lines = [f"tag {options.tag}", f"commit {commit}", f"checkout {checkout}"]
+    missing = []
+    for level in LEVELS:
+        report = os.path.join(checkout, "build", "signoff", level, "report.json")
+        try:
+            verdict = json.load(open(report))["verdict"]
+        except (OSError, ValueError, KeyError) as error:
+            missing.append(f"{report} ({error})")
+            verdict = "none"
+        lines.append(f"verdict {level} {verdict}")
+        target = os.path.join(out, level)
+        shutil.rmtree(target, ignore_errors=True)
+        os.makedirs(target)
+        for name, source in sources(checkout, level).items():
+            if not os.path.isfile(source):
+                missing.append(source)
+                continue
+            shutil.copyfile(source, os.path.join(target, name))
+            lines.append(f"file {level}/{name} {os.path.getsize(source)} {digest(source)}")
+    if missing:
+        fail("missing: " + ", ".join(missing))
+
+    with open(os.path.join(out, "MANIFEST.txt"), "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    print(f"PASS handoff: {options.tag} at {commit[:7]}, {sum(1 for line in lines if line.startswith('file'))} "
+          f"files in {out}")
+
+
+if __name__ == "__main__":
+    main()
