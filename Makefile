@@ -219,7 +219,8 @@ check-pins:
 a0-pins:
 	python3 scripts/pin_positions.py write $(foreach level,$(LEVELS),$(level)=$(call final_def,$(level))) > $(A0_PINS)
 
-checks: check-reset check-reset-netlist check-slvt check-channels check-flat-timing check-clock-skew check-scan check-power
+checks: check-reset check-reset-netlist check-slvt check-channels check-flat-timing check-clock-skew check-scan check-power \
+	check-pins
 
 # BAD INPUTS
 # Every check is shown failing once. $(1) command, $(2) log, $(3) text that its FAIL line must hold.
