@@ -8,6 +8,7 @@
     "rtl/slice_config.sv",
     "rtl/slice_control.sv",
     "rtl/slice_fence_check.sv",
+    "rtl/slice_counter.sv",
     "rtl/slice_lane.sv",
     "rtl/slice_report_queue.sv",
     "rtl/slice_stream.sv",

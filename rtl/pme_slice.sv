@@ -121,9 +121,12 @@ module pme_slice #(
   logic                 advance_next;
   logic                 scan_load;
   logic [8*LANES-1:0]   scan_load_states;
+  logic                 count_load;
+  logic [12*LANES-1:0]  load_counts;
   logic                 table_enable;
   logic [LANES-1:0]     accept;
   logic [8*LANES-1:0]   reached_states;
+  logic [12*LANES-1:0]  counts;
 
   logic                 room;
   logic [1:0]           half_empty;
@@ -151,6 +154,14 @@ module pme_slice #(
   logic [7:0]           class_address;
   logic [31:0]          class_data;
   logic [31:0]          class_read_data;
+  logic                 bound_write;
+  logic                 fail_write;
+  logic [2:0]           register_lane;
+  logic [3:0]           write_index;
+  logic [11:0]          write_value;
+  logic [3:0]           read_index;
+  logic                 read_fail;
+  logic [12*LANES-1:0]  lane_register_data;
   logic                 read_valid;
   logic [31:0]          read_data;
 
@@ -213,8 +224,11 @@ module pme_slice #(
     .advance_next      (advance_next),
     .load              (scan_load),
     .load_states       (scan_load_states),
+    .count_load        (count_load),
+    .load_counts       (load_counts),
     .table_enable      (table_enable),
     .reached_states    (reached_states),
+    .counts            (counts),
     .room              (room),
     .half_empty        (half_empty),
     .match_total_next  (match_total_next),
@@ -251,6 +265,8 @@ module pme_slice #(
       .load_state    (load_state),
       .byte_class    (head_classes[4*lane +: 4]),
       .table_enable  (table_enable),
+      .count_load    (count_load),
+      .load_count    (load_counts[12*lane +: 12]),
       .access_valid  (access_valid),
       .access_write  (access_write),
       .access_lane   (access_lane),
@@ -259,8 +275,17 @@ module pme_slice #(
       .read_half     (read_half),
       .read_word     (read_word),
       .read_data     (lane_read_data[32*lane +: 32]),
+      .bound_write   (bound_write),
+      .fail_write    (fail_write),
+      .register_lane (register_lane),
+      .write_index   (write_index),
+      .write_value   (write_value),
+      .read_index    (read_index),
+      .read_fail     (read_fail),
+      .register_data (lane_register_data[12*lane +: 12]),
       .accept        (accept[lane]),
-      .reached_state (reached_states[8*lane +: 8])
+      .reached_state (reached_states[8*lane +: 8]),
+      .count         (counts[12*lane +: 12])
     );
   end
 
@@ -268,32 +293,40 @@ module pme_slice #(
   slice_config #(
     .LANES (LANES)
   ) u_config (
-    .clk             (core_clk),
-    .reset_n         (reset_n),
-    .test_mode       (test_mode),
-    .command_valid   (config_valid),
-    .command_op      (config_op),
-    .command_lane    (config_lane),
-    .command_half    (config_half),
-    .command_word    (config_word),
-    .command_address (config_address),
-    .command_data    (job_data_in),
-    .table_load      (table_load),
-    .access_valid    (access_valid),
-    .access_write    (access_write),
-    .access_lane     (access_lane),
-    .access_half     (access_half),
-    .access_data     (access_data),
-    .read_half       (read_half),
-    .read_word       (read_word),
-    .lane_read_data  (lane_read_data),
-    .class_access    (class_access),
-    .class_write     (class_write),
-    .class_address   (class_address),
-    .class_data      (class_data),
-    .class_read_data (class_read_data),
-    .read_valid      (read_valid),
-    .read_data       (read_data)
+    .clk                (core_clk),
+    .reset_n            (reset_n),
+    .test_mode          (test_mode),
+    .command_valid      (config_valid),
+    .command_op         (config_op),
+    .command_lane       (config_lane),
+    .command_half       (config_half),
+    .command_word       (config_word),
+    .command_address    (config_address),
+    .command_data       (job_data_in),
+    .table_load         (table_load),
+    .access_valid       (access_valid),
+    .access_write       (access_write),
+    .access_lane        (access_lane),
+    .access_half        (access_half),
+    .access_data        (access_data),
+    .read_half          (read_half),
+    .read_word          (read_word),
+    .lane_read_data     (lane_read_data),
+    .class_access       (class_access),
+    .class_write        (class_write),
+    .class_address      (class_address),
+    .class_data         (class_data),
+    .class_read_data    (class_read_data),
+    .bound_write        (bound_write),
+    .fail_write         (fail_write),
+    .register_lane      (register_lane),
+    .write_index        (write_index),
+    .write_value        (write_value),
+    .read_index         (read_index),
+    .read_fail          (read_fail),
+    .lane_register_data (lane_register_data),
+    .read_valid         (read_valid),
+    .read_data          (read_data)
   );
 
   // REPORT QUEUE

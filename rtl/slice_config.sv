@@ -1,4 +1,4 @@
-// Configuration access of the slice: table and class-map writes and reads.
+// Configuration access of the slice: table, class-map, bound and fail-state writes and reads.
 module slice_config #(
   parameter int LANES = 4
 ) (
@@ -8,10 +8,10 @@ module slice_config #(
 
   // COMMAND
   input  logic                command_valid,
-  input  logic [1:0]          command_op,       // 0 table write, 1 class write, 2 table read, 3 class read
+  input  logic [1:0]          command_op,       // 0 table write, 1 register write, 2 table read, 3 register read
   input  logic [2:0]          command_lane,
   input  logic                command_half,
-  input  logic [1:0]          command_word,
+  input  logic [1:0]          command_word,     // with ops 1 and 3: 0 class map, 1 bound, 2 fail state
   input  logic [7:0]          command_address,
   input  logic [127:0]        command_data,
 
@@ -33,6 +33,16 @@ module slice_config #(
   output logic [31:0]         class_data,
   input  logic [31:0]         class_read_data,
 
+  // LANE REGISTER ACCESS
+  output logic                bound_write,
+  output logic                fail_write,
+  output logic [2:0]          register_lane,
+  output logic [3:0]          write_index,
+  output logic [11:0]         write_value,      // zero in reset, when every lane register takes it
+  output logic [3:0]          read_index,
+  output logic                read_fail,
+  input  logic [12*LANES-1:0] lane_register_data,
+
   // READ REPORT
   output logic                read_valid,
   output logic [31:0]         read_data
@@ -45,24 +55,38 @@ module slice_config #(
   logic        table_read;
   logic [2:0]  read_lane;
   logic [31:0] lane_word;
+  logic        register_access;
+  logic        register_read;
+  logic [11:0] register_word_data;
 
   // FIRST CYCLE
   // A table command first loads its address into the lanes' held state.
   assign table_load = command_valid & !command_op[0];
   assign table_write = command_valid & (command_op == 2'd0);
-  assign class_access = command_valid & command_op[0];
-  assign class_write = command_valid & (command_op == 2'd1);
+  assign class_access = command_valid & command_op[0] & (command_word == 2'd0);
+  assign class_write = class_access & !command_op[1];
   assign class_address = command_address;
   assign class_data = command_data[31:0];
+
+  // LANE REGISTER WRITE
+  // Written in the command cycle, straight from the port registers.
+  assign register_access = command_valid & command_op[0] & (command_word != 2'd0);
+  assign bound_write = register_access & !command_op[1] & (command_word == 2'd1);
+  assign fail_write = register_access & !command_op[1] & (command_word == 2'd2);
+  assign register_lane = command_lane;
+  assign write_index = command_address[3:0];
+  assign write_value = reset_n ? command_data[11:0] : 12'd0;
 
   // TABLE ACCESS CYCLE
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       access_valid <= 1'b0;
       class_read <= 1'b0;
+      register_read <= 1'b0;
     end else begin
       access_valid <= table_load;
-      class_read <= command_valid & (command_op == 2'd3);
+      class_read <= class_access & command_op[1];
+      register_read <= register_access & command_op[1];
     end
   end
 
@@ -71,6 +95,7 @@ module slice_config #(
     access_lane <= command_lane;
     access_half <= command_half;
     access_word <= command_word;
+    read_index <= command_address[3:0];
   end
 
   // The row is held for the write cycle only.
@@ -110,18 +135,37 @@ module slice_config #(
     end
   end
 
+  // LANE REGISTER READ
+  // The lanes answer in the cycle after the command, as the class map does. Word code 3 reads as zero.
+  assign read_fail = access_word == 2'd2;
+
+  always_comb begin
+    register_word_data = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (access_lane == 3'(lane) && access_word != 2'd3) begin
+        register_word_data = lane_register_data[12*lane +: 12];
+      end
+    end
+  end
+
   // READ RESULT
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       read_valid <= 1'b0;
     end else begin
-      read_valid <= class_read | table_read;
+      read_valid <= class_read | register_read | table_read;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (class_read | table_read) begin
-      read_data <= class_read ? class_read_data : lane_word;
+    if (class_read | register_read | table_read) begin
+      if (class_read) begin
+        read_data <= class_read_data;
+      end else if (register_read) begin
+        read_data <= {20'd0, register_word_data};
+      end else begin
+        read_data <= lane_word;
+      end
     end
   end
 

@@ -32,8 +32,11 @@ module slice_control #(
   output logic               advance_next,
   output logic               load,
   output logic [8*LANES-1:0] load_states,
+  output logic               count_load,
+  output logic [12*LANES-1:0] load_counts,
   output logic               table_enable,
   input  logic [8*LANES-1:0] reached_states,
+  input  logic [12*LANES-1:0] counts,
 
   // REPORT QUEUE
   input  logic               room,
@@ -70,6 +73,7 @@ module slice_control #(
   logic [10:0]        shadow_last_index [2];
   logic [63:0]        shadow_fence [2];
   logic [8*LANES-1:0] shadow_states [2];
+  logic [12*LANES-1:0] shadow_counts [2];
   logic [23:0]        shadow_offset [2];
   logic [3:0]         shadow_pass [2];  // fence pass bits of the job in the shadow
 
@@ -105,6 +109,7 @@ module slice_control #(
     logic [10:0]        last_index;
     logic [63:0]        fence;
     logic [8*LANES-1:0] states;
+    logic [12*LANES-1:0] repeat_counts;
     logic [23:0]        offset;
 
     clock_gate u_shadow_gate (
@@ -124,6 +129,7 @@ module slice_control #(
     for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
       always_ff @(posedge shadow_clock) begin
         states[8*lane +: 8] <= job_data[20*lane +: 8];
+        repeat_counts[12*lane +: 12] <= job_data[20*lane + 8 +: 12];
       end
     end
 
@@ -150,6 +156,7 @@ module slice_control #(
     assign shadow_last_index[half] = last_index;
     assign shadow_fence[half] = fence;
     assign shadow_states[half] = states;
+    assign shadow_counts[half] = repeat_counts;
     assign shadow_offset[half] = offset;
   end
 
@@ -216,11 +223,13 @@ module slice_control #(
     if (!reset_n) begin
       advance <= 1'b0;
       load <= 1'b0;
+      count_load <= 1'b0;
       lane_job <= 1'b0;
       primed <= 1'b0;
     end else begin
       advance <= advance_next;
       load <= load_next;
+      count_load <= load;
       lane_job <= lane_job_next;
       primed <= load | (primed & !(advance & head_first));
     end
@@ -233,6 +242,11 @@ module slice_control #(
   end
 
   assign load_states = shadow_states[load_half];
+
+  // The counters load a cycle after the states. No byte is taken in that cycle, because the tables
+  // only then latch the loaded state, and until then the counters still hold the finished job's
+  // values for its save.
+  assign load_counts = shadow_counts[load_half];
   assign table_enable = lane_job;
 
   // FENCE REARM
@@ -297,6 +311,7 @@ module slice_control #(
       context_value[123:100] = finishing_offset;
       for (int lane = 0; lane < LANES; lane++) begin
         context_value[20*lane +: 8] = reached_states[8*lane +: 8];
+        context_value[20*lane + 8 +: 12] = counts[12*lane +: 12];
       end
     end
   end

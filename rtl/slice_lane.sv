@@ -1,4 +1,4 @@
-// One DFA lane of the slice: two table SRAMs and the one-cycle next-state loop.
+// One DFA lane of the slice: two table SRAMs, the repeat counter and the one-cycle next-state loop.
 module slice_lane #(
   parameter int LANE_INDEX = 0
 ) (
@@ -12,6 +12,8 @@ module slice_lane #(
   input  logic [7:0]   load_state,
   input  logic [3:0]   byte_class,       // register output, never a decode
   input  logic         table_enable,
+  input  logic         count_load,       // a cycle after load, when the lane is idle
+  input  logic [11:0]  load_count,
 
   // TABLE ACCESS
   input  logic         access_valid,
@@ -23,9 +25,20 @@ module slice_lane #(
   input  logic [1:0]   read_word,
   output logic [31:0]  read_data,
 
+  // REGISTER ACCESS
+  input  logic         bound_write,
+  input  logic         fail_write,
+  input  logic [2:0]   register_lane,
+  input  logic [3:0]   write_index,
+  input  logic [11:0]  write_value,
+  input  logic [3:0]   read_index,
+  input  logic         read_fail,
+  output logic [11:0]  register_data,
+
   // RESULT OF THE LAST BYTE
   output logic         accept,
-  output logic [7:0]   reached_state
+  output logic [7:0]   reached_state,
+  output logic [11:0]  count
 );
 
   logic         advance;
@@ -36,6 +49,10 @@ module slice_lane #(
   logic [15:0]  entry_low;
   logic [15:0]  entry_high;
   logic [15:0]  entry;
+  logic [15:0]  test_pass;
+  logic [7:0]   fail_state;
+  logic         test_fail;
+  logic [7:0]   next_state;
   logic         state_clock;
   logic         report_clock;
   logic         select_low;
@@ -59,9 +76,15 @@ module slice_lane #(
   assign entry_high = row_high[16*byte_class[2:0] +: 16];
   assign entry = byte_class[3] ? entry_high : entry_low;
 
+  // BOUND TEST
+  // The counter is compared with all 16 bounds from registers while the tables are read, so the loop
+  // adds only the select of one compare bit and the fail-state mux.
+  assign test_fail = (entry[10:9] == 2'd3) & !test_pass[entry[14:11]];
+  assign next_state = test_fail ? fail_state : entry[7:0];
+
   // ADDRESS MUX
-  // Keep this the only logic between table outputs and address pins, because the loop closes in one cycle.
-  assign address = advance ? entry[7:0] : held_state;
+  // The fail-state mux and this mux are all that follow the entry select, because the loop closes in one cycle.
+  assign address = advance ? next_state : held_state;
 
   // HELD STATE
   clock_gate u_state_gate (
@@ -84,9 +107,30 @@ module slice_lane #(
   );
 
   always_ff @(posedge report_clock) begin
-    accept <= entry[8];
-    reached_state <= entry[7:0];
+    accept <= entry[8] & !test_fail;
+    reached_state <= next_state;
   end
+
+  // REPEAT COUNTER
+  slice_counter u_counter (
+    .clk         (clk),
+    .reset_n     (reset_n),
+    .test_mode   (test_mode),
+    .advance     (advance),
+    .operation   (entry[10:9]),
+    .load        (count_load),
+    .load_count  (load_count),
+    .count       (count),
+    .test_pass   (test_pass),
+    .fail_state  (fail_state),
+    .bound_write (bound_write & (register_lane == 3'(LANE_INDEX))),
+    .fail_write  (fail_write & (register_lane == 3'(LANE_INDEX))),
+    .write_index (write_index),
+    .write_value (write_value),
+    .read_index  (read_index),
+    .read_fail   (read_fail),
+    .read_value  (register_data)
+  );
 
   // TABLE SRAMS
   assign select_low = access_valid & (access_lane == 3'(LANE_INDEX)) & !access_half;

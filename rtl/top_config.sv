@@ -49,15 +49,22 @@ module top_config (
 
   localparam logic [3:0] TARGET_TABLE    = 4'd0;
   localparam logic [3:0] TARGET_CLASS    = 4'd1;
+  localparam logic [3:0] TARGET_BOUND    = 4'd2;
+  localparam logic [3:0] TARGET_FAIL     = 4'd3;
   localparam logic [3:0] TARGET_REVISION = 4'd4;
   localparam logic [3:0] TARGET_STATUS   = 4'd5;
 
-  localparam logic [31:0] REVISION = 32'h0000_00A0;
+  localparam logic [31:0] REVISION = 32'h0000_00B0;
 
-  localparam logic [1:0] HUB_TABLE_WRITE = 2'd0;
-  localparam logic [1:0] HUB_CLASS_WRITE = 2'd1;
-  localparam logic [1:0] HUB_TABLE_READ  = 2'd2;
-  localparam logic [1:0] HUB_CLASS_READ  = 2'd3;
+  localparam logic [1:0] HUB_TABLE_WRITE    = 2'd0;
+  localparam logic [1:0] HUB_REGISTER_WRITE = 2'd1;
+  localparam logic [1:0] HUB_TABLE_READ     = 2'd2;
+  localparam logic [1:0] HUB_REGISTER_READ  = 2'd3;
+
+  // Word codes of the register ops
+  localparam logic [1:0] WORD_CLASS = 2'd0;
+  localparam logic [1:0] WORD_BOUND = 2'd1;
+  localparam logic [1:0] WORD_FAIL  = 2'd2;
 
   typedef enum logic [1:0] {
     EXPECT_HEADER,
@@ -96,6 +103,7 @@ module top_config (
   logic    drain_done;
   logic    issue_valid;
   logic [1:0] issue_op;
+  logic [1:0] issue_word;
   logic [3:0] beat_opcode;
 
   assign take        = beat_valid & ready;
@@ -129,6 +137,7 @@ module top_config (
     state_next  = state;
     issue_valid = 1'b0;
     issue_op    = HUB_TABLE_WRITE;
+    issue_word  = WORD_CLASS;
     load_local  = 1'b0;
 
     case (state)
@@ -172,19 +181,43 @@ module top_config (
             end
             OP_CLASS_WRITE: begin
               issue_valid = 1'b1;
-              issue_op    = HUB_CLASS_WRITE;
+              issue_op    = HUB_REGISTER_WRITE;
+            end
+            OP_BOUND_WRITE: begin
+              issue_valid = 1'b1;
+              issue_op    = HUB_REGISTER_WRITE;
+              issue_word  = WORD_BOUND;
+            end
+            OP_FAIL_WRITE: begin
+              issue_valid = 1'b1;
+              issue_op    = HUB_REGISTER_WRITE;
+              issue_word  = WORD_FAIL;
             end
             OP_READ: begin
               state_next = STATE_READ;
-              if (header_target == TARGET_TABLE) begin
-                issue_valid = 1'b1;
-                issue_op    = HUB_TABLE_READ;
-              end else if (header_target == TARGET_CLASS) begin
-                issue_valid = 1'b1;
-                issue_op    = HUB_CLASS_READ;
-              end else begin
-                load_local = 1'b1;
-              end
+              case (header_target)
+                TARGET_TABLE: begin
+                  issue_valid = 1'b1;
+                  issue_op    = HUB_TABLE_READ;
+                end
+                TARGET_CLASS: begin
+                  issue_valid = 1'b1;
+                  issue_op    = HUB_REGISTER_READ;
+                end
+                TARGET_BOUND: begin
+                  issue_valid = 1'b1;
+                  issue_op    = HUB_REGISTER_READ;
+                  issue_word  = WORD_BOUND;
+                end
+                TARGET_FAIL: begin
+                  issue_valid = 1'b1;
+                  issue_op    = HUB_REGISTER_READ;
+                  issue_word  = WORD_FAIL;
+                end
+                default: begin
+                  load_local = 1'b1;
+                end
+              endcase
             end
             default: begin
             end
@@ -286,21 +319,24 @@ module top_config (
     end
   end
 
-  // Class-map accesses carry no lane, half or word, and B0 gives word codes 1 and 2 other meanings.
+  // Register ops carry their kind in the word field, and a bound access its index in the address.
   logic table_access;
-  assign table_access = (issue_op == HUB_TABLE_WRITE) | (issue_op == HUB_TABLE_READ);
+  logic class_access;
+  assign table_access = !issue_op[0];
+  assign class_access = issue_op[0] & (issue_word == WORD_CLASS);
 
   always_ff @(posedge core_clk) begin
     if (issue_valid) begin
       cfg_op   <= issue_op;
-      cfg_lane <= table_access ? header[21:19] : 3'd0;
+      cfg_lane <= class_access ? 3'd0 : header[21:19];
       cfg_half <= table_access ? header[18] : 1'b0;
-      cfg_word <= table_access ? header[17:16] : 2'd0;
+      cfg_word <= table_access ? header[17:16] : issue_word;
+      cfg_addr <= ((issue_word == WORD_BOUND) & !table_access) ? {4'd0, header[15:12]} : header[7:0];
     end
   end
 
+  // Every slice holds the same bounds and fail states, so a register read goes to the named slice as well.
   assign cfg_slice = header[23:22];
-  assign cfg_addr  = header[7:0];
   assign cfg_data  = {row_high, row_low};
 
   // LOCAL READ REPORT
