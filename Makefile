@@ -178,7 +178,13 @@ flat_env = FLAT_TOP=adak_pme FLAT_SDC=constraints/adak_pme.func.sdc \
 	$(foreach slice,0 1 2 3,u_slice$(slice)=$(call final_spef,pme_slice,$(1)))"
 
 .PHONY: checks check-reset check-reset-netlist check-slvt check-channels check-flat-timing \
-	check-clock-skew check-scan check-power check-pins a0-pins check-cases
+	check-clock-skew check-scan check-power check-pins a0-pins check-ports check-cases
+
+# Every top and partition port stays as the frozen A0 RTL has it (commit 167a4d8).
+PORTS_BASE ?= 167a4d8
+
+check-ports:
+	python3 scripts/compare_ports.py --base $(PORTS_BASE)
 
 check-reset:
 	SIM='$(CHECK_SIM)' python3 scripts/reset_xcheck.py --work $(CHECKS)/reset_xcheck/rtl \
@@ -220,7 +226,7 @@ a0-pins:
 	python3 scripts/pin_positions.py write $(foreach level,$(LEVELS),$(level)=$(call final_def,$(level))) > $(A0_PINS)
 
 checks: check-reset check-reset-netlist check-slvt check-channels check-flat-timing check-clock-skew check-scan check-power \
-	check-pins
+	check-pins check-ports
 
 # BAD INPUTS
 # Every check is shown failing once. $(1) command, $(2) log, $(3) text that its FAIL line must hold.
@@ -233,6 +239,10 @@ patched = rm -rf $(2) && mkdir -p $(2) && cp -r $(1) $(2)/ && patch -s -p1 -d $(
 check-cases:
 	$(call expect_fail,python3 scripts/pin_positions.py compare $(CHECK_CASES)/pin_positions/reference.txt \
 		tiny=$(CHECK_CASES)/pin_positions/moved.def,$(CHECKS)/cases/pin_positions.log,2 pin shapes differ)
+	rm -rf $(CHECKS)/cases/ports && mkdir -p $(CHECKS)/cases/ports && cp -r rtl $(CHECKS)/cases/ports/ && \
+		sed -i 's/\[7:0\]   cfg_addr,/[11:0]  cfg_addr,/' $(CHECKS)/cases/ports/rtl/pme_slice.sv
+	$(call expect_fail,python3 scripts/compare_ports.py --base $(PORTS_BASE) --rtl $(CHECKS)/cases/ports/rtl,\
+		$(CHECKS)/cases/ports.log,pme_slice: port cfg_addr)
 	$(call expect_fail,python3 scripts/power_sum.py $(CHECK_CASES)/power_sum/top.toml $(CHECK_CASES)/power_sum/top_report.json \
 		$(CHECK_CASES)/power_sum/top.def pme_slice=$(CHECK_CASES)/power_sum/slice_report.json \
 		pme_hub=$(CHECK_CASES)/power_sum/hub_report.json,$(CHECKS)/cases/power_sum.log,pme_hub is given 0.0 mW)
