@@ -112,7 +112,7 @@ module pme_slice #(
   logic                 head_first;
   logic                 head_last;
   logic                 head_half;
-  logic [4*LANES-1:0]   head_classes;
+  logic [4*LANES-1:0]   next_classes;
   logic                 next_valid;
   logic                 next_first;
   logic                 next_last;
@@ -190,10 +190,10 @@ module pme_slice #(
     .head_first        (head_first),
     .head_last         (head_last),
     .head_half         (head_half),
-    .head_classes      (head_classes),
     .next_valid        (next_valid),
     .next_first        (next_first),
-    .next_last         (next_last)
+    .next_last         (next_last),
+    .next_classes      (next_classes)
   );
 
   // JOB CONTROL
@@ -263,7 +263,7 @@ module pme_slice #(
       .advance_next  (advance_next),
       .load          (scan_load | table_load),
       .load_state    (load_state),
-      .byte_class    (head_classes[4*lane +: 4]),
+      .next_class    (next_classes[4*lane +: 4]),
       .table_enable  (table_enable),
       .count_load    (count_load),
       .load_count    (load_counts[12*lane +: 12]),

@@ -10,7 +10,7 @@ module slice_lane #(
   input  logic         advance_next,     // the head byte is taken in the next cycle
   input  logic         load,             // held state takes load_state at the edge
   input  logic [7:0]   load_state,
-  input  logic [3:0]   byte_class,       // register output, never a decode
+  input  logic [3:0]   next_class,       // class of the head byte after this edge
   input  logic         table_enable,
   input  logic         count_load,       // a cycle after load, when the lane is idle
   input  logic [11:0]  load_count,
@@ -46,13 +46,14 @@ module slice_lane #(
   logic [7:0]   held_state;
   logic [127:0] row_low;
   logic [127:0] row_high;
-  logic [15:0]  entry_low;
-  logic [15:0]  entry_high;
+  logic         class_clock;
+  logic [15:0]  class_select;     // one-hot class of the byte taken in this cycle
   logic [15:0]  entry;
   logic [15:0]  test_pass;
   logic [7:0]   fail_state;
   logic         test_fail;
-  logic [7:0]   next_state;
+  logic [7:0]   alternate;
+  logic         take_entry;
   logic         state_clock;
   logic         report_clock;
   logic         select_low;
@@ -71,20 +72,40 @@ module slice_lane #(
     end
   end
 
+  // CLASS SELECT
+  // Each lane decodes its own copy of the class ahead of the edge, so the entry select is a plain AND-OR
+  // of the table outputs and no shared class register fans out into every lane's loop.
+  clock_gate u_class_gate (
+    .clk       (clk),
+    .enable    (advance_next),
+    .test_mode (test_mode),
+    .gated_clk (class_clock)
+  );
+
+  always_ff @(posedge class_clock) begin
+    class_select <= 16'd1 << next_class;
+  end
+
   // ENTRY SELECT
-  assign entry_low = row_low[16*byte_class[2:0] +: 16];
-  assign entry_high = row_high[16*byte_class[2:0] +: 16];
-  assign entry = byte_class[3] ? entry_high : entry_low;
+  always_comb begin
+    entry = '0;
+    for (int column = 0; column < 8; column++) begin
+      entry |= {16{class_select[column]}} & row_low[16*column +: 16];
+      entry |= {16{class_select[column + 8]}} & row_high[16*column +: 16];
+    end
+  end
 
   // BOUND TEST
   // The counter is compared with all 16 bounds from registers while the tables are read, so the loop
   // adds only the select of one compare bit and the fail-state mux.
   assign test_fail = (entry[10:9] == 2'd3) & !test_pass[entry[14:11]];
-  assign next_state = test_fail ? fail_state : entry[7:0];
 
   // ADDRESS MUX
-  // The fail-state mux and this mux are all that follow the entry select, because the loop closes in one cycle.
-  assign address = advance ? next_state : held_state;
+  // The registered choice between fail state and held state is made ahead, so the late test only picks
+  // between it and the entry. Nothing else lies between table outputs and address pins.
+  assign alternate = advance ? fail_state : held_state;
+  assign take_entry = advance & !test_fail;
+  assign address = take_entry ? entry[7:0] : alternate;
 
   // HELD STATE
   clock_gate u_state_gate (
@@ -108,7 +129,7 @@ module slice_lane #(
 
   always_ff @(posedge report_clock) begin
     accept <= entry[8] & !test_fail;
-    reached_state <= next_state;
+    reached_state <= address;
   end
 
   // REPEAT COUNTER

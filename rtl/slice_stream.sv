@@ -31,10 +31,10 @@ module slice_stream #(
   output logic                 head_first,
   output logic                 head_last,
   output logic                 head_half,
-  output logic [4*LANES-1:0]   head_classes,
   output logic                 next_valid,
   output logic                 next_first,
-  output logic                 next_last
+  output logic                 next_last,
+  output logic [4*LANES-1:0]   next_classes
 );
 
   localparam int CLASS_BITS = 4 * LANES;
@@ -247,7 +247,7 @@ module slice_stream #(
   end
 
   // CLASS FIFO
-  // Entry 0 is the head, so the lanes take their class straight from a register.
+  // Entry 0 is the head. The lanes keep their own copies of its classes, loaded from the head after the edge.
   assign push_entry = {class_half, class_first, class_last, class_row[CLASS_BITS-1:0]};
   assign fifo_count_next = fifo_count + COUNT_BITS'(class_valid) - COUNT_BITS'(advance);
 
@@ -285,7 +285,7 @@ module slice_stream #(
   end
 
   // HEAD
-  assign {head_half, head_first, head_last, head_classes} = fifo[0];
+  assign {head_half, head_first, head_last} = fifo[0][ENTRY_BITS-1:CLASS_BITS];
 
   // HEAD AFTER THIS EDGE
   always_comb begin
@@ -301,5 +301,6 @@ module slice_stream #(
   assign next_valid = fifo_count_next != '0;
   assign next_first = head_next[CLASS_BITS+1];
   assign next_last = head_next[CLASS_BITS];
+  assign next_classes = head_next[CLASS_BITS-1:0];
 
 endmodule
