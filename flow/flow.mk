@@ -63,6 +63,7 @@ $(call flow_results,$(1))/1_2_yosys.sdc: $(FLOW_BUILD)/$(1)/flow_inputs
 	echo 'source $$(FLOW_SDC_$(1))' > $$@
 
 .PHONY: floorplan-$(1) place-$(1) report-place-$(1) report-cts-$(1) report-grt-$(1) report-final-$(1) congestion-$(1) abstract-$(1) cts-$(1)
+.PHONY: lane-loop-$(1)
 .PHONY: grt-$(1) route-$(1) final-$(1) check-floorplan-$(1) clean-flow-$(1)
 floorplan-$(1): $(call flow_results,$(1))/1_2_yosys.v $(call flow_results,$(1))/1_2_yosys.sdc
 	$$(call flow_make,$(1)) SDC_FILE=$(call flow_results,$(1))/1_2_yosys.sdc floorplan
@@ -75,6 +76,12 @@ report-place-$(1) report-cts-$(1) report-grt-$(1) report-final-$(1): report-%-$(
 	$$(call flow_make,$(1)) SDC_FILE=$(call flow_results,$(1))/1_2_yosys.sdc \
 		REPORT_STAGE=$$(report_stage_$$*) RUN_LOG_NAME_STEM=$$(report_stage_$$*)_timing \
 		RUN_SCRIPT=$(FLOW_PROJECT)/flow/common/report_timing.tcl run
+
+# The lane loop of a saved stage, by the flow SDC, into reports/STAGE_lane_loop.txt
+lane-loop-$(1):
+	$$(call flow_make,$(1)) SDC_FILE=$(call flow_results,$(1))/1_2_yosys.sdc \
+		REPORT_STAGE=$$(or $$(LANE_LOOP_STAGE),3_place) RUN_LOG_NAME_STEM=lane_loop \
+		RUN_SCRIPT=$(FLOW_PROJECT)/flow/common/lane_loop.tcl run
 
 congestion-$(1):
 	$$(call flow_make,$(1)) SDC_FILE=$(call flow_results,$(1))/1_2_yosys.sdc \
