@@ -4,8 +4,12 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 set stage $::env(REPORT_STAGE)
 load_design $stage.odb $stage.sdc
-if { [string match 5_* $stage] || [string match 6_* $stage] } {
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+if { ![string match 3_* $stage] } {
+  set ::clock_tree_built 1
+  read_sdc $::env(FLOW_SDC)
+}
+if { [string match 6_* $stage] || [string match 5_2* $stage] } {
+  extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 } else {
   estimate_parasitics -placement
 }
