@@ -101,8 +101,8 @@ module slice_lane #(
   assign test_fail = (entry[10:9] == 2'd3) & !test_pass[entry[14:11]];
 
   // ADDRESS MUX
-  // The registered choice between fail state and held state is made ahead, so the late test only picks
-  // between it and the entry. Nothing else lies between table outputs and address pins.
+  // The choice between fail state and held state comes from registers early in the cycle, so the late
+  // bound test only picks between it and the entry's next state.
   assign alternate = advance ? fail_state : held_state;
   assign take_entry = advance & !test_fail;
   assign address = take_entry ? entry[7:0] : alternate;
