@@ -1,9 +1,12 @@
 LANES = 5
 SLICES = 4
 SESSIONS = 2048
-REVISION = 0xA0
+REVISION_A0 = 0xA0
+REVISION_B0 = 0xB0
 MAX_SEGMENT_BEATS = 256
 OFFSET_MASK = (1 << 24) - 1
+COUNTER_MAX = 4095
+BOUNDS = 16
 FIFO_LOSS = 17  # report FIFO entries plus the presented report
 
 # Packet types
@@ -26,6 +29,12 @@ TARGET_BOUND = 2
 TARGET_FAIL = 3
 TARGET_REVISION = 4
 TARGET_STATUS = 5
+
+# Counter operations
+COUNT_KEEP = 0
+COUNT_CLEAR = 1
+COUNT_ADD = 2
+COUNT_TEST = 3
 
 READ_KEY = SESSIONS  # read reports are ordered among themselves
 
@@ -69,19 +78,25 @@ class Report:
 
 
 class Context:
-    __slots__ = ("states", "offset")
+    __slots__ = ("states", "counters", "offset")
 
     def __init__(self):
         self.states = [0] * LANES
+        self.counters = [0] * LANES
         self.offset = 0
 
 
 class Model:
     """Takes accepted ingress beats and resets in port order, lists every report."""
 
-    def __init__(self):
+    def __init__(self, revision=REVISION_A0):
+        if revision not in (REVISION_A0, REVISION_B0):
+            raise ValueError("unknown revision %#x" % revision)
+        self.revision = revision
         self.table = [[dict(), dict()] for _ in range(LANES)]  # lane, half -> {state: row}
         self.class_map = {}
+        self.bounds = [[0] * BOUNDS for _ in range(LANES)]
+        self.fail_states = [0] * LANES
         self.contexts = {}
         self.dropped = 0
         self.truncated = 0
@@ -151,6 +166,14 @@ class Model:
             self.command_data = []
         elif opcode == OP_CLASS_WRITE:
             self.class_map[(data >> 32) & 0xFF] = data & 0xFFFFFFFF
+        elif opcode == OP_BOUND_WRITE and self.counters:
+            lane = (data >> 51) & 7
+            if lane < LANES:
+                self.bounds[lane][(data >> 44) & 0xF] = data & COUNTER_MAX
+        elif opcode == OP_FAIL_WRITE and self.counters:
+            lane = (data >> 51) & 7
+            if lane < LANES:
+                self.fail_states[lane] = data & 0xFF
         elif opcode == OP_CLEAR:
             self.contexts.pop(data & 0x7FF, None)
         elif opcode == OP_READ:
@@ -173,8 +196,14 @@ class Model:
             if address not in self.class_map:
                 raise ValueError("read of an unwritten class-map entry")
             value = self.class_map[address]
+        elif target == TARGET_BOUND:
+            if self.counters and lane < LANES:
+                value = self.bounds[lane][(data >> 44) & 0xF]
+        elif target == TARGET_FAIL:
+            if self.counters and lane < LANES:
+                value = self.fail_states[lane]
         elif target == TARGET_REVISION:
-            value = REVISION
+            value = self.revision
         elif target == TARGET_STATUS:
             value = self.dropped | (self.truncated << 16)
         echo = (data >> 32) & 0xFFFFFFF
@@ -197,16 +226,37 @@ class Model:
                 if row is None:
                     raise ValueError("lane %d state %d has no row" % (lane, context.states[lane]))
                 entry = (row >> (16 * (klass & 7))) & 0xFFFF
+                if self.counters and not self._count(context, lane, entry):
+                    context.states[lane] = self.fail_states[lane]
+                    continue
                 context.states[lane] = entry & 0xFF
                 if entry & 0x100:
                     self.reports.append(Report(session, match_report(session, lane, entry & 0xFF, offset), segment))
         context.offset = (context.offset + len(payload)) & OFFSET_MASK
 
+    def _count(self, context, lane, entry):
+        """Applies the entry's counter operation, False for a failed test."""
+        operation = (entry >> 9) & 3
+        count = context.counters[lane]
+        if operation == COUNT_CLEAR:
+            context.counters[lane] = 0
+        elif operation == COUNT_ADD:
+            context.counters[lane] = min(count + 1, COUNTER_MAX)
+        elif operation == COUNT_TEST:
+            select = (entry >> 11) & 0xF
+            bound = self.bounds[lane][select]
+            return count >= bound if select < 8 else count <= bound
+        return True
+
+    @property
+    def counters(self):
+        return self.revision == REVISION_B0
+
     def context_record(self, session):
         context = self.contexts.get(session, Context())
         record = 0
         for lane in range(LANES):
-            record |= context.states[lane] << (20 * lane)
+            record |= context.states[lane] << (20 * lane) | context.counters[lane] << (20 * lane + 8)
         return record | (context.offset << 100)
 
     # RESETS
@@ -216,6 +266,8 @@ class Model:
         self.contexts = {}
         self.dropped = 0
         self.truncated = 0
+        self.bounds = [[0] * BOUNDS for _ in range(LANES)]
+        self.fail_states = [0] * LANES
         self.core_resets += 1
         self.group_core_reset.add(self.group)
         self._close()
