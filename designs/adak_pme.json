@@ -64,18 +64,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=directed",
-      "+test=random +seed=1",
-      "+test=random +seed=2",
-      "+test=workload",
-      "+test=clears",
-      "+test=burst",
-      "+test=chains",
-      "+test=backpressure",
-      "+test=core_reset",
-      "+test=fab_reset",
-      "+test=protocol",
-      "+test=fence"
+      "+test=b0/directed",
+      "+test=b0/counters",
+      "+test=b0/random +seed=1",
+      "+test=b0/workload",
+      "+test=b0/clears",
+      "+test=b0/burst",
+      "+test=b0/chains",
+      "+test=b0/backpressure",
+      "+test=b0/core_reset",
+      "+test=b0/fab_reset",
+      "+test=b0/protocol",
+      "+test=b0/fence"
     ]
   },
   "spec": "doc/interface.rst",
