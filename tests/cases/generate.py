@@ -951,9 +951,14 @@ class Stream:
         self.add(CLASS_TEST_QUIET if quiet else CLASS_TEST, CLASS_PROBE)
 
     def pieces(self, count):
-        cuts = sorted(self.rng.sample(range(1, len(self.data)), count - 1))
-        edges = [0] + cuts + [len(self.data)]
-        return [self.data[edges[k]:edges[k + 1]] for k in range(count)]
+        """Splits the bytes at random into segments of 2,048 bytes at most, so that none is truncated."""
+        if count * 2048 < len(self.data):
+            raise SystemExit("%d bytes do not fit in %d segments" % (len(self.data), count))
+        while True:
+            cuts = sorted(self.rng.sample(range(1, len(self.data)), count - 1))
+            edges = [0] + cuts + [len(self.data)]
+            if all(edges[k + 1] - edges[k] <= 2048 for k in range(count)):
+                return [self.data[edges[k]:edges[k + 1]] for k in range(count)]
 
 
 def register_readback(case):
