@@ -1007,8 +1007,10 @@ def register_readback(case):
 def bound_sweep(case):
     # Lane i's bound k is base[k] + i, and every lane is tested at base[k] - 1 to base[k] + 5, so each
     # lane meets each of its bounds at bound - 1, bound and bound + 1. Sessions of bounds 0 to 7 send
-    # three segments back to back, so at least one hand-off crosses slices while the earlier job is
-    # in flight. Those of bounds 8 to 15 send their segments in rounds, each restored from the store.
+    # three segments back to back on a quiet design, the first led by 600 keeps so that it still
+    # scans when the third is written. Three buffers in use take at least two slices, so at least one
+    # hand-off crosses slices. Sessions of bounds 8 to 15 send theirs in rounds with a wait between,
+    # so each segment restores from the context store.
     bases = [1, 2, 3, 6, 9, 14, 20, 31, 1, 2, 4, 7, 11, 16, 25, 40]
     write_bounds(case, [[base + lane for lane in range(pme.LANES)] for base in bases])
     sessions = case.rng.sample(range(2048), 16)
@@ -1023,8 +1025,11 @@ def bound_sweep(case):
             stream.count(1)
         pieces.append(stream.pieces(3))
     for index in range(8):
+        pieces[index][0] = bytes([CLASS_KEEP] * 600) + pieces[index][0]
         for payload in pieces[index]:
             case.segment(sessions[index], payload)
+        case.wait_all()
+        case.idle(100)
     for round_index in range(3):
         for index in range(8, 16):
             case.segment(sessions[index], pieces[index][round_index])
