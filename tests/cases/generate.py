@@ -1166,6 +1166,7 @@ def counter_core_reset(case):
 
 
 def counters(case):
+    case.params.update(stall_percent=10, stall_max=3, ready_mode=READY_RANDOM, ready_percent=70)
     counter_setup(case)
     register_readback(case)
     write_fail_states(case, COUNTER_FAIL_STATES)
