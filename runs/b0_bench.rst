@@ -4,10 +4,12 @@ B0 bench on the first B0 RTL
 We ran the top's bench on the B0 RTL as first committed (6f4fc2d), with the B0 cases of
 ``tests/cases/b0`` drawn from the reference model at revision B0. Sign-off's bench, coverage and
 mutant checks ran on the same sources (``signoff run signoff/adak_pme.toml --only lock,design,bench``,
-then ``--only coverage`` and ``--only mutants``, two cores). Every run passed, and no report, read word or port rule differed
-from the model.
+then ``--only coverage`` and ``--only mutants``, two cores). Every run passed, and no report, read
+word or port rule differed from the model. The bench check ran again after the lane loop's change
+(80a2e49), with the ``counters`` case now under ingress stalls and a random ``rpt_ready``, and every
+run passed again. The table gives that second run.
 
-.. list-table:: Sign-off bench runs on B0
+.. list-table:: Sign-off bench runs on B0 (80a2e49)
    :header-rows: 1
 
    * - run
@@ -21,61 +23,61 @@ from the model.
      - 1,330
      - 20,388
      -
-     - 1.2
+     - 1.3
    * - ``counters``
      - pass
      - 5,974
-     - 26,376
+     - 28,756
      -
-     - 1.8
+     - 2.0
    * - ``random +seed=1``
      - pass
      - 4,834
      - 33,283
      -
-     - 2.5
+     - 2.4
    * - ``workload``
      - pass
      - 4,565
      - 81,090
      - ``bytes_per_cycle`` 3.992
-     - 6.2
+     - 6.3
    * - ``clears``
      - pass
      - 2,208
      - 82,044
      - ``clear_bytes_per_cycle`` 3.935
-     - 6.7
+     - 6.4
    * - ``burst``
      - pass
      - 913
      - 72,563
      - ``burst_bytes_per_cycle`` 2.697
-     - 5.3
+     - 5.7
    * - ``chains``
      - pass
      - 9,849
      - 33,225
      -
-     - 2.5
+     - 2.6
    * - ``backpressure``
      - pass
      - 3,234
      - 75,074
      -
-     - 5.3
+     - 5.7
    * - ``core_reset``
      - pass
      - 3,798 (874)
      - 28,447
      -
-     - 1.9
+     - 2.1
    * - ``fab_reset``
      - pass
      - 4,942 (52)
      - 32,401
      -
-     - 2.2
+     - 2.1
    * - ``protocol``
      - pass
      - 2,318
@@ -87,9 +89,11 @@ from the model.
      - 274,518
      - 407,962
      -
-     - 27.9
+     - 28.6
 
-``random +seed=2``, which the design descriptions no longer list, also passed. Sign-off's coverage
+``random +seed=2``, which the design descriptions no longer list, also passed, and so did
+``counters``, ``core_reset``, ``fab_reset``, ``random``, ``backpressure``, ``chains`` and ``protocol``
+under bench seeds 2 to 4, which move the stalls, the ``rpt_ready`` pattern and the reset phases. Sign-off's coverage
 over the twelve runs is 99.6% of lines and 98.9% of branches, and nothing in the counter, the bound
 registers or the fail-state path is among the uncovered points.
 
@@ -104,10 +108,12 @@ gives, so the new cases were shown to fail on bad input in two ways.
 
 * A copy of the ``counters`` case with one probe report changed from fail state 0x40 to state 0 failed
   at that report (item 143, session 1075, offset 604).
-* Nine single changes to copies of the B0 RTL, each run with ``counters``, ``core_reset`` and
-  ``directed``. The ``counters`` run failed on every one of them.
+* Nine single changes to copies of the first B0 RTL, each run with ``counters``, ``core_reset`` and
+  ``directed``, and two more to the revised lane (a failed test that keeps the held state instead of
+  going to the fail state, and an accept not gated by a failed test). The ``counters`` run failed on
+  every one of them, the two on the revised lane at the first failed test of the sweep.
 
-.. list-table:: Changed copies of the B0 RTL
+.. list-table:: Changed copies of the first B0 RTL
    :header-rows: 1
 
    * - change
@@ -154,9 +160,9 @@ logic.
 Simulation time
 ---------------
 
-The twelve runs took 66 s of CPU in sign-off, against 14.6 s for A0's runs on the A0 RTL, and
+The twelve runs took 66 s of CPU in sign-off (68 s on 80a2e49), against 14.6 s for A0's runs on the A0 RTL, and
 sign-off notes that more than 40 s makes its gate-level and mutant checks slow. The B0 RTL, not the
-longer cases, accounts for most of it. ``fence`` takes 27.9 s on B0 and 7.3 s on A0 with the same
+longer cases, accounts for most of it. ``fence`` takes 28 s on B0 and 7.3 s on A0 with the same
 traffic. Each lane's 16 bounds are written through 16 clock gates, 320 gated clocks in the four
 slices. A copy in which the bounds load through an enable on ``core_clk`` ran ``directed`` in 0.42 s
 instead of 0.76 s and ``workload`` in 1.6 s instead of 5.1 s, with both passing.
