@@ -167,9 +167,21 @@ traffic. Each lane's 16 bounds are written through 16 clock gates, 320 gated clo
 slices. A copy in which the bounds load through an enable on ``core_clk`` ran ``directed`` in 0.42 s
 instead of 0.76 s and ``workload`` in 1.6 s instead of 5.1 s, with both passing.
 
+Gate level
+----------
+
+Sign-off's gate-level check ran on the slice's B0 netlist from synthesis of the revised lane
+(738ff62, whose RTL differs from 80a2e49 only in a comment), with the rest of the design as RTL. All
+twelve runs passed from three random starts and from all ones, 48 runs in 533 s on two cores. The
+check itself failed, because the slice has no B0 layout and so no final netlist
+(``files.def: there is no file build/pme_slice/layout/final.def``). The same check at the top could
+not start, since the top's netlist needs the partitions' B0 Liberty and LEF views, which do not exist
+yet.
+
 Not run
 -------
 
-* Gate-level simulation of the B0 netlists, and the simulator that the team uses for its own checks.
+* Gate-level simulation of the hub and the top on B0, and of any final netlist.
+* The simulator that the team uses for its own checks.
 * The hand-off of a counter between slices is certain by the buffer count, but the bench cannot see
   which slice ran a segment, so the crossing itself is not observed.
