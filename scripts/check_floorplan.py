@@ -12,8 +12,8 @@ TARGETS = {
     "pme_slice": {
         "top_layer": "M6",
         "b0_utilization_pct": 55.0,
-        # B0's trial netlist placed 793 um2 more cell area than A0's on this outline
-        "b0_added_area_um2": 793.0,
+        # The layout is built from B0's own netlist, so nothing is added
+        "b0_added_area_um2": 0.0,
         "pin_edges": {"*": "east"},
         "clock_end": ("core_clk", "east", "north"),
         "orients": {"fakeram_256x128": {"MY", "R0"}, "fakeram_256x64": {"MY"},
