@@ -856,8 +856,13 @@ is written from the specification, independently of the RTL.
        outside a packet)
    * - ``test=random``
      - random segments, clears and configuration against the reference model, with random back-pressure
+   * - ``test=counters``
+     - B0 only: every counter op, saturation at 4,095, each bound as lower and upper limit at bound - 1,
+       bound and bound + 1, a failed test on a byte that would report, counters across save and restore
+       and across a hand-off between slices, session clears, and bound and fail-state read-back
    * - ``test=workload``
-     - the sustained workload, prints ``FIGURE bytes_per_cycle``, and gives the activity for power
+     - the sustained workload, prints ``FIGURE bytes_per_cycle``, and gives the activity for power. At B0
+       its tables test a counter on a fifth of their transitions
    * - ``test=clears``
      - one session clear per 16 segments in sustained traffic, prints its throughput
    * - ``test=burst``
