@@ -180,11 +180,12 @@ flat_env = FLAT_TOP=adak_pme FLAT_SDC=constraints/adak_pme.func.sdc \
 .PHONY: checks check-reset check-reset-netlist check-slvt check-channels check-flat-timing \
 	check-clock-skew check-scan check-power check-pins a0-pins check-ports check-cases
 
-# Every top and partition port stays as the frozen A0 RTL has it (commit 167a4d8).
-PORTS_BASE ?= 167a4d8
+# Every top and partition port stays as the frozen A0 RTL has it. The reference list was written
+# from that RTL (commit 167a4d8) by compare_ports.py --write.
+A0_PORTS := signoff/a0_ports.txt
 
 check-ports:
-	python3 scripts/compare_ports.py --base $(PORTS_BASE)
+	python3 scripts/compare_ports.py --reference $(A0_PORTS)
 
 check-reset:
 	SIM='$(CHECK_SIM)' python3 scripts/reset_xcheck.py --work $(CHECKS)/reset_xcheck/rtl \
@@ -241,7 +242,7 @@ check-cases:
 		tiny=$(CHECK_CASES)/pin_positions/moved.def,$(CHECKS)/cases/pin_positions.log,2 pin shapes differ)
 	rm -rf $(CHECKS)/cases/ports && mkdir -p $(CHECKS)/cases/ports && cp -r rtl $(CHECKS)/cases/ports/ && \
 		sed -i 's/\[7:0\]   cfg_addr,/[11:0]  cfg_addr,/' $(CHECKS)/cases/ports/rtl/pme_slice.sv
-	$(call expect_fail,python3 scripts/compare_ports.py --base $(PORTS_BASE) --rtl $(CHECKS)/cases/ports/rtl,\
+	$(call expect_fail,python3 scripts/compare_ports.py --reference $(A0_PORTS) --rtl $(CHECKS)/cases/ports/rtl,\
 		$(CHECKS)/cases/ports.log,pme_slice: port cfg_addr)
 	$(call expect_fail,python3 scripts/power_sum.py $(CHECK_CASES)/power_sum/top.toml $(CHECK_CASES)/power_sum/top_report.json \
 		$(CHECK_CASES)/power_sum/top.def pme_slice=$(CHECK_CASES)/power_sum/slice_report.json \
