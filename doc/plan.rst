@@ -488,7 +488,7 @@ trial also settled two questions of the floorplan.
 The five-lane outlines follow from the macros. The slice's six slots first gave a die of 129.6 x 175.77 um,
 with a 10.9 um control strip along the hub-facing edge. Without the strip the slice is 119.232 x 175.77 um
 (core 117.072 x 173.61 um), the width at which B0's trial netlist places at 55% (run record *Slice
-floorplan without the control strip*). The table below is still the release run's, on the first outline. The hub's two SRAM columns and its logic column give its width, and its height is
+floorplan without the control strip*). The hub's two SRAM columns and its logic column give its width, and its height is
 two slices plus H1 (2 x 175.77 + 11.88 = 363.42 um). The top is W, two slices, V1, the hub, V2, two slices
 and E across, and S and the hub high. These outlines, the pin positions and the channels are frozen at A0 for
 B0.
@@ -496,10 +496,11 @@ B0.
 The slice's B0 cell area is projected. Its 1,896 um2 routed at A0 averages 0.145 um2 per placed cell, so
 the B0 drop of about 2,800 cells brings it to about 2,300 um2. The hub's B0 netlist has been synthesized and
 is the same as A0's, because the repeat counters travel in context bits that the hub already stores, so its
-B0 cell area is its A0 area. The table below still gives the hub its earlier share of 750 cells.
+B0 cell area is its A0 area.
 
-.. list-table:: Outlines for five lanes. Figures are from the sign-off reports of run *release* (run record
-   *Release sign-off*).
+.. list-table:: Outlines for five lanes. A0 figures are from the sign-off reports of run *a0* (run record
+   *A0 sign-off*), B0 figures from the trial placement (run record *Slice floorplan without the control
+   strip*).
    :header-rows: 1
    :widths: 34 22 22 22
 
@@ -508,46 +509,41 @@ B0 cell area is its A0 area. The table below still gives the hub its earlier sha
      - hub
      - top
    * - die (width x height, um)
-     - 129.6 x 175.77
-     - 65.61 x 363.42
-     - 372.81 x 375.3
+     - 119.232 x 175.77
+     - 59.616 x 363.42
+     - 346.08 x 375.3
    * - die area (um2)
-     - 22,780
-     - 23,844
-     - 139,916
+     - 20,957
+     - 21,666
+     - 129,884
    * - core area less the macros' outlines (um2)
-     - 6,325
-     - 11,686
+     - 4,525
+     - 9,521
      - n/a
    * - cell area A0, routed (um2)
-     - 1,896
-     - 3,623
+     - 1,915
+     - 3,590
      - see run record
-   * - cell area B0, projected (um2)
-     - about 2,300
-     - about 3,730
+   * - utilization A0 routed
+     - 42.3%
+     - 37.7%
      - n/a
-   * - utilization A0 routed / B0 projected
-     - 30.0% / 36.4%
-     - 31.0% / 31.9%
+   * - utilization B0, placed trial
+     - 55.2%
+     - 37.7% (the same netlist as A0)
      - n/a
    * - utilization target, B0
-     - 55%, unmet
+     - 55%
      - 54%, unmet
+     - none
+   * - die area goal
+     - 20,600 um2, unmet by 357 um2
+     - 19,000 um2, unmet by 2,666 um2
      - none
    * - channel widths
      - n/a
      - n/a
      - 12 um for W, V1, V2 and E, 11.88 um for S, H1 and H2
-   * - global route
-     - no edge short of tracks
-     - no edge short of tracks (context read split, run record *Hub context read split by floorplan
-       half*)
-     - no edge short of tracks
-   * - sign-off DRC
-     - 0 beyond stock rules
-     - 0 beyond stock rules
-     - see run record
 
 In the release run both utilization targets were unmet, because the SRAMs set the outlines and the logic
 measured a third of the estimate.
