@@ -131,7 +131,7 @@ def check(level, facts, settings, results):
     utilization = 100.0 * cell_area / free if free > 0 else 100.0
     added = target.get("b0_added_area_um2", target.get("b0_added_cells", 0) * mean_area)
     b0 = 100.0 * (cell_area + added) / free if free > 0 else 100.0
-    detail = (f"A0 {utilization:.1f}%, B0 {b0:.1f}% ({cell_area:.0f} um2 of cells over {free:.0f} um2, "
+    detail = (f"placed {utilization:.1f}%, B0 {b0:.1f}% ({cell_area:.0f} um2 of cells over {free:.0f} um2, "
               f"core {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um)")
     goal = target["b0_utilization_pct"]
     if goal is not None:
