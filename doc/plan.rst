@@ -751,7 +751,7 @@ activity. ``make check-power`` checks that these figures are the partitions' own
 macro power is their sum over the five copies. With that load the top first dropped 2.10%, and M8 went from
 the M9 pitch to half of it (run record *Top IR drop with the partitions' power*).
 
-.. list-table:: Partition power from the partitions' sign-off runs of run *release* (typical corner, workload
+.. list-table:: Partition power from the partitions' sign-off runs of run *a0* (typical corner, workload
    run), in the groups of the power report (mW)
    :header-rows: 1
 
@@ -765,26 +765,27 @@ the M9 pitch to half of it (run record *Top IR drop with the partitions' power*)
    * - ``pme_slice`` (each of four)
      - 33.8
      - 17.6
-     - 2.09
-     - 0.45
-     - 1.24
-     - 55.2
+     - 2.08
+     - 0.55
+     - 1.32
+     - 55.3
    * - ``pme_hub``
-     - 1.1
+     - 1.3
      - 12.0
-     - 4.90
-     - 0.66
-     - 2.22
-     - 20.9
+     - 6.02
+     - 4.21
+     - 2.24
+     - 25.8
 
-The slice's own logic and clock take 3.8 mW and the hub's 7.8 mW, and the SRAMs take the rest. Note that
-the analysis counts SRAM power twice. The kit's SRAM Liberty gives each instance its own power, about 2.6 mW
-for every slice SRAM whatever its size, because each sees the clock in every cycle, and about 0.14 mW for
-each gated hub bank. Sign-off then adds the specification's figure (``macro_mw``) to each instance on top of
-that. Either count alone would stand for the SRAMs, so each slice total holds 33.8 mW or 17.6 mW too much,
-and the hub's 1.1 mW or 12.0 mW, depending on which count is taken as right. At the top the same excess is
-136.3 mW or 82.4 mW of the 249.3 mW analysed. The power and IR figures are therefore pessimistic, and the
-limits stay as the specification sets them.
+The slice's own logic and clock take 4.0 mW and the hub's 12.5 mW, and the SRAMs take the rest. The hub's
+figures come from its own bench's workload run, which keeps its intake, in-flight table and banks busier
+than the top's bench did (20.9 mW in run *release*). Note that the analysis counts SRAM power twice. The
+kit's SRAM Liberty gives each instance its own power, about 2.6 mW for every slice SRAM whatever its size,
+because each sees the clock in every cycle, and about 0.16 mW for each gated hub bank. Sign-off then adds the
+specification's figure (``macro_mw``) to each instance on top of that. Either count alone would stand for the
+SRAMs, so each slice total holds 33.8 mW or 17.6 mW too much, and the hub's 1.3 mW or 12.0 mW, depending on
+which count is taken as right. The power and IR figures are therefore pessimistic, and the limits stay as
+the specification sets them.
 
 Scan and clock gating
 ---------------------
