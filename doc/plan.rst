@@ -778,8 +778,8 @@ the M9 pitch to half of it (run record *Top IR drop with the partitions' power*)
      - 25.8
 
 The slice's own logic and clock take 4.0 mW and the hub's 12.5 mW, and the SRAMs take the rest. The hub's
-figures come from its own bench's workload run, which keeps its intake, in-flight table and banks busier
-than the top's bench did (20.9 mW in run *release*). Note that the analysis counts SRAM power twice. The
+figures come from its own bench's workload run. With the top's bench, in run *release*, the hub read
+20.9 mW, mostly because its registers and logic switched less (4.90 and 0.66 mW). Note that the analysis counts SRAM power twice. The
 kit's SRAM Liberty gives each instance its own power, about 2.6 mW for every slice SRAM whatever its size,
 because each sees the clock in every cycle, and about 0.16 mW for each gated hub bank. Sign-off then adds the
 specification's figure (``macro_mw``) to each instance on top of that. Either count alone would stand for the
