@@ -40,7 +40,7 @@ name = "fakeram7_256x32"
 # (SRAM, logic and clock, typical corner, the workload run) from runs/signoff.csv. The hub's comes
 # from its own bench's workload run.
 [power]
-macro_mw.pme_slice = 55.349
+macro_mw.pme_slice = 56.245
 macro_mw.pme_hub = 25.784
 
 # CLOCK-DOMAIN CROSSINGS
