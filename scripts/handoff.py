@@ -4,7 +4,8 @@
     handoff.py --tag TAG --out DIR [--checkout CHECKOUT] [--repository REPO]
 
 Without --checkout the tag is cloned into DIR/checkout and built there with make signoff. The
-checkout must stand at the tag's commit with no change to a tracked file. Every level gets its
+checkout must stand at the tag's commit with no change to a tracked file but the run's own figure
+record, runs/signoff.csv. Every level gets its
 GDS, DEF, netlist, database, SPEF at each sign-off corner and SDC for each mode; a partition
 also gets its LEF and its Liberty at the slow, fast and typical corners. MANIFEST.txt names the
 tag, the commit, each level's sign-off verdict and every file's SHA-256. A missing file fails.
@@ -89,7 +90,9 @@ def main():
     head = git(checkout, "rev-parse", "HEAD")
     if head != commit:
         fail(f"{checkout} stands at {head}, not at {options.tag} ({commit})")
-    changed = git(checkout, "status", "--porcelain", "--untracked-files=no")
+    # make signoff SIGNOFF_FLAGS=--record rewrites the run's own figure record, and nothing else
+    changed = "\n".join(line for line in git(checkout, "status", "--porcelain", "--untracked-files=no").splitlines()
+                        if line.split(None, 1)[-1] != "runs/signoff.csv")
     if changed:
         fail(f"{checkout} has changed tracked files:\n{changed}")
 
