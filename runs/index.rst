@@ -282,3 +282,33 @@ row names sign-off. Area is the die. Each run has a record in this folder.
      - n/a
      - Mutant survivors
      - B0 bench on the first B0 RTL
+   * - a0
+     - ``pme_slice``
+     - sign-off, OPEN (die-area goal)
+     - +219.5 (sign-off)
+     - 0
+     - +6.9
+     - none short
+     - 0
+     - 20,957
+     - A0 sign-off
+   * - a0
+     - ``pme_hub``
+     - sign-off, OPEN (die-area goal)
+     - +87.7 (sign-off)
+     - 0
+     - +4.2
+     - none short
+     - 0
+     - 21,666
+     - A0 sign-off
+   * - a0
+     - ``adak_pme``
+     - sign-off, OPEN (levels, from the partitions)
+     - +65.0 (sign-off)
+     - 0
+     - +9.8
+     - none short
+     - 0
+     - 129,884
+     - A0 sign-off
