@@ -23,7 +23,7 @@ The block is handed over as one hardened top, ``adak_pme``, which holds two kind
      - ``adak_pme``
      - 1
      - none of its own
-     - GDS, DEF, netlist, SPEF, SDC per mode
+     - GDS, DEF, netlist, database, SPEF at SS, TT and FF, SDC per mode
    * - hub partition
      - ``pme_hub``
      - ``u_hub``
@@ -35,28 +35,52 @@ The block is handed over as one hardened top, ``adak_pme``, which holds two kind
      - 10 x 256x128, 2 x 256x64, 1 x 256x32
      - the above, LEF, Liberty at slow, fast and typical
 
-``make handoff`` gathers these views under ``build/handoff``. The chip instantiates ``adak_pme`` only. The
-partition views are given so that the top's timing can be redone in the chip's own session. There is no LEF or
-Liberty view of ``adak_pme`` itself yet. Until one is written, the chip's floorplan must take the top's
-outline, pins and obstructions from its DEF.
+The chip instantiates ``adak_pme`` only. The partition views are given so that the top's timing can be
+redone in the chip's own session. There is no LEF or Liberty view of ``adak_pme`` itself yet. Until one is
+written, the chip's floorplan must take the top's outline, pins and obstructions from its DEF.
+
+The views of a revision are built from its tag, never from a working tree. ``make handoff HANDOFF_TAG=a0``
+(``scripts/handoff.py``) clones the repository at the tag into ``build/handoff/a0/checkout``, runs ``make
+signoff`` there and copies each level's views into ``build/handoff/a0/NAME``. The SDCs are the ``core``,
+``func`` and ``shift`` files of ``constraints/``, the SPEF files are sign-off's extraction at each corner, and
+the LEF and Liberty files are the partition views that the top was signed off with. ``MANIFEST.txt`` names
+the tag, its commit, each level's sign-off verdict and the size and SHA-256 of every file. The hand-off fails
+if the checkout has moved off the tag or has a changed tracked file, or if any view or report is missing.
+An OPEN verdict does not stop it, but stands in the manifest.
+
+``HANDOFF_CHECKOUT=DIR`` takes an existing clean build of the tag instead of building one. Run *a0*'s own
+checkout does not qualify, because ``--record`` rewrote ``runs/signoff.csv`` there, so the A0 hand-off comes
+from the clone that ``make handoff`` builds.
 
 The block comes in two revisions. A0 is the base. B0 adds one 12-bit bounded-repeat counter per lane inside
 the slices, with the bounds and fail states behind it and their configuration path through the hub. No pin
-differs between A0 and B0 at any level, and the outlines, pin positions and channels are frozen at A0.
+differs between A0 and B0 at any level, and the outlines, pin positions and channels are frozen at A0 (see
+A0 and B0).
 
-Every figure below is from run *release*, a clean build of commit ``84c315c`` (record *Release sign-off* in
-``runs/``), unless another run is named. Run *release* is A0. B0 has not been built yet.
+Every figure below is from run *a0* unless another run is named. Run *a0* is ``make signoff
+SIGNOFF_FLAGS=--record`` in a clean checkout of commit ``f4c4909``, the A0 revision (tag ``a0``). Run
+*release* (commit ``84c315c``, record *Release sign-off* in ``runs/``) was also A0, but on the earlier and
+larger outlines. Its figures no longer hold.
 
 Outlines and pins
 -----------------
 
-The top is a rectangle of 372.81 x 375.3 um. The hub stands in the middle column with two slices on each side,
+The top is a rectangle of 346.08 x 375.3 um. The hub stands in the middle column with two slices on each side,
 separated by channels of at most 12 um (W, V1, V2 and E are 12 um wide, and S, H1 and H2 are 11.7 to 11.9 um
-as placed). The outlines are today's. Both partitions' die areas are above the goals in the locked limits
-(20,600 um2 for the slice and 19,000 um2 for the hub). A smaller floorplan is being judged, and the partition
-outlines and the top's size may change in a later run. ``flow/adak_pme/pins.tcl`` computes the top's pin
-positions from the partitions' heights and the channel widths in ``flow/adak_pme/config.mk``, and never from
-the netlist. A new partition outline will therefore move the top's ingress, report and scan pins.
+as placed). The slice is 119.232 x 175.77 um, with its port registers and job and report control in the
+sixth of its six slots (run record *Slice floorplan without the control strip*). The hub is 59.616 x
+363.42 um, with a 24 um logic column between its two columns of context banks (run record *Hub floorplan
+with a 24 um logic column*). These outlines are frozen for A0 and B0.
+
+Both partitions' die areas stay above the goals in the locked limits, the slice by 357 um2 (20,957 against
+20,600 um2) and the hub by 2,666 um2 (21,666 against 19,000 um2). At its goal B0's slice places at 59.8%,
+and global routing leaves 8.4% of the die above capacity with -128 ps of slack. At the hub's goal 1,409 nets
+must cross the lower edge of the north banks, which has 1,230 tracks (see Open items).
+
+``flow/adak_pme/pins.tcl`` computes the top's pin positions from the partitions' heights and the channel
+widths in ``flow/adak_pme/config.mk``, and never from the netlist. Against run *release*, the narrower top
+moved the scan, reset and test pins on the south edge and the narrower hub moved its own south pins. The
+ingress and report pins and every pin between the hub and the slices kept their positions.
 
 The top's pins are placed by interface.
 
@@ -116,13 +140,13 @@ slices beside it and delay chains to the top's registers on its side. The hub's 
 ``fab_clk`` has its own small tree in channel H2 with a delay chain at its root.
 
 The chip sees ``core_clk`` as one pin with a long internal insertion. The figures below are the rising edge's
-arrival at each partition's clock pin, from the top's pin, read from run *release*'s routed top with its
+arrival at each partition's clock pin, from the top's pin, read from run *a0*'s routed top with its
 sign-off parasitics and the ``func`` SDC (the late figure carries the 5% late derate, the early one the 5%
 early derate). They were read as ``arrival_min_rise`` and ``arrival_max_rise`` in a timing session of its own
 on the top sign-off's database, SPEF and libraries (under ``build/signoff/adak_pme``), not by a sign-off
 check.
 
-.. list-table:: ``core_clk`` at the partitions' clock pins, run *release* (ps)
+.. list-table:: ``core_clk`` at the partitions' clock pins, run *a0* (ps)
    :header-rows: 1
    :widths: 20 20 20 20 20
 
@@ -132,36 +156,36 @@ check.
      - FF early
      - FF late
    * - ``u_hub/core_clk``
-     - 192.9
-     - 220.7
-     - 114.0
-     - 129.8
+     - 220.9
+     - 253.9
+     - 130.1
+     - 148.5
    * - ``u_slice0/core_clk``
-     - 217.7
-     - 250.5
-     - 139.4
-     - 159.7
+     - 219.4
+     - 252.6
+     - 140.2
+     - 160.6
    * - ``u_slice1/core_clk``
-     - 217.9
-     - 250.8
-     - 139.7
-     - 160.0
+     - 219.7
+     - 252.9
+     - 140.4
+     - 161.0
    * - ``u_slice2/core_clk``
-     - 226.6
-     - 259.7
-     - 145.8
-     - 166.4
+     - 230.7
+     - 264.4
+     - 148.1
+     - 169.1
    * - ``u_slice3/core_clk``
-     - 226.6
-     - 259.7
-     - 145.8
-     - 166.5
+     - 230.3
+     - 263.9
+     - 147.7
+     - 168.7
 
 Inside the partitions the insertion is the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of each
 partition's Liberty view. At a clock-pin slew of 40 ps they give the following. At SS the hub's pin sees about
-61 ps of slew, which adds about 3 ps, and the slices' pins about 18 ps, which takes about 4 ps off.
+62 ps of slew, which adds about 2 ps, and the slices' pins about 32 ps, which takes about 1 ps off.
 
-.. list-table:: Partition clock insertion from the views, run *release*, rising edge at 40 ps input slew (ps)
+.. list-table:: Partition clock insertion from the views, run *a0*, rising edge at 40 ps input slew (ps)
    :header-rows: 1
    :widths: 28 24 24 24
 
@@ -170,17 +194,17 @@ partition's Liberty view. At a clock-pin slew of 40 ps they give the following. 
      - typical
      - fast
    * - ``pme_slice``
-     - 184.0 to 218.6
-     - 139.4 to 164.4
-     - 113.6 to 134.8
+     - 192.1 to 223.6
+     - 142.1 to 168.5
+     - 113.3 to 137.0
    * - ``pme_hub``
-     - 211.1 to 249.3
-     - 167.2 to 197.5
-     - 143.4 to 170.9
+     - 193.4 to 218.4
+     - 152.5 to 175.9
+     - 129.6 to 155.1
 
 The flow's tree step of the top, which builds the trunk and then sets the branch delays from these views,
-reported the slices' registers at 469.0 ps (pin plus 218.6 ps inside), the hub's at 470.8 ps, the ``in_ready``
-flop at 470.5 ps and the ``fab_clk`` registers at 461.4 ps, at SS before routing.
+reported the slices' registers at 475.8 ps (pin plus 223.6 ps inside), the hub's at 470.7 ps, the ``in_ready``
+flop at 473.4 ps and the ``fab_clk`` registers at 479.9 ps, at SS before routing.
 
 Flat across all levels, the project's clock skew check (run *release*) measured 18,139 ``core_clk`` sinks
 between 448.6 and 498.9 ps at SS, a skew of 50.2 ps against 100 ps and an insertion of 498.9 ps against
