@@ -506,14 +506,14 @@ testbench's sustained workload.
      - 249.3 in all
    * - ``pme_hub``
      - 1%
-     - 0.34%
-     - 2.4
-     - 20.9
+     - 0.50% (VSS, VDD 0.44%)
+     - 3.5
+     - 25.8
    * - ``pme_slice``
      - 1%
-     - 0.46%
-     - 3.2
-     - 55.2 each
+     - 0.42% (VDD, VSS 0.37%)
+     - 3.0
+     - 55.3 each
 
 The worst sum over the levels is 1.56% + 0.46% = 2.02%, inside the 3%. The top's analysis carries each
 partition copy at its own sign-off power, given in the ``[power]`` table of ``signoff/adak_pme.toml``
@@ -605,17 +605,17 @@ until the chip's SRAMs and their corner models replace the kit's.
    * - the partitions' Liberty views
      - every arc through an SRAM, and the clock tree path to the SRAMs' clock pins
    * - SRAM power
-     - the model's own power (about 2.6 mW per slice SRAM, 0.14 mW per hub bank), plus the specification's
+     - the model's own power (about 2.6 mW per slice SRAM, 0.17 mW per hub bank), plus the specification's
        1.5, 1.0 and 0.6 mW per 256x128, 256x64 and 256x32, which sign-off adds to each instance
    * - partition power
-     - slice 55.2 mW (51.4 mW of it SRAM), hub 20.9 mW (13.1 mW of it SRAM)
+     - slice 55.3 mW (51.4 mW of it SRAM), hub 25.8 mW (13.3 mW of it SRAM)
    * - top power and every IR drop figure
      - 249.3 mW, and the drops of section Power
 
 Note that the SRAM power is counted twice. The model's own tables give power for each instance, and sign-off
 adds the specification's figure on top of it. The slice's SRAMs see the clock in every cycle, and the model
 gives each about 2.6 mW whatever its size, so they carry 51.4 mW against the specification's 17.6 mW. The
-hub's idle banks are gated and add only 1.1 mW to its 12 mW. The power and IR figures above are therefore
+hub's idle banks are gated and add only 1.3 mW to its 12 mW. The power and IR figures above are therefore
 pessimistic rather than optimistic.
 
 A0 and B0
