@@ -628,9 +628,9 @@ A0 and B0
    * - item
      - A0
      - B0
-   * - pins, outlines, pin positions, channels
+   * - ports, outlines, pin positions, channels
      - as in these notes
-     - the same
+     - the same, held by ``make check-ports`` and ``make check-pins``
    * - revision register
      - ``0x000000A0``
      - ``0x000000B0``
@@ -638,13 +638,26 @@ A0 and B0
      - none. Counter-op and bound fields of a transition are stored and ignored, bound and fail-state writes
        are accepted and ignored, and the counter bits of a context are 0
      - in every lane, configured over the same ports (``cfg_word`` 1 and 2)
-   * - placed cells
-     - 98,164 in all (4 x 13,074 + 25,163 + 20,705)
-     - about 2,800 more per slice and 1,200 more in the hub and top together (estimate)
+   * - placed cells, routed
+     - slice 13,434, hub 25,026, top as in the outline table (run *a0*)
+     - slice 17,968, hub 25,026 (run *b0*), top not yet routed
+   * - hub netlist
+     - as synthesized from the A0 RTL
+     - the same netlist, because the counters travel in context bits that the hub already stores
 
-B0's utilization at the A0 outlines is projected at 36.4% for the slice and 31.9% for the hub. Until B0 is
-built and compared with A0, the claim that no pin moves rests on the pin scripts, which place every pin from
-fixed numbers and not from the netlist.
+B0 is the RTL on ``main``. Its clean run *b0* (commit ``b8e3a5a``, the same RTL) has routed both partitions
+and is building the top. The slice grows by 4,534 placed cells and lands at 55.2% utilization on B0's trial
+placement of the A0 outline (design plan, section Outlines).
+
+Two of the project's checks hold B0 to A0's boundary, and each fails on any difference.
+
+* ``make check-ports`` compares every port of ``adak_pme``, ``pme_hub`` and ``pme_slice`` in the RTL (name,
+  direction, width and order) with ``signoff/a0_ports.txt``, which was written from the A0 RTL. On B0's RTL
+  all 168 ports are equal.
+* ``make check-pins`` compares every pin shape of every level's routed DEF (name, layer and box) with
+  ``signoff/a0_pins.txt``, which ``make a0-pins`` wrote from A0's routed DEFs. Run *a0*'s own DEFs match all
+  6,603 shapes. Run *b0*'s two routed partitions match their 3,311 shapes, and its top is compared once it is
+  routed.
 
 Open items
 ----------
