@@ -662,7 +662,9 @@ Two of the project's checks hold B0 to A0's boundary, and each fails on any diff
 Open items
 ----------
 
-These are the rows of ``signoff/pending`` and the other gaps at run *release*.
+These are the rows of ``signoff/pending`` and the other gaps at run *a0*. Both partitions are SIGNOFF OPEN on
+their die-area goals alone, and every other check of theirs passes. The hub's mutant score, open at run
+*release*, is met on the hub's own bench (27 of 30 and 17 of 20 caught, run record *Mutant survivors*).
 
 .. list-table::
    :header-rows: 1
@@ -670,20 +672,23 @@ These are the rows of ``signoff/pending`` and the other gaps at run *release*.
 
    * - item
      - state
-   * - ``pme_hub`` mutants
-     - 24 of 30 caught against 26 (control mutants 16 of 20, met). The six survivors cannot show at the top's
-       ports. The hub's verdict is SIGNOFF OPEN, and the top's follows it
-   * - slice utilization
-     - 30.0% routed (A0) and 36.4% projected (B0) against 55%. The thirteen SRAMs set the outline
-   * - hub utilization
-     - 31.0% routed (A0) and 31.9% projected (B0) against 54%. The SRAMs and the 30 um logic column set
-       the outline
    * - slice die area goal
-     - 22,780 um2 against 20,600 um2. A smaller floorplan is being judged, and the slice outline may change
+     - 20,957 um2 (119.232 x 175.77 um) against 20,600 um2. B0 places 2,496 um2 of cells in the trial, and
+       this is the smallest outline at which it lands at 55%. At 117.072 um wide (20,578 um2) it places at
+       59.8%, and global routing leaves 8.4% of the die above capacity with -128 ps of slack
    * - hub die area goal
-     - 23,844 um2 against 19,000 um2. A narrower logic column is being judged, and the hub outline may change
+     - 21,666 um2 (59.616 x 363.42 um) against 19,000 um2. Every north-south wire passes the banks in the
+       logic column or on M5 over them. At 19,000 um2 global routing stops with 1,409 nets across the lower
+       edge of the north banks against 1,230 tracks. 24 um is the narrowest column that routed with no more
+       overflow than the 30 um one
+   * - hub utilization (project floorplan check)
+     - 34.8% placed and 37.7% at global route, the same in A0 and B0, against 54%. The eight SRAMs and the
+       24 um logic column set the outline, and 54% would need a column of about 17 um, which does not route
    * - B0
-     - not built. Its databases, its sign-off and the pin-position comparison with A0 are still to come
+     - run *b0* has routed both partitions. Its top, its sign-off at every level and the top's pin comparison
+       with A0 are still to come
+   * - hand-off
+     - ``make handoff`` has not yet built the views of tag ``a0``
    * - SRAM models
      - typical-only. Every figure of the previous section is an estimate
    * - abstract of the top
