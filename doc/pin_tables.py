@@ -242,9 +242,9 @@ def render(designs, figures, build, run, commit):
 
 def main():
     parser = argparse.ArgumentParser(description="Pin and outline tables of the integration notes")
-    parser.add_argument("--build", default="build", help="build folder of run release")
-    parser.add_argument("--run", default="release", help="name of the run that built the folder")
-    parser.add_argument("--commit", default="84c315c", help="commit that the run built")
+    parser.add_argument("--build", default="build", help="build folder of the run")
+    parser.add_argument("--run", default="a0", help="name of the run that built the folder")
+    parser.add_argument("--commit", default="f4c4909", help="commit that the run built")
     parser.add_argument("--output", default=str(Path(__file__).with_name("integration_pins.rst")))
     args = parser.parse_args()
     build = Path(args.build)
