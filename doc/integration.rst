@@ -206,11 +206,11 @@ The flow's tree step of the top, which builds the trunk and then sets the branch
 reported the slices' registers at 475.8 ps (pin plus 223.6 ps inside), the hub's at 470.7 ps, the ``in_ready``
 flop at 473.4 ps and the ``fab_clk`` registers at 479.9 ps, at SS before routing.
 
-Flat across all levels, the project's clock skew check (run *release*) measured 18,139 ``core_clk`` sinks
-between 448.6 and 498.9 ps at SS, a skew of 50.2 ps against 100 ps and an insertion of 498.9 ps against
+Flat across all levels, the project's clock skew check (run *a0*) measured 18,139 ``core_clk`` sinks
+between 459.6 and 513.7 ps at SS, a skew of 54.1 ps against 100 ps and an insertion of 513.7 ps against
 595 ps. The top's sign-off gives the mean arrival at the registers as follows.
 
-.. list-table:: Mean clock arrival at the registers, top sign-off of run *release* (ps)
+.. list-table:: Mean clock arrival at the registers, top sign-off of run *a0* (ps)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -219,17 +219,17 @@ between 448.6 and 498.9 ps at SS, a skew of 50.2 ps against 100 ps and an insert
      - TT
      - FF
    * - ``core_clk``
-     - 456.0
-     - 344.3
-     - 280.4
+     - 469.7
+     - 353.9
+     - 287.8
    * - ``fab_clk``
-     - 458.7
-     - 331.4
-     - 256.5
+     - 470.4
+     - 339.2
+     - 262.4
    * - ``scan_clk`` (``shift``)
-     - 456.0
-     - 344.0
-     - 279.9
+     - 469.7
+     - 353.6
+     - 287.2
 
 Port budgets
 ------------
@@ -237,12 +237,12 @@ Port budgets
 Every port budget counts from the mean clock arrival at the block's registers, not from the edge at the clock
 pin. The chip's clock tree must therefore treat the ``core_clk`` and ``fab_clk`` pins as sinks with the
 insertion of the table above, and balance the reassembler's and the verdict engine's registers to it. The
-top's port registers lie within 24.6 ps of that mean at every corner (sign-off figure ``port_skew_ns``).
+top's port registers lie within 26.9 ps of that mean at every corner (sign-off figure ``port_skew_ns``).
 
 The handed-off SDCs take the mean arrival from a procedure of the sign-off command (``at_mean_arrival``
 in ``/opt/signoff/sdc.tcl``), which they source. A timing session without that file must set the same budgets
 with a ``-reference_pin`` on a register at the mean arrival, or add that arrival to every budget. At SS, for
-example, an ingress input is then due 456 + 400 ps after the edge at the ``core_clk`` pin.
+example, an ingress input is then due 470 + 400 ps after the edge at the ``core_clk`` pin.
 
 All top inputs are timed with a ``BUFx4_ASAP7_75t_L`` driver. Outputs are timed into 4 fF, and the report
 outputs into 10 fF.
@@ -303,8 +303,8 @@ outputs into 10 fF.
      - input and output 0, 3,000
      - ``scan_en`` and ``test_mode`` held 1, resets timed as data
 
-The top met every budget at sign-off in both modes. Its worst setup slack was +80.7 ps (``func``, SS) and its
-worst hold slack +9.6 ps (``func``, FF).
+The top met every budget at sign-off in both modes. Its worst setup slack was +65.0 ps (``func``, SS) and its
+worst hold slack +9.8 ps (``func`` and ``shift``, FF).
 
 The partitions are timed only inside the top, but their budgets matter if the chip team times the top again
 from the views. Every partition port is a flop on both sides. Each side gets 40% of the period and the top's
@@ -328,8 +328,8 @@ wire across the channel the remaining 20%.
      - ``scan_clk``
      - input and output 0, 3,000
 
-Flat timing across all levels, with each level's own parasitics (project check, run *release*), gave a setup
-WNS of +34.4 ps at SS and a hold WNS of +8.1 ps at FF. The boundary paths therefore close with the top's wires
+Flat timing across all levels, with each level's own parasitics (project check, run *a0*), gave a setup
+WNS of +11.6 ps at SS and a hold WNS of +8.9 ps at FF. The boundary paths therefore close with the top's wires
 in.
 
 Resets
@@ -358,7 +358,7 @@ any width resets its domain. Its clock must run for the release to complete.
      - 2 synchronizer cycles and 16 stretch cycles, then one registered stage
    * - after release
      - the hub clears all 2,048 contexts in 256 cycles. ``in_ready`` rises within 300 ``core_clk`` cycles
-       of release (279 in the reset check of run *release*)
+       of release (279 in the reset check of run *a0*)
      - reports resume within 64 ``fab_clk`` cycles of release, if ``rpt_ready`` is high
    * - what is lost
      - every segment, job and report in the ``core_clk`` domain and the report FIFO's contents
@@ -373,7 +373,7 @@ its full effect. Tables and class maps are SRAMs that power up undefined, and re
 power-up, software must write every reachable row before it sends traffic. In ``test_mode`` both synchronized
 resets are held inactive, and the reset pins cannot disturb a scan load.
 
-The project's four-state check (run *release*) found no unknown ``in_ready`` sample in 420 core cycles and no
+The project's four-state check (run *a0*) found no unknown ``in_ready`` sample in 420 core cycles and no
 unknown ``rpt_valid`` sample in 292 fab cycles after reset, on the RTL and on the synthesized netlists.
 
 Scan and test
@@ -400,7 +400,8 @@ inactive. Two modes are signed off.
      - 1
      - ``scan_clk`` 100 MHz on both clock pins
 
-.. list-table:: Scan chains, run *release* (the flow's chain reports and the project's scan shift simulation)
+.. list-table:: Scan chains, run *a0* (the flow's chain reports; the inverted outputs are run *release*'s scan
+   shift simulation)
    :header-rows: 1
    :widths: 22 30 14 14 20
 
@@ -430,7 +431,7 @@ inactive. Two modes are signed off.
      - 84
      - not inverted
 
-The scan shift simulation (``scripts/scan_shift.py``, run *release*) traced all 23 chains through the routed
+The scan shift simulation (``scripts/scan_shift.py``, run *a0*) traced all 23 chains through the routed
 netlists, 18,147 flops, and shifted a pattern through each with no wrong bit. The longest chain has 2,147
 flops, so one load takes 2,147 shift cycles, 21.5 us at 100 MHz. The top's two ``core_clk`` chains set that
 figure. They are about twice as long as the hub's and nearly four times the slices', because the top's own
@@ -490,7 +491,7 @@ The specification's static drop of 3% per rail is shared between the levels, bec
 has 2% and each partition 1%. Sign-off reads power at the typical corner (0.7 V) with the activity of the
 testbench's sustained workload.
 
-.. list-table:: Static IR drop, run *release*
+.. list-table:: Static IR drop, run *a0*
    :header-rows: 1
    :widths: 28 18 18 18 18
 
@@ -501,9 +502,9 @@ testbench's sustained workload.
      - power (mW)
    * - ``adak_pme`` (own grid)
      - 2%
-     - 1.56% (VSS, VDD 1.42%)
-     - 10.9
-     - 249.3 in all
+     - 1.69% (VSS, VDD 1.68%)
+     - 11.8
+     - 254.9 in all
    * - ``pme_hub``
      - 1%
      - 0.50% (VSS, VDD 0.44%)
@@ -515,10 +516,12 @@ testbench's sustained workload.
      - 3.0
      - 55.3 each
 
-The worst sum over the levels is 1.56% + 0.46% = 2.02%, inside the 3%. The top's analysis carries each
+The worst sum over the levels is 1.69% + 0.50% = 2.19%, inside the 3%. The top's analysis carries each
 partition copy at its own sign-off power, given in the ``[power]`` table of ``signoff/adak_pme.toml``
-(``macro_mw.pme_slice = 55.169``, ``macro_mw.pme_hub = 20.927``), because a timing view carries no power. Of
-the top's 249.3 mW, 241.6 mW is the partitions' (4 x 55.169 + 20.927) and 7.7 mW the top's own cells. The drop
+(``macro_mw.pme_slice = 55.349``, ``macro_mw.pme_hub = 25.784``), because a timing view carries no power. Of
+the top's 254.9 mW, 247.2 mW is the partitions' (4 x 55.349 + 25.784) and 7.7 mW the top's own cells. The
+hub's figure comes from its own bench's workload, which keeps more of the hub busy than the top's bench does
+(20.9 mW there in run *release*), so the top's drop errs on the safe side. The drop
 is analysed with the M9 straps as ideal sources, because the specification places no bumps. The drop along M9
 to the chip's bumps comes on top and must be kept within what the chip allows (run record *Top IR drop with
 the partitions' power*).
@@ -597,11 +600,11 @@ until the chip's SRAMs and their corner models replace the kit's.
    :widths: 44 56
 
    * - figure
-     - value, run *release*
+     - value, run *a0*
    * - lane loop margin, A0 and B0 (design plan, section Lane loop)
      - 549 and 486 ps, from a clock-to-output of 218 ps and a setup of 50 ps (typical), plus 10%
    * - setup and hold slack of the partitions and the top, every path through an SRAM
-     - within the signed-off figures (slice +222.5 ps, hub +95.3 ps, top +80.7 ps setup)
+     - within the signed-off figures (slice +219.5 ps, hub +87.7 ps, top +65.0 ps setup)
    * - the partitions' Liberty views
      - every arc through an SRAM, and the clock tree path to the SRAMs' clock pins
    * - SRAM power
@@ -610,7 +613,7 @@ until the chip's SRAMs and their corner models replace the kit's.
    * - partition power
      - slice 55.3 mW (51.4 mW of it SRAM), hub 25.8 mW (13.3 mW of it SRAM)
    * - top power and every IR drop figure
-     - 249.3 mW, and the drops of section Power
+     - 254.9 mW, and the drops of section Power
 
 Note that the SRAM power is counted twice. The model's own tables give power for each instance, and sign-off
 adds the specification's figure on top of it. The slice's SRAMs see the clock in every cycle, and the model
@@ -684,6 +687,9 @@ their die-area goals alone, and every other check of theirs passes. The hub's mu
    * - hub utilization (project floorplan check)
      - 34.8% placed and 37.7% at global route, the same in A0 and B0, against 54%. The eight SRAMs and the
        24 um logic column set the outline, and 54% would need a column of about 17 um, which does not route
+   * - ``adak_pme``
+     - SIGNOFF OPEN on its ``levels`` check alone, because both partitions are OPEN. Every other check of the
+       top and every project check pass
    * - B0
      - run *b0* has routed both partitions. Its top, its sign-off at every level and the top's pin comparison
        with A0 are still to come
