@@ -642,15 +642,15 @@ A0 and B0
        are accepted and ignored, and the counter bits of a context are 0
      - in every lane, configured over the same ports (``cfg_word`` 1 and 2)
    * - placed cells, routed
-     - slice 13,434, hub 25,026, top as in the outline table (run *a0*)
-     - slice 17,968, hub 25,026 (run *b0*), top not yet routed
+     - slice 13,434, hub 25,026, top 21,418 (run *a0*)
+     - slice 17,968, hub 25,026, top 21,967 (run *b0*)
    * - hub netlist
      - as synthesized from the A0 RTL
      - the same netlist, because the counters travel in context bits that the hub already stores
 
-B0 is the RTL on ``main``. Its clean run *b0* (commit ``b8e3a5a``, the same RTL) has routed both partitions
-and is building the top. The slice grows by 4,534 placed cells and lands at 55.2% utilization on B0's trial
-placement of the A0 outline (design plan, section Outlines).
+B0 is the RTL on ``main``. Its clean run *b0* (commit ``b8e3a5a``, the same RTL) has routed every level, and
+its sign-off is still running. The slice grows by 4,534 placed cells and lands at 55.2% utilization on B0's
+trial placement of the A0 outline (design plan, section Outlines).
 
 Two of the project's checks hold B0 to A0's boundary, and each fails on any difference.
 
@@ -659,8 +659,7 @@ Two of the project's checks hold B0 to A0's boundary, and each fails on any diff
   all 168 ports are equal.
 * ``make check-pins`` compares every pin shape of every level's routed DEF (name, layer and box) with
   ``signoff/a0_pins.txt``, which ``make a0-pins`` wrote from A0's routed DEFs. Run *a0*'s own DEFs match all
-  6,603 shapes. Run *b0*'s two routed partitions match their 3,311 shapes, and its top is compared once it is
-  routed.
+  6,603 shapes, and so do run *b0*'s routed DEFs.
 
 Open items
 ----------
@@ -691,8 +690,7 @@ their die-area goals alone, and every other check of theirs passes. The hub's mu
      - SIGNOFF OPEN on its ``levels`` check alone, because both partitions are OPEN. Every other check of the
        top and every project check pass
    * - B0
-     - run *b0* has routed both partitions. Its top, its sign-off at every level and the top's pin comparison
-       with A0 are still to come
+     - run *b0* has routed every level, and its pins equal A0's. Its sign-off at every level is still to come
    * - hand-off
      - ``make handoff`` has not yet built the views of tag ``a0``
    * - SRAM models
