@@ -400,8 +400,7 @@ inactive. Two modes are signed off.
      - 1
      - ``scan_clk`` 100 MHz on both clock pins
 
-.. list-table:: Scan chains, run *a0* (the flow's chain reports; the inverted outputs are run *release*'s scan
-   shift simulation)
+.. list-table:: Scan chains, run *a0* (the flow's chain reports and the project's scan shift simulation)
    :header-rows: 1
    :widths: 22 30 14 14 20
 
