@@ -890,9 +890,10 @@ The project's own scripts cover what sign-off does not measure.
 * Utilization, channel widths, pin sides, macro orientation, taps in every row, chains and routing layers,
   held by the CI floorplan check.
 * The top's analysed power against the sum of the levels' power.
-* At B0, an empty pin-position diff between the A0 and B0 partitions (not built yet). The port lists of
-  the top and both partitions (name, direction, width and order) are compared with the frozen A0 RTL by
-  ``make check-ports``.
+* The pin shapes of every level (name, layer and box) compared with A0's routed layouts by ``make
+  check-pins``, against ``signoff/a0_pins.txt``, and the port lists of the top and both partitions (name,
+  direction, width and order) compared with the frozen A0 RTL by ``make check-ports``, against
+  ``signoff/a0_ports.txt``. Both run among the checks of ``make signoff``.
 
 Sign-off also grades the bench by mutants, 30 drawn over all modules of a level and 20 in control logic,
 of which 26 and 14 must be caught. The top and the slice meet both bars with the top's bench. The hub is
