@@ -24,7 +24,16 @@ Two measurements stand, and they differ by the load beside them.
      - ``5ce5b60``
      - none (the CI machine runs it alone)
      - 806 s (13 min 26 s)
+   * - fresh clone with an empty ``HOME``, by hand, B0
+     - ``c018424``
+     - the top's sign-off of run *b0* on 10 cores
+     - 1,368 s (22 min 48 s)
 
 The second figure is the one against the 20-minute aim, which it meets with about six minutes
 to spare. No check was dropped. The first was slowed by the sign-off run, which shared the cores
 and the disk. The time of each step alone was not measured.
+
+B0's bench runs take about four times as long as A0's in the simulator, because each lane's 16
+bound registers sit behind their own clock gates, and the top's mutant draw took 800 s of the
+B0 run. That run shared the machine with a sign-off, like the first, and B0's time alone has not
+been measured.
