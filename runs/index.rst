@@ -312,3 +312,33 @@ row names sign-off. Area is the die. Each run has a record in this folder.
      - 0
      - 129,884
      - A0 sign-off
+   * - b0
+     - ``pme_slice``
+     - sign-off, OPEN (die-area goal)
+     - +121.6 (sign-off)
+     - 0
+     - +7.4
+     - none short
+     - 0
+     - 20,957
+     - B0 sign-off
+   * - b0
+     - ``pme_hub``
+     - sign-off, OPEN (die-area goal)
+     - +87.7 (sign-off)
+     - 0
+     - +4.2
+     - none short
+     - 0
+     - 21,666
+     - B0 sign-off
+   * - b0
+     - ``adak_pme``
+     - sign-off, OPEN (levels, from the partitions)
+     - +35.0 (sign-off)
+     - 0
+     - +9.2
+     - none short
+     - 0
+     - 129,884
+     - B0 sign-off
