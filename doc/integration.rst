@@ -647,9 +647,10 @@ A0 and B0
      - as synthesized from the A0 RTL
      - the same netlist, because the counters travel in context bits that the hub already stores
 
-B0 is the RTL on ``main``. Its clean run *b0* (commit ``b8e3a5a``, the same RTL) has routed every level, and
-its sign-off is still running. The slice grows by 4,534 placed cells and lands at 55.2% utilization on B0's
-trial placement of the A0 outline (design plan, section Outlines).
+B0 is tagged ``b0`` and was signed off in run *b0* (partitions built at commit ``b8e3a5a``, the top signed
+off at ``1d1f33c``, run record *B0 sign-off*). Every level is SIGNOFF OPEN on the partitions' die-area goals
+alone, as at A0. The slice grows by 4,534 placed cells and routes at 61.6% utilization in the A0 outline,
+with its setup slack at +121.6 ps on the lane loop. The top keeps +35.0 ps of setup and +9.2 ps of hold.
 
 Two of the project's checks hold B0 to A0's boundary, and each fails on any difference.
 
@@ -674,9 +675,9 @@ their die-area goals alone, and every other check of theirs passes. The hub's mu
    * - item
      - state
    * - slice die area goal
-     - 20,957 um2 (119.232 x 175.77 um) against 20,600 um2. B0 places 2,496 um2 of cells in the trial, and
-       this is the smallest outline at which it lands at 55%. At 117.072 um wide (20,578 um2) it places at
-       59.8%, and global routing leaves 8.4% of the die above capacity with -128 ps of slack
+     - 20,957 um2 (119.232 x 175.77 um) against 20,600 um2. B0 routes at 61.6% (2,785 um2 of cells). At
+       117.072 um wide (20,578 um2) its trial placed at 59.8%, and global routing left 8.4% of the die above
+       capacity with -128 ps of slack
    * - hub die area goal
      - 21,666 um2 (59.616 x 363.42 um) against 19,000 um2. Every north-south wire passes the banks in the
        logic column or on M5 over them. At 19,000 um2 global routing stops with 1,409 nets across the lower
@@ -689,9 +690,10 @@ their die-area goals alone, and every other check of theirs passes. The hub's mu
      - SIGNOFF OPEN on its ``levels`` check alone, because both partitions are OPEN. Every other check of the
        top and every project check pass
    * - B0
-     - run *b0* has routed every level, and its pins equal A0's. Its sign-off at every level is still to come
+     - run *b0*: every level SIGNOFF OPEN on the same items as A0, and its pins and ports equal A0's
    * - hand-off
-     - ``make handoff`` has not yet built the views of tag ``a0``
+     - the views of tags ``a0`` and ``b0`` were built by ``make handoff`` from runs *a0* and *b0*
+       (manifests ``runs/handoff_a0.txt`` and ``runs/handoff_b0.txt``)
    * - SRAM models
      - typical-only. Every figure of the previous section is an estimate
    * - abstract of the top
