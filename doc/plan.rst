@@ -11,40 +11,40 @@ sizes and margins that the floorplan, clocking and power plans rest on.
 Levels and units
 ----------------
 
-.. list-table:: Cells of each level, measured at A0 in run *release* (run record *Release sign-off*), with the
-   planning estimates beside them
+.. list-table:: Cells of each level, measured at A0 in run *a0* and at B0 in run *b0* (run records *A0
+   sign-off* and *B0 sign-off*), with the planning estimates beside them
    :header-rows: 1
-   :widths: 9 13 17 12 11 11 10 17
+   :widths: 8 12 14 12 12 10 10 22
 
    * - level
      - module
      - instances
-     - A0 synthesized
-     - A0 placed
+     - A0 synthesized / placed
+     - B0 synthesized / placed
      - A0 estimate
      - B0 estimate
      - SRAMs
    * - top
      - ``adak_pme``
      - 1
-     - 14,029
-     - 20,705
+     - 14,029 / 21,418
+     - 14,244 / 21,967
      - about 9,450
      - 9,900
      - none
    * - hub
      - ``pme_hub``
      - ``u_hub``
-     - 16,399
-     - 25,163
+     - 16,399 / 25,026
+     - 16,399 / 25,026
      - about 19,550
      - 20,300
      - 8 x 256x128
    * - slice
      - ``pme_slice``
      - ``u_slice0`` to ``u_slice3``
-     - 9,104
-     - 13,074
+     - 9,104 / 13,434
+     - 12,706 / 17,968
      - 21,500
      - 24,300
      - 10 x 256x128, 2 x 256x64, 1 x 256x32
@@ -52,8 +52,8 @@ Levels and units
 Synthesized cells are counted in each level's netlist, with registers kept, before scan, clock tree and
 repair. Placed cells are those of the routed layout, clock tree and repair buffers included, without fill,
 taps and decap. Neither count includes the SRAMs or, at the top, the partitions. The whole design places
-98,164 cells (4 x 13,074 + 25,163 + 20,705) against the 127,400 estimated for B0. B0 has not been
-synthesized, so its column holds the estimate alone.
+100,180 cells at A0 (4 x 13,434 + 25,026 + 21,418) and 118,865 at B0 (4 x 17,968 + 25,026 + 21,967),
+against the 127,400 estimated for B0. Run *release*, on the first outlines, placed 98,164 at A0.
 
 Both partitions are hardened and placed as macros in the top, with sign-off configurations
 ``signoff/adak_pme.toml``, ``signoff/pme_hub.toml`` and ``signoff/pme_slice.toml``. The estimates were made

@@ -271,6 +271,13 @@ row names sign-off. Area is the die. Each run has a record in this folder.
    * - hub bench
      - ``pme_hub``
      - bench, coverage, mutants and gatesim on the hub's own bench, all passed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - Mutant survivors
    * - b0 bench
      - ``adak_pme``
      - RTL simulation, B0, all runs pass
@@ -280,7 +287,6 @@ row names sign-off. Area is the die. Each run has a record in this folder.
      - n/a
      - n/a
      - n/a
-     - Mutant survivors
      - B0 bench on the first B0 RTL
    * - a0
      - ``pme_slice``
