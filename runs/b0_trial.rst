@@ -214,9 +214,8 @@ class map, 3 in lane 3's gap and 1 in lane 0's gap. The flow's own global route 
 edges, all with free tracks, where A0's ended at 1. Wire length rose by 40%. Among the new wires are the
 bounds' shared write value (12 nets of 85 sinks each) and the compare bits from the strip to the lanes.
 
-.. code-block:: text
-
-   [INFO GRT-9010] 33 gcell edges exceed the adjusted capacity by 33 tracks; all have free tracks.
+The router's own summary gives 33 gcell edges over the adjusted capacity by 33 tracks, all with free
+tracks (``tools/logs/b0_trial.txt``).
 
 What failed or was not checked
 ------------------------------

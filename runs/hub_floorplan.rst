@@ -31,15 +31,11 @@ register that drives them, roughly:
 
 The in-flight table is shared by all four slices, so most of this traffic follows from the data flow
 and not from the floorplan. At the goal outline the router names the cut itself, at the lower edge of
-the north banks:
+the north banks: 1,409 nets must cross the edge of the area from (0.0, 0.0) to (52.3, 193.8) um,
+against 1,230 tracks across it, and global routing stops on congestion (the log lines are in
+``tools/logs/hub_floorplan.txt``).
 
-.. code-block:: text
-
-   [WARNING GRT-1285] 1409 nets must cross the edge of the area from (0.0, 0.0) to (52.3, 193.8) um,
-   but at these settings the router counts 1230 tracks across it, so the route can't finish.
-   [ERROR GRT-0116] Global routing finished with congestion.
-
-At 55.944 um the same message reads 1,461 nets against 1,373 tracks at the upper edge of the south
+At 55.944 um the same diagnosis reads 1,461 nets against 1,373 tracks at the upper edge of the south
 banks. Each micron of width adds about 39 tracks there, so the worst cut needs a die of about 58.2 um
 with no margin, and 59.616 um gives about 1,516 tracks for it.
 
@@ -81,7 +77,7 @@ less the banks, the same at A0 and B0.
      - -8.6
      - 23,929
      - 57.9%, 159%
-     - GRT-0116
+     - stopped on congestion
      - fails
    * - 52.272, north banks mirrored
      - 16.7
@@ -90,7 +86,7 @@ less the banks, the same at A0 and B0.
      - 0
      - 18,340
      - 66.6%, 154%
-     - GRT-0116, 8 edges short
+     - stopped on congestion, 8 edges short
      - fails
    * - 55.944
      - 20.3

@@ -2,15 +2,11 @@ Hub context read split by floorplan half
 ========================================
 
 With the partition output slew limit of 150 ps in the hub's SDC, the hub's global route stopped
-with GRT-0116, first at the stock 25% layer reserve and then at 15%. The router's own diagnosis
-named a cut across the whole die at the middle of the logic column:
-
-.. code-block:: text
-
-   [WARNING GRT-1285] 1782 nets must cross the edge of the area from (0.0, 0.0) to (65.6, 168.7) um,
-   but at these settings the router counts 1734 tracks across it, so the route can't finish.
-   [INFO GRT-9011] Tightest area (10.3, 157.3) (12.5, 159.6) um: 148% of what detailed routing can
-   fill; 31.6% of the die is above 100%.
+on congestion, first at the stock 25% layer reserve and then at 15%. The router's own diagnosis
+named a cut across the whole die at the middle of the logic column: 1,782 nets must cross the edge
+of the area from (0.0, 0.0) to (65.6, 168.7) um, against 1,734 tracks, and the tightest area, at
+(10.3, 157.3) to (12.5, 159.6) um, stood at 148% of what detailed routing can fill, with 31.6% of the
+die above 100% (``tools/logs/hub_read_split.txt``).
 
 A count of the nets whose pins lie on both sides of that line, on the tree-built database, found
 all 128 read-data bits of each of the four north banks (2, 3, 6 and 7) among the 1,783. The
@@ -46,7 +42,7 @@ the development build and in the clean run *release*.
      - 1,055,372
      - 897,341
    * - result
-     - GRT-0116
+     - stopped on congestion
      - routed, 0 router markers, setup met
 
 The count after the fix is an estimate from the bank words removed and was not taken again.

@@ -144,7 +144,7 @@ row names sign-off. Area is the die. Each run has a record in this folder.
      - n/a
      - n/a
      - n/a
-     - 2,625 edges over, 645 short (GRT-0116)
+     - 2,625 edges over, 645 short (stopped)
      - n/a
      - 23,844
      - Hub context read split by floorplan half
@@ -224,7 +224,7 @@ row names sign-off. Area is the die. Each run has a record in this folder.
      - -8.6 (placed)
      - -8.6
      - -8.8 (placed, ideal clock)
-     - GRT-0116, 1,409 nets for 1,230 tracks
+     - stopped, 1,409 nets for 1,230 tracks
      - n/a
      - 18,997
      - Hub floorplan with a 24 um logic column

@@ -85,9 +85,10 @@ lane 1's low table through eleven cells back into its own address (963 ps of dat
    slow setup_wns_ps 0.0 setup_tns_ps 0.0 setup_worst_slack_ps 27.5 hold_worst_slack_ps 11.0
    save_count[10] (output)                                         409.00  381.53   27.47 (MET)
    g_lane[1].u_lane.held_state[1]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)  1052.36 1015.42   36.94 (MET)
-   [INFO GRT-9038] Overflow: 50 tracks on 48 gcell edges, 0 edges short of tracks.
-   [INFO GRT-9011] Tightest area (58.1, 30.8) (60.4, 33.1) um: 114% of what detailed routing can
-   fill; 2.7% of the die is above 100%.
+
+Global routing of that run ended with 50 tracks over on 48 gcell edges, none short of tracks, and its
+tightest area, at (58.1, 30.8) to (60.4, 33.1) um, at 114% of what detailed routing can fill, with 2.7%
+of the die above 100% (``tools/logs/slice_floorplan.txt``).
 
 Attempts
 --------
