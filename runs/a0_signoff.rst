@@ -95,8 +95,11 @@ its hold slack fell with the narrower column. Both stay within their limits. The
      - 247.180 mW of partition power in the top's analysis, equal to the five copies' runs
 
 Flat setup fell from +34.4 ps in run *release* to +11.6 ps on the new outlines. It stays positive,
-and no margin was taken from a limit, but the path behind the drop was not traced in this run, and it
-is the thinnest margin of A0.
+and no margin was taken from a limit. In both runs the ten thinnest boundary paths end at the top's
+``scan_out`` ports, from the last flop of a partition's chain, timed by the functional SDC against the
+ports' output budget. In run *a0* the worst runs from the hub's chain 3 (``u_intake.wr_data[119]``)
+to ``scan_out[3]``. These paths carry no data in functional operation, and no functional boundary path
+is among the ten listed.
 
 What was not checked
 --------------------

@@ -107,8 +107,10 @@ The hub's routed DEF is byte for byte A0's, since its netlist is. The project's 
      - 168 ports equal to ``signoff/a0_ports.txt``
 
 Flat setup is the thinnest margin of B0, at +3.5 ps. B0 adds 5,072 flops, the flat tree's insertion
-rose by 35 ps and its skew by 19 ps, and flat setup fell by 8 ps from run *a0*. The path was not
-traced further in this run. Hold inside the hub is +4.2 ps on its own, and the flat
+rose by 35 ps and its skew by 19 ps, and flat setup fell by 8 ps from run *a0*. As in run *a0*, the ten
+thinnest boundary paths end at the top's ``scan_out`` ports, from the last flop of a partition's chain
+(the worst from the hub's chain 3 to ``scan_out[3]``), timed by the functional SDC against the ports'
+output budget, and no functional boundary path is among them. Hold inside the hub is +4.2 ps on its own, and the flat
 session still reads +8.9 ps at the fast corner.
 
 Lane loop
