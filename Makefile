@@ -323,14 +323,20 @@ publish-pictures:
 $(eval $(call equivalence,$(CI_LEVEL),placed,$(call placed_netlist,$(CI_LEVEL))))
 
 # Every step runs, so that one report shows all that failed, and the target then fails.
-ci_steps := signoff-ci place-$(CI_LEVEL) check-placed-$(CI_LEVEL) test-check-placed check-floorplan-$(CI_LEVEL) \
+# The sign-off command's bench and mutant checks and the slice's layout steps share no files, so
+# the first runs beside the others on its own cores and its log is printed when both are done.
+ci_steps := place-$(CI_LEVEL) check-placed-$(CI_LEVEL) test-check-placed check-floorplan-$(CI_LEVEL) \
 	test-check-floorplan check-cases $(BUILD)/$(CI_LEVEL)/equivalence/placed.pass early
 
 signoff-ci:
 	$(SIGNOFF) run signoff/adak_pme.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff_ci
 
 ci:
-	@failed=""; for step in $(ci_steps); do \
+	@mkdir -p $(BUILD); rm -f $(BUILD)/ci_signoff.status; \
+	{ $(MAKE) --no-print-directory signoff-ci > $(BUILD)/ci_signoff.log 2>&1; echo $$? > $(BUILD)/ci_signoff.status; } & \
+	failed=""; for step in $(ci_steps); do \
 		echo "== $$step"; $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
+	wait; echo "== signoff-ci"; cat $(BUILD)/ci_signoff.log; \
+	test "$$(cat $(BUILD)/ci_signoff.status 2>/dev/null)" = 0 || failed="$$failed signoff-ci"; \
 	if [ -n "$$failed" ]; then echo "CI FAILED:$$failed"; exit 1; fi; echo "CI PASSED"
