@@ -28,12 +28,23 @@ Two measurements stand, and they differ by the load beside them.
      - ``c018424``
      - the top's sign-off of run *b0* on 10 cores
      - 1,368 s (22 min 48 s)
+   * - fresh clone with an empty ``HOME``, by hand, B0
+     - ``01cda36``
+     - none
+     - 1,373 s (22 min 53 s)
+   * - fresh clone with an empty ``HOME``, by hand, B0, sign-off checks beside the layout steps
+     - ``7fcefb0``
+     - none
+     - 870 s (14 min 30 s)
 
 The second figure is the one against the 20-minute aim, which it meets with about six minutes
 to spare. No check was dropped. The first was slowed by the sign-off run, which shared the cores
 and the disk. The time of each step alone was not measured.
 
 B0's bench runs take about four times as long as A0's in the simulator, because each lane's 16
-bound registers sit behind their own clock gates, and the top's mutant draw took 800 s of the
-B0 run. That run shared the machine with a sign-off, like the first, and B0's time alone has not
-been measured.
+bound registers sit behind their own clock gates. Alone, B0's CI took 1,373 s, over the aim, and the
+top's mutant draw was 845 s of it. That draw and the slice's layout steps share no files, so CI now
+runs the sign-off checks beside the layout steps on their own four cores and prints their log at
+the end. The same checks then pass in 870 s alone, with no check dropped. Each of these runs used a
+machine with 15 cores, and the time on the CI machine, whose core count is not known here, may
+differ.
