@@ -209,7 +209,9 @@ signed-off A0 layout and its records. The interface specification and the plan a
    * - 26
      - CI took about 30 minutes in a fresh clone, against an aim of 20.
      - low
-     - That run shared the machine with a sign-off. Alone, CI takes 806 s with every check in place.
+     - That run shared the machine with a sign-off. Alone, A0's CI takes 806 s with every check in place.
+       B0's slower bench took it to 1,373 s, and with the sign-off checks run beside the slice's layout
+       steps it takes 870 s.
      - run record *CI time*
    * - 27
      - The plan's table of levels gave the estimates as planned sizes, and the top's 14,029 cells stood
