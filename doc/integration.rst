@@ -23,21 +23,23 @@ The block is handed over as one hardened top, ``adak_pme``, which holds two kind
      - ``adak_pme``
      - 1
      - none of its own
-     - GDS, DEF, netlist, database, SPEF at SS, TT and FF, SDC per mode
+     - GDS, DEF, netlist, database, SPEF at SS, TT and FF, SDC per mode, LEF, Liberty at slow, fast and
+       typical
    * - hub partition
      - ``pme_hub``
      - ``u_hub``
      - 8 x 256x128
-     - the above, LEF, Liberty at slow, fast and typical
+     - the same
    * - slice partition
      - ``pme_slice``
      - ``u_slice0`` to ``u_slice3``
      - 10 x 256x128, 2 x 256x64, 1 x 256x32
-     - the above, LEF, Liberty at slow, fast and typical
+     - the same
 
-The chip instantiates ``adak_pme`` only. The partition views are given so that the top's timing can be
-redone in the chip's own session. There is no LEF or Liberty view of ``adak_pme`` itself yet. Until one is
-written, the chip's floorplan must take the top's outline, pins and obstructions from its DEF.
+The chip instantiates ``adak_pme`` only, through the top's own LEF and Liberty. The partition views are
+given so that the top's timing can be redone in the chip's own session. Tags ``a0`` and ``b0`` predate the
+top's views: their hand-offs (runs *a0* and *b0*) hold the partitions' LEF and Liberty only, and for them the
+chip's floorplan must take the top's outline, pins and obstructions from its DEF.
 
 The views of a revision are built from its tag, never from a working tree. ``make handoff HANDOFF_TAG=a0``
 (``scripts/handoff.py``) clones the repository at the tag into ``build/handoff/a0/checkout``, runs ``make
@@ -48,9 +50,14 @@ the tag, its commit, each level's sign-off verdict and the size and SHA-256 of e
 if the checkout has moved off the tag or has a changed tracked file, or if any view or report is missing.
 An OPEN verdict does not stop it, but stands in the manifest.
 
-``HANDOFF_CHECKOUT=DIR`` takes an existing clean build of the tag instead of building one. Run *a0*'s own
-checkout does not qualify, because ``--record`` rewrote ``runs/signoff.csv`` there, so the A0 hand-off comes
-from the clone that ``make handoff`` builds.
+``HANDOFF_CHECKOUT=DIR`` takes an existing build of the tag instead of building one. Its only changed
+tracked file may be ``runs/signoff.csv``, which ``make signoff SIGNOFF_FLAGS=--record`` rewrites, so the
+checkouts of the recorded sign-off runs serve. The top's LEF and Liberty are then written there by ``make
+abstract-adak_pme``, one session a corner, from the routed top and the flow's SDC read without the driving
+cell. The timing-model writer leaves out path exceptions given with ``-through`` or ``-to``, and so warns
+that the model may be too tight. The top's SDCs give such exceptions only between its two clocks (a maximum
+delay of one core period in place of the setup check, and no hold check), and the boundary arcs of the
+top's Liberty have not been compared path by path with the top's sign-off.
 
 The block comes in two revisions. A0 is the base. B0 adds one 12-bit bounded-repeat counter per lane inside
 the slices, with the bounds and fail states behind it and their configuration path through the hub. No pin
@@ -553,7 +560,10 @@ Routing layers and views
 M8 and M9 over the block carry only its power mesh. Over the partitions the top routes only on M7, which is
 vertical in ASAP7.
 
-The partition views are abstracts and leave things out.
+The partition views are abstracts and leave things out, and so do the top's, in the same way: the top's LEF
+holds its outline, signal pins, the M8 and M9 supply straps as pins and one obstruction over the whole
+outline on M1 to M9 and the threshold-voltage layers, and its Liberty holds port timing and the clock path,
+and no power.
 
 * LEF. Each partition's LEF holds its outline, its signal pins, its M6 supply pins and one obstruction over
   the whole outline on M1 to M6 and the threshold-voltage layers. It gives no antenna data, which ASAP7 does
@@ -696,5 +706,6 @@ their die-area goals alone, and every other check of theirs passes. The hub's mu
        (manifests ``runs/handoff_a0.txt`` and ``runs/handoff_b0.txt``)
    * - SRAM models
      - typical-only. Every figure of the previous section is an estimate
-   * - abstract of the top
-     - no LEF or Liberty of ``adak_pme`` in the hand-off
+   * - views of the top
+     - the top's LEF and Liberty are collected from release 1.0 on; the hand-offs of tags ``a0`` and
+       ``b0`` have none

@@ -107,9 +107,10 @@ $(FLOW_BUILD)/$(1)/final.done: $(call flow_results,$(1))/1_2_yosys.v $(call flow
 	$$(call flow_make,$(1)) SDC_FILE=$(call flow_results,$(1))/1_2_yosys.sdc finish
 	touch $$@
 
-# Views of the routed partition for the top, one session for each corner:
-# with several corners loaded the fast view gets the slow clock-to-output.
-# Slow and fast time the top; sign-off reads the top's power at the typical one.
+# Views of a routed level, one session for each corner: with several corners
+# loaded the fast view gets the slow clock-to-output. A partition's slow and
+# fast views time the top, and sign-off reads the top's power at the typical
+# one. The top's own views are the chip's, collected by the hand-off.
 abstract-$(1): final-$(1)
 	$$(MAKE) --no-print-directory $(call flow_views,$(1))/$(1).lef
 

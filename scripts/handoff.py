@@ -6,9 +6,11 @@
 Without --checkout the tag is cloned into DIR/checkout and built there with make signoff. The
 checkout must stand at the tag's commit with no change to a tracked file but the run's own figure
 record, runs/signoff.csv. Every level gets its
-GDS, DEF, netlist, database, SPEF at each sign-off corner and SDC for each mode; a partition
-also gets its LEF and its Liberty at the slow, fast and typical corners. MANIFEST.txt names the
-tag, the commit, each level's sign-off verdict and every file's SHA-256. A missing file fails.
+GDS, DEF, netlist, database, SPEF at each sign-off corner, SDC for each mode, LEF and Liberty at
+the slow, fast and typical corners. A partition's LEF and Liberty are the views that the top was
+signed off with; the top's own are made in the checkout by make abstract-adak_pme, one session a
+corner, after the build. MANIFEST.txt names the tag, the commit, each level's sign-off verdict and
+every file's SHA-256. A missing file fails.
 """
 import argparse
 import hashlib
@@ -19,7 +21,6 @@ import subprocess
 import sys
 
 LEVELS = ("pme_slice", "pme_hub", "adak_pme")
-PARTITIONS = ("pme_slice", "pme_hub")
 CORNERS = ("SS", "TT", "FF")
 MODES = ("core", "func", "shift")
 VIEW_CORNERS = ("slow", "fast", "typical")
@@ -50,11 +51,10 @@ def sources(checkout, level):
         files[f"{level}_{corner}.spef"] = os.path.join(build, "signoff", level, "parasitics", f"{corner}.spef")
     for mode in MODES:
         files[f"{level}.{mode}.sdc"] = os.path.join(checkout, "constraints", f"{level}.{mode}.sdc")
-    if level in PARTITIONS:
-        views = os.path.join(build, level, "views")
-        files[f"{level}.lef"] = os.path.join(views, f"{level}.lef")
-        for corner in VIEW_CORNERS:
-            files[f"{level}_{corner}.lib"] = os.path.join(views, f"{level}_{corner}.lib")
+    views = os.path.join(build, level, "views")
+    files[f"{level}.lef"] = os.path.join(views, f"{level}.lef")
+    for corner in VIEW_CORNERS:
+        files[f"{level}_{corner}.lib"] = os.path.join(views, f"{level}_{corner}.lib")
     return files
 
 
@@ -90,6 +90,13 @@ def main():
     head = git(checkout, "rev-parse", "HEAD")
     if head != commit:
         fail(f"{checkout} stands at {head}, not at {options.tag} ({commit})")
+    # The top's own views for the chip; make writes them once and leaves tracked files alone.
+    top_views = subprocess.run(["make", "-C", checkout, "--no-print-directory", "abstract-adak_pme"])
+    if top_views.returncode != 0:
+        fail(f"make abstract-adak_pme in {checkout} ended with status {top_views.returncode}")
+    if git(checkout, "rev-parse", "HEAD") != commit:
+        fail(f"{checkout} moved off {options.tag} while the top's views were made")
+
     # make signoff SIGNOFF_FLAGS=--record rewrites the run's own figure record, and nothing else
     changed = "\n".join(line for line in git(checkout, "status", "--porcelain", "--untracked-files=no").splitlines()
                         if line.split(None, 1)[-1] != "runs/signoff.csv")

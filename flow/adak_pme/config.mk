@@ -17,6 +17,8 @@ export CORNERS         = slow fast
 export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(PME_SLICE_VIEWS)/pme_slice_slow.lib $(PME_HUB_VIEWS)/pme_hub_slow.lib
 export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(PME_SLICE_VIEWS)/pme_slice_fast.lib $(PME_HUB_VIEWS)/pme_hub_fast.lib
 export ADDITIONAL_LIBS = $(PME_SLICE_VIEWS)/pme_slice_slow.lib $(PME_HUB_VIEWS)/pme_hub_slow.lib
+# The typical corner serves only the top's own views for the chip, written one corner a session.
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(PME_SLICE_VIEWS)/pme_slice_typical.lib $(PME_HUB_VIEWS)/pme_hub_typical.lib
 
 # FLOORPLAN
 # W, two slices, V1, the hub, V2, two slices and E wide; S and the hub tall.
