@@ -274,16 +274,17 @@ check-cases:
 			--work $(CHECKS)/cases/$(case)/sim $(CHECKS)/cases/$(case)/chains.v,\
 			$(CHECKS)/cases/$(case).log,1 of 3 chains broken) &&) true
 
-# HAND-OFF VIEWS
 # HAND-OFF
 # The views of one tagged revision for chip integration, collected from a clean checkout of the
 # tag into build/handoff/TAG with a manifest of the commit, verdicts and file digests. Without
-# HANDOFF_CHECKOUT the tag is cloned there and built with make signoff first.
+# HANDOFF_CHECKOUT the tag is cloned there and built with make signoff first. Tags a0 and b0
+# predate the top's own views and are collected without them.
 .PHONY: handoff
 handoff:
 	@test -n "$(HANDOFF_TAG)" || { echo "FAIL handoff: give HANDOFF_TAG"; exit 1; }
 	python3 scripts/handoff.py --tag $(HANDOFF_TAG) --out $(BUILD)/handoff/$(HANDOFF_TAG) \
-		$(if $(HANDOFF_CHECKOUT),--checkout $(HANDOFF_CHECKOUT))
+		$(if $(HANDOFF_CHECKOUT),--checkout $(HANDOFF_CHECKOUT)) \
+		$(if $(filter a0 b0,$(HANDOFF_TAG)),--no-top-views)
 
 # PICTURES
 # Two pictures of each routed level. The floorplan picture leaves out supply and signal wires and

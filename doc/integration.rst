@@ -246,10 +246,18 @@ pin. The chip's clock tree must therefore treat the ``core_clk`` and ``fab_clk``
 insertion of the table above, and balance the reassembler's and the verdict engine's registers to it. The
 top's port registers lie within 26.9 ps of that mean at every corner (sign-off figure ``port_skew_ns``).
 
-The handed-off SDCs take the mean arrival from a procedure of the sign-off command (``at_mean_arrival``
-in ``/opt/signoff/sdc.tcl``), which they source. A timing session without that file must set the same budgets
-with a ``-reference_pin`` on a register at the mean arrival, or add that arrival to every budget. At SS, for
-example, an ingress input is then due 470 + 400 ps after the edge at the ``core_clk`` pin.
+The project's SDCs take the mean arrival from a procedure of the sign-off command (``at_mean_arrival``
+in ``/opt/signoff/sdc.tcl``), which they source, and which picks the register nearest the mean as the
+budgets' ``-reference_pin``. A timing session without that file can read the resolved SDCs of the hand-off
+instead: from release 1.0 on, ``make handoff`` also collects the constraints as sign-off applied them, one
+file for each mode and corner (``NAME.MODE.CORNER.applied.sdc``), written out by sign-off's timing run with
+every budget on its reference pin. Times are in ns and capacitances in fF, so a session on ASAP7's Liberty,
+whose unit is the ps, reads them after ``set_cmd_units -time ns -capacitance fF``. Read so in OpenROAD
+with run *b0*'s routed top, the partitions' slow views and sign-off's SS parasitics, the top's ``func`` file
+for SS gave sign-off's worst setup slack of that run, +35.0 ps; the other files were not read back. The
+reference register differs between corners (at run *b0*, ``u_merger.echo_held[10]`` at SS and a report FIFO
+entry at FF), so each corner's file serves that corner only. Without either, every budget must be shifted by the mean arrival: at SS, for example, an
+ingress input is then due 470 + 400 ps after the edge at the ``core_clk`` pin.
 
 All top inputs are timed with a ``BUFx4_ASAP7_75t_L`` driver. Outputs are timed into 4 fF, and the report
 outputs into 10 fF.

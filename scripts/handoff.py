@@ -1,16 +1,17 @@
 #!/usr/bin/env python3
 """Collect the hand-off views of one tagged revision from a clean checkout of that tag.
 
-    handoff.py --tag TAG --out DIR [--checkout CHECKOUT] [--repository REPO]
+    handoff.py --tag TAG --out DIR [--checkout CHECKOUT] [--repository REPO] [--no-top-views]
 
 Without --checkout the tag is cloned into DIR/checkout and built there with make signoff. The
 checkout must stand at the tag's commit with no change to a tracked file but the run's own figure
-record, runs/signoff.csv. Every level gets its
-GDS, DEF, netlist, database, SPEF at each sign-off corner, SDC for each mode, LEF and Liberty at
-the slow, fast and typical corners. A partition's LEF and Liberty are the views that the top was
-signed off with; the top's own are made in the checkout by make abstract-adak_pme, one session a
-corner, after the build. MANIFEST.txt names the tag, the commit, each level's sign-off verdict and
-every file's SHA-256. A missing file fails.
+record, runs/signoff.csv. Every level gets its GDS, DEF, netlist, database, SPEF at each sign-off
+corner, SDC for each mode, the SDC that sign-off applied for each mode and corner, and LEF and
+Liberty at the slow, fast and typical corners. A partition's LEF and Liberty are the views that the
+top was signed off with; the top's own are made in the checkout by make abstract-adak_pme, one
+session a corner. Tags before release 1.0 cannot make them: --no-top-views leaves them out and says
+so in the manifest. MANIFEST.txt names the tag, the commit, each level's sign-off verdict and every
+file's SHA-256. A missing file fails.
 """
 import argparse
 import hashlib
@@ -23,6 +24,7 @@ import sys
 LEVELS = ("pme_slice", "pme_hub", "adak_pme")
 CORNERS = ("SS", "TT", "FF")
 MODES = ("core", "func", "shift")
+SIGNOFF_MODES = ("func", "shift")
 VIEW_CORNERS = ("slow", "fast", "typical")
 
 
@@ -51,6 +53,12 @@ def sources(checkout, level):
         files[f"{level}_{corner}.spef"] = os.path.join(build, "signoff", level, "parasitics", f"{corner}.spef")
     for mode in MODES:
         files[f"{level}.{mode}.sdc"] = os.path.join(checkout, "constraints", f"{level}.{mode}.sdc")
+    # The constraints as sign-off's timing run applied them, with the budgets' reference pins resolved,
+    # for a session that lacks the sign-off command's SDC procedures.
+    for mode in SIGNOFF_MODES:
+        for corner in CORNERS:
+            files[f"{level}.{mode}.{corner}.applied.sdc"] = os.path.join(
+                build, "signoff", level, "timing", mode, corner, "effective.sdc")
     views = os.path.join(build, level, "views")
     files[f"{level}.lef"] = os.path.join(views, f"{level}.lef")
     for corner in VIEW_CORNERS:
@@ -72,6 +80,8 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--checkout")
     parser.add_argument("--repository", default=".")
+    parser.add_argument("--no-top-views", action="store_true",
+                        help="leave out the top's LEF and Liberty, which tags before release 1.0 cannot make")
     options = parser.parse_args()
 
     out = os.path.abspath(options.out)
@@ -91,11 +101,12 @@ def main():
     if head != commit:
         fail(f"{checkout} stands at {head}, not at {options.tag} ({commit})")
     # The top's own views for the chip; make writes them once and leaves tracked files alone.
-    top_views = subprocess.run(["make", "-C", checkout, "--no-print-directory", "abstract-adak_pme"])
-    if top_views.returncode != 0:
-        fail(f"make abstract-adak_pme in {checkout} ended with status {top_views.returncode}")
-    if git(checkout, "rev-parse", "HEAD") != commit:
-        fail(f"{checkout} moved off {options.tag} while the top's views were made")
+    if not options.no_top_views:
+        top_views = subprocess.run(["make", "-C", checkout, "--no-print-directory", "abstract-adak_pme"])
+        if top_views.returncode != 0:
+            fail(f"make abstract-adak_pme in {checkout} ended with status {top_views.returncode}")
+        if git(checkout, "rev-parse", "HEAD") != commit:
+            fail(f"{checkout} moved off {options.tag} while the top's views were made")
 
     # make signoff SIGNOFF_FLAGS=--record rewrites the run's own figure record, and nothing else
     changed = "\n".join(line for line in git(checkout, "status", "--porcelain", "--untracked-files=no").splitlines()
@@ -104,6 +115,8 @@ def main():
         fail(f"{checkout} has changed tracked files:\n{changed}")
 
     lines = [f"tag {options.tag}", f"commit {commit}", f"checkout {checkout}"]
+    if options.no_top_views:
+        lines.append("views adak_pme none: LEF and Liberty of the top left out (--no-top-views)")
     missing = []
     for level in LEVELS:
         report = os.path.join(checkout, "build", "signoff", level, "report.json")
@@ -117,6 +130,8 @@ def main():
         shutil.rmtree(target, ignore_errors=True)
         os.makedirs(target)
         for name, source in sources(checkout, level).items():
+            if options.no_top_views and level == "adak_pme" and name.endswith((".lef", ".lib")):
+                continue
             if not os.path.isfile(source):
                 missing.append(source)
                 continue
