@@ -36,6 +36,14 @@ Two measurements stand, and they differ by the load beside them.
      - ``7fcefb0``
      - none
      - 870 s (14 min 30 s)
+   * - CI of the landed tree, B0
+     - ``9f115ab``
+     - none (the CI machine runs it alone)
+     - 790 s (13 min 10 s)
+   * - fresh clone with an empty ``HOME``, by hand, B0
+     - ``099973b``
+     - the partitions' sign-off of run *v1.0*, 4 cores each
+     - 786 s (13 min 6 s)
 
 The second figure is the one against the 20-minute aim, which it meets with about six minutes
 to spare. No check was dropped. The first was slowed by the sign-off run, which shared the cores
