@@ -143,7 +143,8 @@ What was not checked
 DRC is sampled by sign-off: at the top the deck ran on 266 of the die's 1,330 windows, and its
 175,075 markers lie in 16 rules that the kit's stock blocks break too, which sign-off does not
 judge. The SRAMs have only a typical model, so their timing and power are estimates. IR drop takes
-the M9 straps as ideal sources. CI's time alone was not measured on B0 (run record *CI time*).
+the M9 straps as ideal sources. CI's time on B0 was measured later, alone and beside other runs (run
+record *CI time*).
 
 The hand-off views of tag ``b0`` were collected from this checkout by ``make handoff
 HANDOFF_TAG=b0 HANDOFF_CHECKOUT=...``. Their manifest is ``runs/handoff_b0.txt``. The pictures of this run are
