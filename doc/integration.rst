@@ -670,6 +670,10 @@ off at ``1d1f33c``, run record *B0 sign-off*). Every level is SIGNOFF OPEN on th
 alone, as at A0. The slice grows by 4,534 placed cells and routes at 61.6% utilization in the A0 outline,
 with its setup slack at +121.6 ps on the lane loop. The top keeps +35.0 ps of setup and +9.2 ps of hold.
 
+Release 1.0 is B0: tag ``v1.0`` on commit ``33552d5``. Run *v1.0*, ``make signoff SIGNOFF_FLAGS=--record``
+in a clean checkout of that commit, gave run *b0*'s verdicts and figures, with routed DEFs byte for byte
+the same (run record *Release 1.0 sign-off*). The hand-off for the chip is tag ``v1.0``'s.
+
 Two of the project's checks hold B0 to A0's boundary, and each fails on any difference.
 
 * ``make check-ports`` compares every port of ``adak_pme``, ``pme_hub`` and ``pme_slice`` in the RTL (name,
@@ -710,10 +714,11 @@ their die-area goals alone, and every other check of theirs passes. The hub's mu
    * - B0
      - run *b0*: every level SIGNOFF OPEN on the same items as A0, and its pins and ports equal A0's
    * - hand-off
-     - the views of tags ``a0`` and ``b0`` were built by ``make handoff`` from runs *a0* and *b0*
-       (manifests ``runs/handoff_a0.txt`` and ``runs/handoff_b0.txt``)
+     - the views of tags ``a0``, ``b0`` and ``v1.0`` were built by ``make handoff`` from runs *a0*, *b0*
+       and *v1.0* (manifests ``runs/handoff_a0.txt``, ``runs/handoff_b0.txt`` and
+       ``runs/handoff_v1_0.txt``); only ``v1.0``'s holds the top's LEF and Liberty and the applied SDCs
    * - SRAM models
      - typical-only. Every figure of the previous section is an estimate
    * - views of the top
-     - the top's LEF and Liberty are collected from release 1.0 on; the hand-offs of tags ``a0`` and
-       ``b0`` have none
+     - collected from release 1.0 on; the hand-offs of tags ``a0`` and ``b0`` have none. The top's
+       Liberty was not compared arc by arc with the top's sign-off

@@ -348,3 +348,13 @@ row names sign-off. Area is the die. Each run has a record in this folder.
      - 0
      - 129,884
      - B0 sign-off
+   * - v1.0
+     - all three
+     - sign-off of tag ``v1.0``, OPEN at every level as in run *b0*
+     - +121.6, +87.7, +35.0 (sign-off)
+     - 0
+     - +7.4, +4.2, +9.2
+     - none short
+     - 0
+     - 20,957, 21,666, 129,884
+     - Release 1.0 sign-off
