@@ -178,7 +178,7 @@ flat_env = FLAT_TOP=adak_pme FLAT_SDC=constraints/adak_pme.func.sdc \
 	$(foreach slice,0 1 2 3,u_slice$(slice)=$(call final_spef,pme_slice,$(1)))"
 
 .PHONY: checks check-reset check-reset-netlist check-slvt check-channels check-flat-timing \
-	check-clock-skew check-scan check-power check-pins a0-pins check-ports check-cases
+	check-clock-skew check-scan check-power check-pins a0-pins check-ports check-views check-cases
 
 # Every top and partition port stays as the frozen A0 RTL has it. The reference list was written
 # from that RTL (commit 167a4d8) by compare_ports.py --write.
@@ -223,11 +223,16 @@ A0_PINS := signoff/a0_pins.txt
 check-pins:
 	python3 scripts/pin_positions.py compare $(A0_PINS) $(foreach level,$(LEVELS),$(level)=$(call final_def,$(level)))
 
+# Each level's views in corner order: a fast view written with the slow corner loaded hides hold
+# misses above it. The top's own views are written for the hand-off.
+check-views: views abstract-adak_pme
+	python3 scripts/view_corners.py $(foreach level,$(LEVELS),$(level)=$(call flow_views,$(level)))
+
 a0-pins:
 	python3 scripts/pin_positions.py write $(foreach level,$(LEVELS),$(level)=$(call final_def,$(level))) > $(A0_PINS)
 
 checks: check-reset check-reset-netlist check-slvt check-channels check-flat-timing check-clock-skew check-scan check-power \
-	check-pins check-ports
+	check-pins check-ports check-views
 
 # BAD INPUTS
 # Every check is shown failing once. $(1) command, $(2) log, $(3) text that its FAIL line must hold.
@@ -238,6 +243,8 @@ tiny_flat = FLAT_TOP=tiny_top FLAT_SDC=$(CHECK_CASES)/flat_timing/tiny_top.sdc \
 patched = rm -rf $(2) && mkdir -p $(2) && cp -r $(1) $(2)/ && patch -s -p1 -d $(2) < $(3)
 
 check-cases:
+	$(call expect_fail,python3 scripts/view_corners.py tiny=$(CHECK_CASES)/view_corners,\
+		$(CHECKS)/cases/view_corners.log,tiny: 2 of 2 delay arcs out of corner order)
 	$(call expect_fail,python3 scripts/pin_positions.py compare $(CHECK_CASES)/pin_positions/reference.txt \
 		tiny=$(CHECK_CASES)/pin_positions/moved.def,$(CHECKS)/cases/pin_positions.log,2 pin shapes differ)
 	rm -rf $(CHECKS)/cases/ports && mkdir -p $(CHECKS)/cases/ports && cp -r rtl $(CHECKS)/cases/ports/ && \

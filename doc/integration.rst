@@ -579,7 +579,10 @@ and no power.
 * Liberty. The slow, fast and typical views hold the port timing and the clock tree path, written from the
   routed partition without the driving cell that the partition SDC sets. They hold no power. The top's
   power and IR analysis take each partition's power from its own sign-off run (see Power). Their SRAM arcs
-  come from a typical-only model (see below).
+  come from a typical-only model (see below). Each view is written in a session with its corner alone, and
+  ``make check-views`` holds every delay arc in corner order. Run by hand on run *v1.0*'s views, after that
+  run, it passed 434 arcs of the slice, 3,002 of the hub and 318 of the top, with the fast delays at a
+  median of 0.58, 0.62 and 0.55 of the slow ones.
 * GDS. The kit's SRAM models have no layout, and each SRAM is an empty cell in the partitions' GDS and in the
   merged top GDS. DRC and LVS of the block cover everything but the SRAMs' insides, and the chip must put
   in real SRAM layouts of the same footprint and pins.

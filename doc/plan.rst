@@ -894,6 +894,9 @@ The project's own scripts cover what sign-off does not measure.
   check-pins``, against ``signoff/a0_pins.txt``, and the port lists of the top and both partitions (name,
   direction, width and order) compared with the frozen A0 RTL by ``make check-ports``, against
   ``signoff/a0_ports.txt``. Both run among the checks of ``make signoff``.
+* Every delay arc of each level's slow, typical and fast views in corner order, fast below typical below
+  slow (``make check-views``). A view written with several corners loaded gets the slow delays in its
+  fast view, which hides hold misses in the level above.
 
 Sign-off also grades the bench by mutants, 30 drawn over all modules of a level and 20 in control logic,
 of which 26 and 14 must be caught. The top and the slice meet both bars with the top's bench. The hub is
