@@ -44,6 +44,10 @@ Two measurements stand, and they differ by the load beside them.
      - ``099973b``
      - the partitions' sign-off of run *v1.0*, 4 cores each
      - 786 s (13 min 6 s)
+   * - fresh clone with an empty ``HOME``, by hand, B0, with the views' corner-order case
+     - ``289f2bc``
+     - none
+     - 748 s (12 min 28 s)
 
 The second figure is the one against the 20-minute aim, which it meets with about six minutes
 to spare. No check was dropped. The first was slowed by the sign-off run, which shared the cores
