@@ -178,7 +178,7 @@ flat_env = FLAT_TOP=adak_pme FLAT_SDC=constraints/adak_pme.func.sdc \
 	$(foreach slice,0 1 2 3,u_slice$(slice)=$(call final_spef,pme_slice,$(1)))"
 
 .PHONY: checks check-reset check-reset-netlist check-slvt check-channels check-flat-timing \
-	check-clock-skew check-scan check-power check-pins a0-pins check-ports check-views check-cases
+	check-clock-skew check-scan check-power check-pins a0-pins check-ports check-views view-arrivals check-cases
 
 # Every top and partition port stays as the frozen A0 RTL has it. The reference list was written
 # from that RTL (commit 167a4d8) by compare_ports.py --write.
@@ -227,6 +227,18 @@ check-pins:
 # misses above it. The top's own views are written for the hand-off.
 check-views: views abstract-adak_pme
 	python3 scripts/view_corners.py $(foreach level,$(LEVELS),$(level)=$(call flow_views,$(level)))
+
+# The top's own views against its routed layout at the output ports, at the slow and fast corners,
+# under the constraints that sign-off applied in the functional mode. A report for the chip's
+# integration notes, not among the checks.
+corner_libs = $(wildcard $(foreach vt,RVT LVT SLVT,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_$(1)_nldm_2*.lib*))
+
+view-arrivals: abstract-adak_pme
+	$(foreach corner,slow fast,python3 scripts/view_arrivals.py --exe "$(CHECK_STA)" --corner $(corner) \
+		--work $(CHECKS)/view_arrivals --netlist $(call final_netlist,adak_pme) --spef $(call final_spef,adak_pme,$(corner)) \
+		--sdc $(BUILD)/signoff/adak_pme/timing/func/$(spef_corner_$(corner))/effective.sdc \
+		--view $(call flow_views,adak_pme)/adak_pme_$(corner).lib $(addprefix --lib ,$(call corner_libs,$(spef_corner_$(corner)))) \
+		$(foreach part,$(PARTITIONS),--partition-lib $(call flow_views,$(part))/$(part)_$(corner).lib) &&) true
 
 a0-pins:
 	python3 scripts/pin_positions.py write $(foreach level,$(LEVELS),$(level)=$(call final_def,$(level))) > $(A0_PINS)

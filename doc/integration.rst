@@ -56,8 +56,32 @@ checkouts of the recorded sign-off runs serve. The top's LEF and Liberty are the
 abstract-adak_pme``, one session a corner, from the routed top and the flow's SDC read without the driving
 cell. The timing-model writer leaves out path exceptions given with ``-through`` or ``-to``, and so warns
 that the model may be too tight. The top's SDCs give such exceptions only between its two clocks (a maximum
-delay of one core period in place of the setup check, and no hold check), and the boundary arcs of the
-top's Liberty have not been compared path by path with the top's sign-off.
+delay of one core period in place of the setup check, and no hold check).
+
+``make view-arrivals`` sets the top's Liberty against its routed layout at every output port, under the
+constraints that sign-off applied in ``func`` mode at SS and FF, with the same clocks, drivers, loads and
+derates on both sides. Run by hand on run *v1.0*'s build, after that run, the view's arrivals differed from
+the layout's as below. The output ports carry no budget in that comparison, and the input side (setup and
+hold at the inputs) was not compared.
+
+.. list-table:: Top view minus routed layout, arrival at the 89 output ports (run *v1.0*'s build)
+   :header-rows: 1
+
+   * - corner
+     - latest arrival
+     - earliest arrival
+   * - SS
+     - -16.8 ps (``scan_out[21]``) to +10.2 ps (``in_ready``)
+     - -14.6 ps (``scan_out[21]``) to +8.4 ps (``in_ready``)
+   * - FF
+     - -16.0 ps (``scan_out[21]``) to +4.4 ps (``in_ready``)
+     - -13.9 ps (``scan_out[21]``) to +3.1 ps (``in_ready``)
+
+The view is therefore up to 16.8 ps optimistic for setup at the scan outputs and up to 3.1 ps optimistic
+for hold at ``in_ready``. The view was written from the flow's SDC, in which ``scan_en`` and ``test_mode``
+are free, while sign-off's ``func`` mode holds them low, and its own extraction differs from sign-off's.
+Neither cause was separated from the other. The chip should time the block with the partition views or
+keep that margin at those ports.
 
 The block comes in two revisions. A0 is the base. B0 adds one 12-bit bounded-repeat counter per lane inside
 the slices, with the bounds and fail states behind it and their configuration path through the hub. No pin
@@ -723,5 +747,6 @@ their die-area goals alone, and every other check of theirs passes. The hub's mu
    * - SRAM models
      - typical-only. Every figure of the previous section is an estimate
    * - views of the top
-     - collected from release 1.0 on; the hand-offs of tags ``a0`` and ``b0`` have none. The top's
-       Liberty was not compared arc by arc with the top's sign-off
+     - collected from release 1.0 on; the hand-offs of tags ``a0`` and ``b0`` have none. At the outputs
+       the top's Liberty is within 16.8 ps of the routed layout, up to 16.8 ps optimistic for setup and
+       3.1 ps for hold (see the hand-off at the start of these notes); the inputs were not compared
