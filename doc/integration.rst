@@ -60,28 +60,40 @@ delay of one core period in place of the setup check, and no hold check).
 
 ``make view-arrivals`` sets the top's Liberty against its routed layout at every output port, under the
 constraints that sign-off applied in ``func`` mode at SS and FF, with the same clocks, drivers, loads and
-derates on both sides. Run by hand on run *v1.0*'s build, after that run, the view's arrivals differed from
-the layout's as below. The output ports carry no budget in that comparison, and the input side (setup and
-hold at the inputs) was not compared.
+derates on both sides. It was run by hand on run *v1.0*'s build, after that run, with two sets of views of
+that layout. Those of the ``v1.0`` hand-off were written from the flow's own extraction. The views that
+``make abstract-adak_pme`` now writes read sign-off's parasitics at each corner instead.
 
 .. list-table:: Top view minus routed layout, arrival at the 89 output ports (run *v1.0*'s build)
    :header-rows: 1
 
-   * - corner
+   * - views
+     - corner
      - latest arrival
      - earliest arrival
-   * - SS
+   * - ``v1.0`` hand-off, flow extraction
+     - SS
      - -16.8 ps (``scan_out[21]``) to +10.2 ps (``in_ready``)
      - -14.6 ps (``scan_out[21]``) to +8.4 ps (``in_ready``)
-   * - FF
+   * - ``v1.0`` hand-off, flow extraction
+     - FF
      - -16.0 ps (``scan_out[21]``) to +4.4 ps (``in_ready``)
      - -13.9 ps (``scan_out[21]``) to +3.1 ps (``in_ready``)
+   * - sign-off's parasitics
+     - SS
+     - +0.3 to +0.9 ps
+     - -1.1 to 0.0 ps
+   * - sign-off's parasitics
+     - FF
+     - +0.2 to +1.0 ps
+     - -0.5 to 0.0 ps
 
-The view is therefore up to 16.8 ps optimistic for setup at the scan outputs and up to 3.1 ps optimistic
-for hold at ``in_ready``. The view was written from the flow's SDC, in which ``scan_en`` and ``test_mode``
-are free, while sign-off's ``func`` mode holds them low, and its own extraction differs from sign-off's.
-Neither cause was separated from the other. The chip should time the block with the partition views or
-keep that margin at those ports.
+The ``v1.0`` hand-off's top views are therefore up to 16.8 ps optimistic for setup at the scan outputs and
+up to 3.1 ps optimistic for hold at ``in_ready``, and the chip must keep that margin at those ports when it
+times with them. The cause is the extraction alone. Views written from the flow's SDC in ``func`` mode gave
+the same differences, and views from sign-off's parasitics are within 1.1 ps, on the safe side at every
+port. The output ports carry no budget in this comparison, and the input side (setup and hold at the
+inputs) was not compared.
 
 The block comes in two revisions. A0 is the base. B0 adds one 12-bit bounded-repeat counter per lane inside
 the slices, with the bounds and fail states behind it and their configuration path through the hub. No pin
@@ -748,5 +760,6 @@ their die-area goals alone, and every other check of theirs passes. The hub's mu
      - typical-only. Every figure of the previous section is an estimate
    * - views of the top
      - collected from release 1.0 on; the hand-offs of tags ``a0`` and ``b0`` have none. At the outputs
-       the top's Liberty is within 16.8 ps of the routed layout, up to 16.8 ps optimistic for setup and
-       3.1 ps for hold (see the hand-off at the start of these notes); the inputs were not compared
+       the ``v1.0`` hand-off's top Liberty is up to 16.8 ps optimistic for setup and 3.1 ps for hold, from
+       the flow's extraction; views from sign-off's parasitics, as now written, are within 1.1 ps on the
+       safe side (see the hand-off at the start of these notes). The inputs were not compared

@@ -35,6 +35,13 @@ report_stage_final = 6_final
 # Paths in a stamp count from the project, so that a stamp holds in any checkout.
 flow_relative = $(patsubst $(FLOW_PROJECT)/%,%,$(abspath $(1)))
 
+# The top's own views, written after its sign-off, read sign-off's parasitics at each corner.
+view_spef_code_slow    = SS
+view_spef_code_fast    = FF
+view_spef_code_typical = TT
+view_spef  = $(if $(filter adak_pme,$(1)),$(FLOW_BUILD)/signoff/$(1)/parasitics/$(view_spef_code_$(2)).spef)
+view_spefs = $(foreach corner,slow fast typical,$(call view_spef,$(1),$(corner)))
+
 # The top's layout reads its partitions' views.
 flow_view_targets_adak_pme = abstract-pme_slice abstract-pme_hub
 flow_view_files_adak_pme = $(foreach part,pme_slice pme_hub,$(call flow_views,$(part))/$(part).lef \
@@ -114,10 +121,11 @@ $(FLOW_BUILD)/$(1)/final.done: $(call flow_results,$(1))/1_2_yosys.v $(call flow
 abstract-$(1): final-$(1)
 	$$(MAKE) --no-print-directory $(call flow_views,$(1))/$(1).lef
 
-$(call flow_views,$(1))/$(1).lef: $(call flow_results,$(1))/6_final.odb
+$(call flow_views,$(1))/$(1).lef: $(call flow_results,$(1))/6_final.odb $(call view_spefs,$(1))
 	mkdir -p $$(@D)
 	$$(foreach corner,slow fast typical,$$(call flow_make,$(1)) SDC_FILE=$(call flow_results,$(1))/1_2_yosys.sdc \
 		VIEW_SOURCE=6_final VIEWS_DIR=$$(@D) CORNERS=$$(corner) RUN_LOG_NAME_STEM=6_views_$$(corner) \
+		VIEW_SPEF=$$(call view_spef,$(1),$$(corner)) \
 		RUN_SCRIPT=$(FLOW_PROJECT)/flow/common/write_views.tcl run &&) true
 	cp $(call flow_results,$(1))/6_final.gds $$(@D)/$(1).gds
 

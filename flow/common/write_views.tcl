@@ -1,8 +1,10 @@
-# PARTITION VIEWS FOR THE TOP
+# VIEWS OF A ROUTED LEVEL
 # One session for each corner: with both loaded, the fast view gets the slow
 # clock-to-output. The flow's SDC is read afresh with ::writing_views set, so
 # the input driving cell is not counted into every arc, and with the tree
-# built, so the clock arrivals inside the partition are in every arc.
+# built, so the clock arrivals inside the level are in every arc. The top's
+# views read sign-off's parasitics: from the flow's own extraction they were
+# up to 17 ps off the routed top at its outputs.
 source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -11,7 +13,9 @@ set ::writing_views 1
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-if { [string match 6_* $::env(VIEW_SOURCE)] } {
+if { [info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) != "" } {
+  read_spef $::env(VIEW_SPEF)
+} elseif { [string match 6_* $::env(VIEW_SOURCE)] } {
   extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 } else {
   estimate_parasitics -placement
