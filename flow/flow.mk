@@ -41,6 +41,8 @@ view_spef_code_fast    = FF
 view_spef_code_typical = TT
 view_spef  = $(if $(filter adak_pme,$(1)),$(FLOW_BUILD)/signoff/$(1)/parasitics/$(view_spef_code_$(2)).spef)
 view_spefs = $(foreach corner,slow fast typical,$(call view_spef,$(1),$(corner)))
+# and its own SDC, the functional clocks without the flow's scan clock (see that file).
+view_sdc   = $(if $(filter adak_pme,$(1)),$(FLOW_PROJECT)/constraints/$(1).view.sdc)
 
 # The top's layout reads its partitions' views.
 flow_view_targets_adak_pme = abstract-pme_slice abstract-pme_hub
@@ -121,11 +123,11 @@ $(FLOW_BUILD)/$(1)/final.done: $(call flow_results,$(1))/1_2_yosys.v $(call flow
 abstract-$(1): final-$(1)
 	$$(MAKE) --no-print-directory $(call flow_views,$(1))/$(1).lef
 
-$(call flow_views,$(1))/$(1).lef: $(call flow_results,$(1))/6_final.odb $(call view_spefs,$(1))
+$(call flow_views,$(1))/$(1).lef: $(call flow_results,$(1))/6_final.odb $(call view_spefs,$(1)) $(call view_sdc,$(1))
 	mkdir -p $$(@D)
 	$$(foreach corner,slow fast typical,$$(call flow_make,$(1)) SDC_FILE=$(call flow_results,$(1))/1_2_yosys.sdc \
 		VIEW_SOURCE=6_final VIEWS_DIR=$$(@D) CORNERS=$$(corner) RUN_LOG_NAME_STEM=6_views_$$(corner) \
-		VIEW_SPEF=$$(call view_spef,$(1),$$(corner)) \
+		VIEW_SPEF=$$(call view_spef,$(1),$$(corner)) VIEW_SDC=$(call view_sdc,$(1)) \
 		RUN_SCRIPT=$(FLOW_PROJECT)/flow/common/write_views.tcl run &&) true
 	cp $(call flow_results,$(1))/6_final.gds $$(@D)/$(1).gds
 

@@ -1,17 +1,22 @@
 # VIEWS OF A ROUTED LEVEL
 # One session for each corner: with both loaded, the fast view gets the slow
-# clock-to-output. The flow's SDC is read afresh with ::writing_views set, so
-# the input driving cell is not counted into every arc, and with the tree
-# built, so the clock arrivals inside the level are in every arc. The top's
-# views read sign-off's parasitics: from the flow's own extraction they were
-# up to 17 ps off the routed top at its outputs.
+# clock-to-output. The flow's SDC (for the top, VIEW_SDC: its functional clocks
+# without the scan clock that the flow adds on both clock ports) is read afresh
+# with ::writing_views set, so the input driving cell is not counted into every
+# arc, and with the tree built, so the clock arrivals inside the level are in
+# every arc. The top's views read sign-off's parasitics: from the flow's own
+# extraction they were up to 17 ps off the routed top at its outputs.
 source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(VIEW_SOURCE).odb
 set ::writing_views 1
 set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
+if { [info exists ::env(VIEW_SDC)] && $::env(VIEW_SDC) != "" } {
+  read_sdc $::env(VIEW_SDC)
+} else {
+  read_sdc $::env(FLOW_SDC)
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
 if { [info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) != "" } {
   read_spef $::env(VIEW_SPEF)
