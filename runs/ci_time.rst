@@ -48,6 +48,10 @@ Two measurements stand, and they differ by the load beside them.
      - ``289f2bc``
      - none
      - 748 s (12 min 28 s)
+   * - fresh clone with an empty ``HOME``, by hand, B0, with the top's views from its functional clocks
+     - ``86ca3b0``
+     - the partitions' layout and sign-off of run *v1.0.1*, 4 cores each
+     - 1,009 s (16 min 49 s)
 
 The second figure is the one against the 20-minute aim, which it meets with about six minutes
 to spare. No check was dropped. The first was slowed by the sign-off run, which shared the cores
