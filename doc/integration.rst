@@ -53,47 +53,70 @@ An OPEN verdict does not stop it, but stands in the manifest.
 ``HANDOFF_CHECKOUT=DIR`` takes an existing build of the tag instead of building one. Its only changed
 tracked file may be ``runs/signoff.csv``, which ``make signoff SIGNOFF_FLAGS=--record`` rewrites, so the
 checkouts of the recorded sign-off runs serve. The top's LEF and Liberty are then written there by ``make
-abstract-adak_pme``, one session a corner, from the routed top and the flow's SDC read without the driving
-cell. The timing-model writer leaves out path exceptions given with ``-through`` or ``-to``, and so warns
+abstract-adak_pme``, one session a corner, from the routed top, sign-off's parasitics at that corner and the
+top's functional clocks without the driving cell (``constraints/adak_pme.view.sdc``); tag ``v1.0``'s were
+written from the flow's extraction and the flow's SDC (see below). The timing-model writer leaves out path exceptions given with ``-through`` or ``-to``, and so warns
 that the model may be too tight. The top's SDCs give such exceptions only between its two clocks (a maximum
 delay of one core period in place of the setup check, and no hold check).
 
-``make view-arrivals`` sets the top's Liberty against its routed layout at every output port, under the
-constraints that sign-off applied in ``func`` mode at SS and FF, with the same clocks, drivers, loads and
-derates on both sides. It was run by hand on run *v1.0*'s build, after that run, with two sets of views of
-that layout. Those of the ``v1.0`` hand-off were written from the flow's own extraction. The views that
-``make abstract-adak_pme`` now writes read sign-off's parasitics at each corner instead.
+``make view-arrivals`` sets the top's Liberty against its routed layout at every port, under the constraints
+that sign-off applied in ``func`` mode at SS and FF, with the same clocks, drivers, loads and derates on both
+sides. At each output it compares, clock by clock, the latest and earliest arrival of the paths that the
+clock launches; at each data input, the worst setup and hold slack of the paths that each clock captures.
+The port budgets are counted from the clock on both sides, because the registers that sign-off counts them
+from lie inside the block, where the view cannot name them. The report fails on an output that either side
+does not reach and on a check that the layout makes and the view does not; it was seen failing once on a
+slow view whose ``in_end`` pin had lost its timing groups. It is a report, not one of the checks of ``make
+signoff``, and was run by hand after the runs named below.
 
-.. list-table:: Top view minus routed layout, arrival at the 89 output ports (run *v1.0*'s build)
+.. list-table:: Top view minus routed layout (SS / FF), ``func`` mode, budgets counted from the clock
    :header-rows: 1
+   :widths: 22 26 26 26
 
    * - views
-     - corner
-     - latest arrival
-     - earliest arrival
-   * - ``v1.0`` hand-off, flow extraction
-     - SS
-     - -16.8 ps (``scan_out[21]``) to +10.2 ps (``in_ready``)
-     - -14.6 ps (``scan_out[21]``) to +8.4 ps (``in_ready``)
-   * - ``v1.0`` hand-off, flow extraction
-     - FF
-     - -16.0 ps (``scan_out[21]``) to +4.4 ps (``in_ready``)
-     - -13.9 ps (``scan_out[21]``) to +3.1 ps (``in_ready``)
-   * - sign-off's parasitics
-     - SS
-     - +0.3 to +0.9 ps
-     - -1.1 to 0.0 ps
-   * - sign-off's parasitics
-     - FF
-     - +0.2 to +1.0 ps
-     - -0.5 to 0.0 ps
+     - latest arrival, 89 outputs
+     - earliest arrival, 89 outputs
+     - slack at the 109 data inputs: setup, hold
+   * - ``v1.0`` hand-off (flow extraction, flow SDC), run *v1.0*'s build, outputs only
+     - -16.8 to +10.2 / -16.0 to +4.4 ps
+     - -14.6 to +8.4 / -13.9 to +3.1 ps
+     - not compared
+   * - sign-off's parasitics, flow SDC, run *pre-1.0.1*'s build (commit ``4ba33b1``)
+     - +0.3 to +0.9 / +0.1 to +0.5 ps, and ``core_clk`` arcs at the 66 ``fab_clk`` outputs that the
+       layout lacks
+     - -1.0 to 0.0 / -0.5 to 0.0 ps
+     - -4.7 to 0.0, -0.1 to +4.1 / -3.8 to 0.0, -0.2 to +3.5 ps, resets aside, and ``core_clk``
+       checks at 3 ``fab_clk`` inputs that the layout lacks
+   * - sign-off's parasitics, functional clocks alone (as now written), run *v1.0.1*'s build
+     - +0.3 to +0.9 / +0.1 to +0.5 ps
+     - -1.0 to 0.0 / -0.5 to 0.0 ps
+     - -4.7 to 0.0, -0.1 to +4.1 / -3.8 to 0.0, -0.2 to +3.5 ps, resets aside; no arc or check on one
+       side alone
 
-The ``v1.0`` hand-off's top views are therefore up to 16.8 ps optimistic for setup at the scan outputs and
-up to 3.1 ps optimistic for hold at ``in_ready``, and the chip must keep that margin at those ports when it
-times with them. The cause is the extraction alone. Views written from the flow's SDC in ``func`` mode gave
-the same differences, and views from sign-off's parasitics are within 1.1 ps, on the safe side at every
-port. The output ports carry no budget in this comparison, and the input side (setup and hold at the
-inputs) was not compared.
+Three causes lie behind the differences, and each is now dealt with or stated.
+
+* Extraction. The ``v1.0`` hand-off's top views were written from the flow's own extraction, and are up to
+  16.8 ps optimistic for setup at the scan outputs and up to 3.1 ps for hold at ``in_ready``. Views written
+  from sign-off's parasitics are within 1 ps at every output, on the safe side.
+* The scan clock. The flow's SDC adds ``scan_clk`` on both clock ports, and the timing-model writer relates
+  every path of a clock with two source pins to the first of them. A view written with it, as the ``v1.0``
+  hand-off's were, carries ``core_clk`` arcs at the ``fab_clk`` ports (``rpt_data``, ``rpt_valid``,
+  ``scan_out[22]``, ``rpt_ready``, ``scan_in[22]`` and ``fab_rst_n``) that the layout does not have. A chip
+  that times such a view reads them as crossings under the ``core_clk`` to ``fab_clk`` bound (with the
+  budgets counted from the clock, -359.7 ps at ``rpt_data[11]`` at SS) and must remove them. The top's views
+  are now written with its functional clocks alone (``constraints/adak_pme.view.sdc``), and every arc then
+  has its pair in the layout. Shift runs on the same clock pins, so the functional arcs serve shift timing
+  too.
+* The resets. The top bounds ``core_rst_n`` and ``fab_rst_n`` with ``set_max_delay -ignore_clock_latency``
+  (1,111 and 1,600 ps) to the first stages of their synchronizers. The view's checks at these pins carry the
+  block's clock insertion, which that option cannot take out, so under the same bound the view reads 459.4
+  and 459.6 ps more slack than the layout at SS, and 283.0 and 260.4 ps at FF. The layout's own slack is
+  +798.4 and +1,282.2 ps at SS. The chip should hold the resets to these figures, not time them on the
+  view.
+
+Elsewhere at the data inputs the view is at most 4.7 ps pessimistic for setup and at most 4.1 ps optimistic
+for hold (``in_bytes[2]``, SS), and the chip should keep that much hold margin at the ingress ports when it
+times with the view.
 
 The block comes in two revisions. A0 is the base. B0 adds one 12-bit bounded-repeat counter per lane inside
 the slices, with the bounds and fail states behind it and their configuration path through the hub. No pin
@@ -618,7 +641,8 @@ and no power.
   come from a typical-only model (see below). Each view is written in a session with its corner alone, and
   ``make check-views`` holds every delay arc in corner order. Run by hand on run *v1.0*'s views, after that
   run, it passed 434 arcs of the slice, 3,002 of the hub and 318 of the top, with the fast delays at a
-  median of 0.58, 0.62 and 0.55 of the slow ones.
+  median of 0.58, 0.62 and 0.55 of the slow ones; it runs inside ``make signoff`` from commit ``289f2bc``
+  on, and passed in run *pre-1.0.1* with the same figures.
 * GDS. The kit's SRAM models have no layout, and each SRAM is an empty cell in the partitions' GDS and in the
   merged top GDS. DRC and LVS of the block cover everything but the SRAMs' insides, and the chip must put
   in real SRAM layouts of the same footprint and pins.
@@ -711,7 +735,11 @@ with its setup slack at +121.6 ps on the lane loop. The top keeps +35.0 ps of se
 
 Release 1.0 is B0: tag ``v1.0`` on commit ``33552d5``. Run *v1.0*, ``make signoff SIGNOFF_FLAGS=--record``
 in a clean checkout of that commit, gave run *b0*'s verdicts and figures, with routed DEFs byte for byte
-the same (run record *Release 1.0 sign-off*). The hand-off for the chip is tag ``v1.0``'s.
+the same (run record *Release 1.0 sign-off*). Release 1.0.1, tag ``v1.0.1`` on commit ``86ca3b0``, is the
+same layout with the top's own views written from sign-off's parasitics and its functional clocks alone.
+Run *v1.0.1*, ``make signoff`` in a clean checkout of that commit, gave the same verdicts and figures (run
+record *Release 1.0.1 sign-off*). The hand-off for the chip is tag ``v1.0.1``'s; tag ``v1.0``'s differs only
+in the top's three Liberty views, whose margins are given at the start of these notes.
 
 Two of the project's checks hold B0 to A0's boundary, and each fails on any difference.
 
@@ -753,13 +781,15 @@ their die-area goals alone, and every other check of theirs passes. The hub's mu
    * - B0
      - run *b0*: every level SIGNOFF OPEN on the same items as A0, and its pins and ports equal A0's
    * - hand-off
-     - the views of tags ``a0``, ``b0`` and ``v1.0`` were built by ``make handoff`` from runs *a0*, *b0*
-       and *v1.0* (manifests ``runs/handoff_a0.txt``, ``runs/handoff_b0.txt`` and
-       ``runs/handoff_v1_0.txt``); only ``v1.0``'s holds the top's LEF and Liberty and the applied SDCs
+     - the views of tags ``a0``, ``b0``, ``v1.0`` and ``v1.0.1`` were built by ``make handoff`` from runs
+       *a0*, *b0*, *v1.0* and *v1.0.1* (manifests ``runs/handoff_a0.txt``, ``runs/handoff_b0.txt``,
+       ``runs/handoff_v1_0.txt`` and ``runs/handoff_v1_0_1.txt``); only the last two hold the top's LEF
+       and Liberty and the applied SDCs
    * - SRAM models
      - typical-only. Every figure of the previous section is an estimate
    * - views of the top
-     - collected from release 1.0 on; the hand-offs of tags ``a0`` and ``b0`` have none. At the outputs
-       the ``v1.0`` hand-off's top Liberty is up to 16.8 ps optimistic for setup and 3.1 ps for hold, from
-       the flow's extraction; views from sign-off's parasitics, as now written, are within 1.1 ps on the
-       safe side (see the hand-off at the start of these notes). The inputs were not compared
+     - collected from release 1.0 on; the hand-offs of tags ``a0`` and ``b0`` have none. Tag ``v1.0``'s are
+       up to 16.8 ps optimistic for setup and 3.1 ps for hold at the outputs and carry the scan clock's
+       ``core_clk`` arcs at the ``fab_clk`` ports. Tag ``v1.0.1``'s are within 1 ps at the outputs, at
+       most 4.1 ps optimistic for hold at the data inputs, and read the resets' bounds 459 ps optimistic
+       (see the hand-off at the start of these notes). They were compared in ``func`` mode only

@@ -803,7 +803,10 @@ SDC source. The ``func`` and ``shift`` SDCs hold ``scan_en`` and ``test_mode`` b
 leaves them free and adds ``scan_clk`` at 10 ns on the functional clock pins, physically exclusive with the
 functional clocks, and times ``scan_en``, ``test_mode`` and the scan ports against it. Repair therefore
 sees the shift paths and their hold, including hold into registers behind clock gates, and ``scan_en``,
-which is constant in functional mode, is not timed as a ``core_clk`` input.
+which is constant in functional mode, is not timed as a ``core_clk`` input. The top's own views for the
+chip are written from ``adak_pme.view.sdc``, its core constraints alone, since the timing-model writer
+gives every path of the two-pin ``scan_clk`` to ``core_clk`` and so would put ``core_clk`` arcs on the
+``fab_clk`` ports.
 
 Throughput
 ----------

@@ -358,3 +358,23 @@ row names sign-off. Area is the die. Each run has a record in this folder.
      - 0
      - 20,957, 21,666, 129,884
      - Release 1.0 sign-off
+   * - pre-1.0.1
+     - all three
+     - sign-off of ``4ba33b1``, as run *v1.0*; its top views carried the scan clock's arcs, so not tagged
+     - +121.6, +87.7, +35.0 (sign-off)
+     - 0
+     - +7.4, +4.2, +9.2
+     - none short
+     - 0
+     - 20,957, 21,666, 129,884
+     - Release 1.0.1 sign-off
+   * - v1.0.1
+     - all three
+     - sign-off of tag ``v1.0.1``, as run *v1.0*, with the top's views from its functional clocks
+     - +121.6, +87.7, +35.0 (sign-off)
+     - 0
+     - +7.4, +4.2, +9.2
+     - none short
+     - 0
+     - 20,957, 21,666, 129,884
+     - Release 1.0.1 sign-off
