@@ -52,6 +52,10 @@ Two measurements stand, and they differ by the load beside them.
      - ``86ca3b0``
      - the partitions' layout and sign-off of run *v1.0.1*, 4 cores each
      - 1,009 s (16 min 49 s)
+   * - fresh clone with an empty ``HOME``, by hand, B0, release 1.0.1 recorded
+     - ``d2154c9``
+     - none
+     - 615 s (10 min 15 s)
 
 The second figure is the one against the 20-minute aim, which it meets with about six minutes
 to spare. No check was dropped. The first was slowed by the sign-off run, which shared the cores
