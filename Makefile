@@ -228,17 +228,21 @@ check-pins:
 check-views: views abstract-adak_pme
 	python3 scripts/view_corners.py $(foreach level,$(LEVELS),$(level)=$(call flow_views,$(level)))
 
-# The top's own views against its routed layout at the output ports, at the slow and fast corners,
-# under the constraints that sign-off applied in the functional mode. A report for the chip's
-# integration notes, not among the checks.
+# Each level's views against its routed layout, clock by clock, at the slow and fast corners, under
+# the constraints that sign-off applied in the functional mode: arrivals at the outputs, setup and hold
+# slack at the data inputs. A report for the chip's integration notes, not among the checks. A
+# partition's layout reads the SRAMs' Liberty beside the cells, the top's its partitions' views.
 corner_libs = $(wildcard $(foreach vt,RVT LVT SLVT,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_$(1)_nldm_2*.lib*))
+sram_libs = $(foreach m,fakeram_256x128 fakeram_256x64 fakeram7_256x32,$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
+view_layout_libs = $(if $(filter adak_pme,$(1)),$(foreach part,$(PARTITIONS),$(call flow_views,$(part))/$(part)_$(2).lib),$(sram_libs))
 
-view-arrivals: abstract-adak_pme
-	$(foreach corner,slow fast,python3 scripts/view_arrivals.py --exe "$(CHECK_STA)" --corner $(corner) \
-		--work $(CHECKS)/view_arrivals --netlist $(call final_netlist,adak_pme) --spef $(call final_spef,adak_pme,$(corner)) \
-		--sdc $(BUILD)/signoff/adak_pme/timing/func/$(spef_corner_$(corner))/effective.sdc \
-		--view $(call flow_views,adak_pme)/adak_pme_$(corner).lib $(addprefix --lib ,$(call corner_libs,$(spef_corner_$(corner)))) \
-		$(foreach part,$(PARTITIONS),--partition-lib $(call flow_views,$(part))/$(part)_$(corner).lib) &&) true
+view-arrivals: views abstract-adak_pme
+	$(foreach level,$(LEVELS),$(foreach corner,slow fast,python3 scripts/view_arrivals.py --exe "$(CHECK_STA)" \
+		--corner $(corner) --top $(level) --work $(CHECKS)/view_arrivals/$(level) \
+		--netlist $(call final_netlist,$(level)) --spef $(call final_spef,$(level),$(corner)) \
+		--sdc $(BUILD)/signoff/$(level)/timing/func/$(spef_corner_$(corner))/effective.sdc \
+		--view $(call flow_views,$(level))/$(level)_$(corner).lib $(addprefix --lib ,$(call corner_libs,$(spef_corner_$(corner)))) \
+		$(addprefix --partition-lib ,$(call view_layout_libs,$(level),$(corner))) &&)) true
 
 a0-pins:
 	python3 scripts/pin_positions.py write $(foreach level,$(LEVELS),$(level)=$(call final_def,$(level))) > $(A0_PINS)

@@ -643,6 +643,48 @@ and no power.
   run, it passed 434 arcs of the slice, 3,002 of the hub and 318 of the top, with the fast delays at a
   median of 0.58, 0.62 and 0.55 of the slow ones; it runs inside ``make signoff`` from commit ``289f2bc``
   on, and passed in run *pre-1.0.1* with the same figures.
+* Partition Liberty against the partition's layout. The partitions' views are written from the flow's own
+  extraction, as the top's were in release 1.0, and the top's layout and sign-off read them. ``make
+  view-arrivals`` on run *v1.0.1*'s build, after that run, set them against their layouts (view minus
+  layout, ``func`` mode, budgets counted from the clock):
+
+  .. list-table::
+     :header-rows: 1
+
+     * - partition, corner
+       - latest arrival at the outputs
+       - earliest arrival at the outputs
+       - setup slack at the inputs
+       - hold slack at the inputs
+     * - ``pme_slice``, SS
+       - +7.7 to +14.0 ps
+       - +6.8 to +12.0 ps
+       - -2.8 to +7.4 ps
+       - -8.7 to +2.2 ps
+     * - ``pme_slice``, FF
+       - +3.0 to +6.8 ps
+       - +2.6 to +5.8 ps
+       - -2.6 to +4.1 ps
+       - -4.6 to +1.5 ps
+     * - ``pme_hub``, SS
+       - -4.5 to +10.0 ps
+       - -4.4 to +8.4 ps
+       - -18.8 to +0.6 ps
+       - -2.5 to +15.3 ps
+     * - ``pme_hub``, FF
+       - -6.1 to +5.0 ps
+       - -5.7 to +4.0 ps
+       - -11.5 to +5.1 ps
+       - -4.7 to +10.4 ps
+
+  A later earliest arrival at an output, or more hold slack at an input, is optimistic for hold; at FF the
+  views are so by up to 5.8 ps at the slice's outputs and 10.4 ps at the hub's input
+  ``s1_save_context[25]``. The top's sign-off, which reads these views, gives +9.2 ps of hold; the flat
+  timing check, which reads the partitions' netlists with sign-off's parasitics instead, gives +8.9 ps of
+  hold and +3.5 ps of setup, and is the figure that holds across the boundary. Fast views written by hand
+  from sign-off's parasitics of the same layouts came within 2.4 ps at the outputs and 5.6 ps at the
+  inputs. Writing them so changes the top's layout inputs, and waits for the top's next layout; a chip
+  that times the top from the partitions' views should keep the margins above.
 * GDS. The kit's SRAM models have no layout, and each SRAM is an empty cell in the partitions' GDS and in the
   merged top GDS. DRC and LVS of the block cover everything but the SRAMs' insides, and the chip must put
   in real SRAM layouts of the same footprint and pins.
@@ -793,3 +835,7 @@ their die-area goals alone, and every other check of theirs passes. The hub's mu
        ``core_clk`` arcs at the ``fab_clk`` ports. Tag ``v1.0.1``'s are within 1 ps at the outputs, at
        most 4.1 ps optimistic for hold at the data inputs, and read the resets' bounds 459 ps optimistic
        (see the hand-off at the start of these notes). They were compared in ``func`` mode only
+   * - views of the partitions
+     - written from the flow's extraction, and at FF up to 5.8 ps (slice outputs) and 10.4 ps (a hub input)
+       optimistic for hold against their layouts, which the top's sign-off reads; flat timing, which does
+       not, holds +8.9 ps (see Routing layers and views)

@@ -105,5 +105,8 @@ What was not checked
 As in run *b0*: DRC is sampled by sign-off, the SRAMs have a typical model only, and IR drop takes
 the M9 straps as ideal sources. The top's views were compared with its layout at the ports in
 ``func`` mode only, not in ``shift`` mode, and the 186 arcs were not compared one by one with the
-sign-off's own timing reports. The partitions' views are the same files as in release 1.0 and were
-not compared with their layouts in this way.
+sign-off's own timing reports. The partitions' views are the same files as in release 1.0. Set
+against their layouts by ``make view-arrivals`` after the run, they are up to 5.8 ps (slice outputs)
+and 10.4 ps (hub input ``s1_save_context[25]``) optimistic for hold at FF, from the flow's
+extraction; the integration notes give the full table. The top's sign-off reads them, and its
++9.2 ps of hold carries that error; flat timing (+8.9 ps) does not.

@@ -1,18 +1,20 @@
 #!/usr/bin/env python3
-"""Compare the top's own Liberty view with its routed layout at the ports.
+"""Compare a level's Liberty view with its routed layout at the ports.
 
-    view_arrivals.py --exe "STA COMMAND" --corner slow|fast --work DIR --netlist TOP.v --spef TOP.spef
-        --sdc APPLIED.sdc --view TOP_CORNER.lib --lib LIB [--lib LIB ...]
+    view_arrivals.py --exe "STA COMMAND" --corner slow|fast --work DIR [--top NAME] --netlist LEVEL.v
+        --spef LEVEL.spef --sdc APPLIED.sdc --view LEVEL_CORNER.lib --lib LIB [--lib LIB ...]
+        [--partition-lib LIB ...]
 
-The layout session reads the routed netlist with its partitions' views, sign-off's parasitics and
-the constraints that sign-off applied at that corner. The model session puts the top's view in a
+The layout session reads the routed netlist with the libraries of its macros (--partition-lib: the
+SRAMs' for a partition, the partitions' views for the top), sign-off's parasitics and the
+constraints that sign-off applied at that corner. The model session puts the level's view in a
 wrapper with the same ports, and the same clocks, drivers, loads, derates and case analysis, which
-are the applied constraints' lines that name no internal pin. Both sessions count the port
-budgets from the clock, without the reference registers that sign-off counts them from. Both give every output port's latest
-and earliest arrival, and the worst setup and hold slack of the paths from every data input under
-the input budgets; the differences are printed by port. An output missing on either side or
-without a path fails, and so does an input that one side times and the other does not. An input
-that neither side times (held by case analysis, or reaching no timed end) is counted and listed.
+are the applied constraints' lines that name no internal pin. Both sessions count the port budgets
+from the clock, without the reference registers that sign-off counts them from. Both give, clock
+by clock, every output's latest and earliest arrival and the worst setup and hold slack of the
+paths from every data input; the differences are printed by port. An output that either side does
+not reach fails, and so does a check that the layout makes and the view does not. An input that
+neither side times (held by case analysis, or reaching no timed end) is listed.
 """
 import argparse
 import os
