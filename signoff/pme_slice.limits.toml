@@ -26,8 +26,9 @@ modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.035]
 
-# Outline at the specification's B0 utilization of 55%: 15,800 um2 of SRAM outline plus
-# 2,300 / 0.55 um2 of free core, at a height of 175.77 um with 1.08 um core margins.
+# Outline at the specification's B0 utilization of 55%, from B0's measured cell area: 2,785 um2
+# of routed cells over 5,064 um2 of free core beside 15,804 um2 of SRAM outline, at a
+# height of 175.77 um with 1.08 um core margins.
 [[goal]]
 figure = "die_area_um2"
-max = 20600
+max = 21500
