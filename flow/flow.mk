@@ -153,3 +153,32 @@ test-check-floorplan:
 		echo "floorplan check passed a bad layout"; exit 1; fi; \
 	cat $(FLOW_BUILD)/check_floorplan_bad.txt; \
 	test $$(grep -c '^FAIL' $(FLOW_BUILD)/check_floorplan_bad.txt) -eq 7
+
+# NETS ACROSS THE HUB
+# Nets with pins both above and below a cut, by the register that drives them, at the lower edge
+# of the north banks and the upper edge of the south banks, or at HUB_CUTS (um).
+HUB_DB        ?= $(call flow_results,pme_hub)/3_place.odb
+HUB_CROSSINGS ?= $(FLOW_BUILD)/pme_hub/layout/crossings.txt
+HUB_CUTS      ?=
+hub-crossings:
+	mkdir -p $(dir $(HUB_CROSSINGS))
+	HUB_DB=$(HUB_DB) HUB_CUTS="$(HUB_CUTS)" HUB_CROSSINGS=$(HUB_CROSSINGS) \
+		$(PNR_EXE) -exit $(FLOW_PROJECT)/scripts/hub_crossings.tcl > $(HUB_CROSSINGS).log 2>&1 \
+		|| { grep '^FAIL' $(HUB_CROSSINGS).log || tail -20 $(HUB_CROSSINGS).log; exit 1; }
+	cat $(HUB_CROSSINGS)
+
+# The crossing count must fail on a hub without banks and on a cut outside the die.
+hub_crossings_test = $(FLOW_BUILD)/hub_crossings_test
+.PHONY: hub-crossings test-hub-crossings
+test-hub-crossings:
+	mkdir -p $(hub_crossings_test)
+	DAMAGE_IN=$(HUB_DB) DAMAGE_OUT=$(hub_crossings_test)/no_banks.odb \
+		$(PNR_EXE) -exit $(FLOW_PROJECT)/scripts/remove_macros.tcl > $(hub_crossings_test)/no_banks.damage.log 2>&1
+	@if $(MAKE) --no-print-directory -C $(FLOW_PROJECT) hub-crossings HUB_DB=$(hub_crossings_test)/no_banks.odb \
+		HUB_CROSSINGS=$(hub_crossings_test)/no_banks.txt > $(hub_crossings_test)/no_banks.out 2>&1; then \
+		echo "the crossing count passed a hub without banks"; exit 1; fi
+	@grep '^FAIL' $(hub_crossings_test)/no_banks.out
+	@if $(MAKE) --no-print-directory -C $(FLOW_PROJECT) hub-crossings HUB_DB=$(HUB_DB) HUB_CUTS="180 400" \
+		HUB_CROSSINGS=$(hub_crossings_test)/outside.txt > $(hub_crossings_test)/outside.out 2>&1; then \
+		echo "the crossing count passed a cut outside the die"; exit 1; fi
+	@grep '^FAIL' $(hub_crossings_test)/outside.out
