@@ -15,17 +15,18 @@ flow_views      = $(FLOW_BUILD)/$(1)/views
 # The netlist and SDC are copied in as the synthesis results; -o keeps the
 # flow from rerunning its own synthesis for them. The stages of one level run in
 # order (-j 1), because the stock flow's rules race when make runs them in parallel,
-# while the two partitions may still run side by side.
+# while the two partitions may still run side by side. A trial gives its own
+# folder as $(2).
 flow_make = $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(FLOW_PROJECT)/flow/$(1)/config.mk \
-	WORK_HOME=$(call flow_root,$(1)) \
+	WORK_HOME=$(or $(2),$(call flow_root,$(1))) \
 	FLOW_SDC=$(FLOW_SDC_$(1)) \
 	OPENROAD_EXE=$(PNR_EXE) \
 	NUM_CORES=$(FLOW_CORES) \
 	DONT_USE_CELLS="$(FLOW_DONT_USE)" \
 	PME_SLICE_VIEWS=$(call flow_views,pme_slice) \
 	PME_HUB_VIEWS=$(call flow_views,pme_hub) \
-	-o $(call flow_results,$(1))/1_1_yosys_canonicalize.rtlil
+	-o $(or $(2),$(call flow_root,$(1)))/results/asap7/$(1)/base/1_1_yosys_canonicalize.rtlil
 
 report_stage_place = 3_place
 report_stage_cts   = 4_cts
@@ -154,6 +155,54 @@ test-check-floorplan:
 	cat $(FLOW_BUILD)/check_floorplan_bad.txt; \
 	test $$(grep -c '^FAIL' $(FLOW_BUILD)/check_floorplan_bad.txt) -eq 7
 
+# HUB OUTLINE TRIAL
+# The hub in another die width, judged at placement and global route with the flow's settings
+# otherwise unchanged, in build/hub_trial/WIDTH. HUB_TRIAL_NETLIST takes another synthesis of the
+# hub. Global routing that stops on congestion leaves 5_1_grt-failed.odb, and the report still
+# follows from the logs.
+HUB_TRIAL_WIDTH   ?= 52.272
+HUB_TRIAL_NETLIST ?= $(FLOW_NETLIST_pme_hub)
+HUB_HEIGHT        := 363.42
+hub_trial_root     = $(FLOW_BUILD)/hub_trial/$(HUB_TRIAL_WIDTH)
+hub_trial_results  = $(hub_trial_root)/results/asap7/pme_hub/base
+hub_trial_make     = $(call flow_make,pme_hub,$(hub_trial_root)) \
+	SDC_FILE=$(hub_trial_results)/1_2_yosys.sdc \
+	DIE_AREA="0 0 $(HUB_TRIAL_WIDTH) $(HUB_HEIGHT)" \
+	CORE_AREA="1.08 1.08 $(shell python3 -c 'print(round($(HUB_TRIAL_WIDTH) - 1.08, 3), round($(HUB_HEIGHT) - 1.08, 3))')"
+
+.PHONY: hub-trial hub-trial-route hub-trial-report hub-crossings
+hub-trial: hub-trial-route
+	$(MAKE) --no-print-directory -C $(FLOW_PROJECT) hub-trial-report HUB_TRIAL_WIDTH=$(HUB_TRIAL_WIDTH)
+
+hub-trial-route:
+	@python3 -c 'import sys; sys.exit(not 40 <= float(sys.argv[1]) <= 80)' '$(HUB_TRIAL_WIDTH)' \
+		|| { echo "FAIL hub-trial: HUB_TRIAL_WIDTH '$(HUB_TRIAL_WIDTH)' is not a width in um"; exit 1; }
+	rm -rf $(hub_trial_root) && mkdir -p $(hub_trial_results)
+	cp $(HUB_TRIAL_NETLIST) $(hub_trial_results)/1_2_yosys.v
+	echo 'source $(FLOW_SDC_pme_hub)' > $(hub_trial_results)/1_2_yosys.sdc
+	echo '$(HUB_TRIAL_NETLIST) $(shell sha256sum $(HUB_TRIAL_NETLIST) | cut -c1-16) $(shell git -C $(FLOW_PROJECT) rev-parse --short HEAD)' \
+		> $(hub_trial_root)/netlist.txt
+	$(hub_trial_make) grt || echo "global route stopped" > $(hub_trial_root)/grt_stopped
+
+hub-trial-report:
+	$(hub_trial_make) REPORT_STAGE=3_place RUN_LOG_NAME_STEM=3_place_timing \
+		RUN_SCRIPT=$(FLOW_PROJECT)/flow/common/report_timing.tcl run
+	$(MAKE) --no-print-directory -C $(FLOW_PROJECT) hub-crossings \
+		HUB_DB=$(hub_trial_results)/3_place.odb HUB_CROSSINGS=$(hub_trial_root)/crossings.txt
+	LAYOUT_DB=$(hub_trial_results)/3_place.odb LAYOUT_DEF=$(hub_trial_root)/placed.def \
+		LAYOUT_NETLIST=$(hub_trial_root)/placed.v $(PNR_EXE) -exit $(FLOW_PROJECT)/tools/export_layout.tcl \
+		> $(hub_trial_root)/export.log 2>&1
+	python3 $(FLOW_PROJECT)/scripts/floorplan_picture.py --level pme_hub --def $(hub_trial_root)/placed.def \
+		--lef $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
+		asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef) \
+		--placed --png $(hub_trial_root)/floorplan.png --note "Hub trial at $(HUB_TRIAL_WIDTH) um, placed"
+	database=$(hub_trial_results)/5_1_grt.odb; test -f $$database || database=$(hub_trial_results)/5_1_grt-failed.odb; \
+	python3 $(FLOW_PROJECT)/scripts/congestion_picture.py --exe $(PNR_EXE) --db $$database \
+		--congestion $(hub_trial_root)/reports/asap7/pme_hub/base/congestion.rpt --png $(hub_trial_root)/congestion.png
+	python3 $(FLOW_PROJECT)/scripts/hub_trial_report.py $(hub_trial_root) --width $(HUB_TRIAL_WIDTH) \
+		--height $(HUB_HEIGHT) > $(hub_trial_root)/trial.txt || { cat $(hub_trial_root)/trial.txt; exit 1; }
+	cat $(hub_trial_root)/trial.txt
+
 # NETS ACROSS THE HUB
 # Nets with pins both above and below a cut, by the register that drives them, at the lower edge
 # of the north banks and the upper edge of the south banks, or at HUB_CUTS (um).
@@ -169,7 +218,7 @@ hub-crossings:
 
 # The crossing count must fail on a hub without banks and on a cut outside the die.
 hub_crossings_test = $(FLOW_BUILD)/hub_crossings_test
-.PHONY: hub-crossings test-hub-crossings
+.PHONY: test-hub-crossings
 test-hub-crossings:
 	mkdir -p $(hub_crossings_test)
 	DAMAGE_IN=$(HUB_DB) DAMAGE_OUT=$(hub_crossings_test)/no_banks.odb \

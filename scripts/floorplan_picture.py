@@ -280,6 +280,7 @@ def main():
     parser.add_argument("--png", required=True)
     parser.add_argument("--size", type=int, default=1200)
     parser.add_argument("--note", default="")
+    parser.add_argument("--placed", action="store_true", help="a placed layout, drawn without a clock tree")
     args = parser.parse_args()
 
     sizes, outputs, classes = read_lefs(args.lef)
@@ -288,7 +289,7 @@ def main():
     missing = sorted({master for master, *_ in design["components"].values() if master not in sizes})
     if missing:
         sys.exit(f"floorplan_picture: no LEF gives the size of {', '.join(missing)}")
-    if not design["clock_wires"]:
+    if not design["clock_wires"] and not args.placed:
         sys.exit("floorplan_picture: the DEF has no routed clock net")
     units, clock_cells, blocks, named = assign_units(design, args.level, outputs, classes)
 
