@@ -4,9 +4,6 @@ import os
 import re
 import sys
 
-sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from congestion_map import read_report  # noqa: E402
-
 # Pass line of the hub floorplan run
 PERIOD_PS = 1111.0
 WNS_LIMIT_PS = -0.05 * PERIOD_PS
@@ -82,9 +79,8 @@ def main():
             if not short:
                 fail(f"GRT-9012 line not understood: {line[:100]}")
             short_most = max(short_most, int(short.group(1)))
-    ends = EXCEED.findall(log)
+    ends = [match.groups() for match in map(EXCEED.search, log.splitlines()) if match]
     cuts = CUT.findall(log)
-    congestion = read_report(os.path.join(reports, "congestion.rpt"))
 
     # PASS LINE
     if stopped:
@@ -111,8 +107,7 @@ def main():
     print(f"placed WNS at SS, ideal clocks     {wns:.1f} ps (limit {WNS_LIMIT_PS:.2f} ps)")
     print(f"placed worst slack at SS           {float(setup[0].group(3)):.1f} ps")
     print(f"utilization                        {utilization.group(1)}%")
-    print(f"first route overflow               {int(first.group(1)):,} tracks, "
-          f"{len(congestion):,} edges in the congestion report")
+    print(f"first route overflow               {int(first.group(1)):,} tracks")
     print(f"die above 100%, peak               {tightest.group(2)}%, {tightest.group(1)}%")
     print(f"edges short of free tracks         {short_most} (most in any pass)")
     print(f"end of stage                       {end}")
