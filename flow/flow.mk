@@ -158,12 +158,13 @@ test-check-floorplan:
 # HUB OUTLINE TRIAL
 # The hub in another die width, judged at placement and global route with the flow's settings
 # otherwise unchanged, in build/hub_trial/WIDTH. HUB_TRIAL_NETLIST takes another synthesis of the
-# hub. Global routing that stops on congestion leaves 5_1_grt-failed.odb, and the report still
+# hub, and HUB_TRIAL_TAG keeps its trial apart (build/hub_trial/WIDTH_TAG). Global routing that stops on congestion leaves 5_1_grt-failed.odb, and the report still
 # follows from the logs.
 HUB_TRIAL_WIDTH   ?= 52.272
 HUB_TRIAL_NETLIST ?= $(FLOW_NETLIST_pme_hub)
 HUB_HEIGHT        := 363.42
-hub_trial_root     = $(FLOW_BUILD)/hub_trial/$(HUB_TRIAL_WIDTH)
+HUB_TRIAL_TAG     ?=
+hub_trial_root     = $(FLOW_BUILD)/hub_trial/$(HUB_TRIAL_WIDTH)$(if $(HUB_TRIAL_TAG),_$(HUB_TRIAL_TAG))
 hub_trial_results  = $(hub_trial_root)/results/asap7/pme_hub/base
 hub_trial_make     = $(call flow_make,pme_hub,$(hub_trial_root)) \
 	SDC_FILE=$(hub_trial_results)/1_2_yosys.sdc \
@@ -172,7 +173,8 @@ hub_trial_make     = $(call flow_make,pme_hub,$(hub_trial_root)) \
 
 .PHONY: hub-trial hub-trial-route hub-trial-report hub-crossings
 hub-trial: hub-trial-route
-	$(MAKE) --no-print-directory -C $(FLOW_PROJECT) hub-trial-report HUB_TRIAL_WIDTH=$(HUB_TRIAL_WIDTH)
+	$(MAKE) --no-print-directory -C $(FLOW_PROJECT) hub-trial-report HUB_TRIAL_WIDTH=$(HUB_TRIAL_WIDTH) \
+		HUB_TRIAL_TAG=$(HUB_TRIAL_TAG)
 
 hub-trial-route:
 	@python3 -c 'import sys; sys.exit(not 40 <= float(sys.argv[1]) <= 80)' '$(HUB_TRIAL_WIDTH)' \
