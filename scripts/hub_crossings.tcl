@@ -1,7 +1,3 @@
-# NETS ACROSS A HORIZONTAL CUT OF THE HUB
-# A net crosses a cut if it has pins (cell, macro or block pins) both above and below it. Each
-# crossing net is put down to the registers, macros or ports nearest to its driver through the
-# combinational logic, and so to a cause by the rules below.
 proc fail { message } {
   puts "FAIL hub crossings: $message"
   exit 1

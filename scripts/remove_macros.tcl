@@ -1,4 +1,3 @@
-# A copy of a database without its block macros, as a bad input for the checks
 read_db $::env(DAMAGE_IN)
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
