@@ -166,7 +166,7 @@ HUB_HEIGHT        := 363.42
 HUB_TRIAL_TAG     ?=
 hub_trial_root     = $(FLOW_BUILD)/hub_trial/$(HUB_TRIAL_WIDTH)$(if $(HUB_TRIAL_TAG),_$(HUB_TRIAL_TAG))
 hub_trial_results  = $(hub_trial_root)/results/asap7/pme_hub/base
-hub_trial_make     = $(call flow_make,pme_hub,$(hub_trial_root)) \
+hub_trial_make     = $(call flow_make,pme_hub,$(hub_trial_root)) NUM_CORES=4 \
 	SDC_FILE=$(hub_trial_results)/1_2_yosys.sdc \
 	DIE_AREA="0 0 $(HUB_TRIAL_WIDTH) $(HUB_HEIGHT)" \
 	CORE_AREA="1.08 1.08 $(shell python3 -c 'print(round($(HUB_TRIAL_WIDTH) - 1.08, 3), round($(HUB_HEIGHT) - 1.08, 3))')"
