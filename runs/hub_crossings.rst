@@ -198,29 +198,184 @@ These are the floorplan record's figures for the goal outline, to the track, and
 the trial at commit d76e5d5 gave the same report and counts. The congestion picture
 shows the overflow in the bank rows on either side of the middle gap, as before.
 
-Measuring the new RTL
----------------------
+After: each slice served by its own half
+----------------------------------------
 
-The restructured hub is synthesized in its own checkout, and its netlist is then given to the trial
-and to the count here:
+The change tried keeps the job traffic inside the floorplan half that uses it (the RTL, the protocol
+model and the interface text are kept as ``runs/patches/hub_halves_rtl.patch``, written by
+``git diff`` from the trial's checkout):
+
+* A slice's job data chooses among the four entries of its own half only (entries 0, 1, 4 and 5 south,
+  2, 3, 6 and 7 north), in place of a choice of all eight for each slice.
+* A linked job whose predecessor is in the other half takes the saved context through the context
+  store's write register, which is loaded without a store write. The predecessor is freed in that cycle,
+  and the linked entry holds the context a cycle later and issues like a restored job, two cycles after
+  the save is held. The hand-off goes ahead of a save write waiting for the register.
+* The write choice gathers each half's entries on kept wires of its own, as the read word already was.
+
+No port changed. The hub's bench passed all ten runs and the top's bench all twelve B0 runs
+(``bytes_per_cycle`` 3.992 as before, ``burst_bytes_per_cycle`` 2.739 against 2.697), with 25 to
+158 far hand-offs in each B0 run that links jobs. The pipeline model passed its three designs and the
+six old broken variants, and a new variant, in which a save write may load the register over a
+hand-off, fails as intended. A0's cases, coverage, the mutant draws and gate simulation were not run on
+this RTL, since it was not adopted.
+
+The new netlist (``4219601711decdf5``, 16,929 cells, 4,306 registers) was given to the outline trial
+at 52.272 um with the flow at 803af56:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cause
+     - before, north banks' edge
+     - after, north banks' edge
+     - before, south banks' edge
+     - after, south banks' edge
+   * - entry contexts
+     - 245
+     - 251
+     - 234
+     - 259
+   * - link selects
+     - 109
+     - 96
+     - 102
+     - 82
+   * - saves
+     - 270
+     - 255
+     - 269
+     - 234
+   * - bank write data
+     - 129
+     - 139
+     - 128
+     - 147
+   * - read word
+     - 129
+     - 138
+     - 129
+     - 146
+   * - configuration forward
+     - 87
+     - 63
+     - 137
+     - 107
+   * - segment writes
+     - 89
+     - 89
+     - 87
+     - 66
+   * - job fence
+     - 64
+     - 64
+     - 64
+     - 66
+   * - report counts
+     - 74
+     - 68
+     - 65
+     - 68
+   * - report data
+     - 72
+     - 64
+     - 68
+     - 79
+   * - scan/test
+     - 32
+     - 39
+     - 39
+     - 50
+   * - clock
+     - 1
+     - 1
+     - 1
+     - 1
+   * - other
+     - 151
+     - 171
+     - 129
+     - 128
+   * - total
+     - 1,452
+     - 1,438
+     - 1,452
+     - 1,433
 
 .. code-block:: text
 
-   make hub-trial HUB_TRIAL_WIDTH=52.272 HUB_TRIAL_TAG=new HUB_TRIAL_NETLIST=/path/to/pme_hub.v
-   make hub-trial HUB_TRIAL_WIDTH=59.616 HUB_TRIAL_TAG=new HUB_TRIAL_NETLIST=/path/to/pme_hub.v
-   make hub-crossings HUB_DB=build/hub_trial/59.616_new/results/asap7/pme_hub/base/4_cts.odb \
-     HUB_CROSSINGS=build/hub_trial/59.616_new/crossings_cts.txt
+   placed WNS at SS, ideal clocks     -7.8 ps (limit -55.55 ps)
+   utilization                        47.4%
+   first route overflow               22,101 tracks
+   die above 100%, peak               57.9%, 160%
+   edges short of free tracks         17 (most in any pass)
+   end of stage                       stopped on congestion
+   router's cut                       1397 nets across the edge of (0.0, 0.0) to (52.3, 193.8) um, 1230 tracks
+   pass line                          not met: global routing stopped, 17 edges short of free tracks in a pass
 
-The trials land in ``build/hub_trial/52.272_new`` and ``build/hub_trial/59.616_new`` beside the
-figures above. Each trial counts its own placed database, so the third line is needed only for
-another database, here the one the router reads. The SDC is the present ``pme_hub.flow.sdc``, and ``FLOW_SDC_pme_hub`` takes another.
+The worst placed path is the one every outline shares, the last segment-write register of the scan chain
+into ``scan_out[3]`` through three slew buffers (416.8 ps against 409.0 ps of output budget, -7.8 ps).
+
+.. image:: images/hub_halves_floorplan.png
+
+.. image:: images/hub_halves_congestion.png
+
+The choice of entries fell as intended (link selects 109 to 96), but nothing else moved. The floorplan
+picture shows why: the logic fills the 16.7 um column evenly from end to end (47.4% of the free core), so the
+registers of each half cannot gather beside their slices' pins. The north slices' save ports still land on
+registers below the cut (151 port nets), and the entries sit along the whole column. What must cross in any
+case is close to what crosses now. A save or a restore between halves moves a whole 128-bit word each way,
+which is 512 nets for the store's write and read paths, and the intake, configuration, fence and report
+feedthroughs that enter at the middle add about 350 more.
+
+Holding each half's cells in a placement region
+-----------------------------------------------
+
+To test whether locality alone would do, the same netlist was run with each half's slice registers and
+entry contexts, and every cell whose loads all lie in one half, placed in a region of that half
+(``runs/patches/hub_halves_regions.patch``). The placer closes a region to every other cell, so a band of
+110 um across the middle was left for the intake, the configuration unit, the store controls and the
+shared choices. The band then carried all the traffic between the regions, and global routing reported
+8,216 nets across the band's edges against 2,461 tracks (1,018,532 tracks of first-route overflow). With
+the regions over the whole column instead, global placement stopped, since the tree's and the ports'
+buffers had no rows left (GPL-0303).
+
+The layers, for comparison
+--------------------------
+
+The present netlist with the hub's signal routing allowed up to M7, which is vertical in ASAP7, gave at
+52.272 um (trial ``52.272_m7``):
+
+.. code-block:: text
+
+   placed WNS at SS, ideal clocks     -5.8 ps (limit -55.55 ps)
+   utilization                        48.4%
+   first route overflow               14 tracks
+   die above 100%, peak               22.3%, 115%
+   edges short of free tracks         0 (most in any pass)
+   end of stage                       25 tracks on 25 edges
+   pass line                          not met: end-of-stage overflow on 25 edges, more than 9
+
+.. image:: images/hub_m7_congestion.png
+
+The same 1,423 nets cross the north banks' edge there, and M7 over the banks takes them. The cut is
+therefore set by the layers that the hub may use over its banks, not by its logic. M7 over the partitions
+is the top's only routing layer there and carries its M7 power straps, so taking it for the hub needs the
+hub to bring its own M7 supply to the top and the top's routing and grid to change. Even then 19,000 um2
+places at 48.4%, below the 54% utilization goal. Neither was adopted for this release.
+
+Result
+------
+
+The attempt does not meet the pass line at the goal outline, so the hub keeps its 24 um column
+(59.616 x 363.42 um, 21,666 um2) and its released RTL, and its die-area and utilization rows stay
+open. The next step that the counts point to is a store path that crosses the middle on half a word in
+two cycles each way (about 256 nets fewer), or M7 for the hub by agreement with the top.
 
 What was not checked
 --------------------
 
-* The new RTL. No netlist of it was measured here.
-* The rules against renamed registers. A register that the new RTL renames falls into other, where
-  the report names it, and the rules must then be extended. The rules also take the majority cause of
-  the nearest start points, so a net whose logic mixes two causes at the same depth is counted once,
-  under one of them.
-* Detailed routing, the clock tree's figures and sign-off of either trial.
+* The trial netlist's A0 bench, coverage, mutants and gate simulation, since it was not adopted.
+* Detailed routing, the clock tree's figures and sign-off of any trial.
+* The count's rules take the majority cause of the nearest start points, so a net whose logic mixes two
+  causes at the same depth is counted once, under one of them.

@@ -378,3 +378,23 @@ row names sign-off. Area is the die. Each run has a record in this folder.
      - 0
      - 20,957, 21,666, 129,884
      - Release 1.0.1 sign-off
+   * - hub-halves
+     - ``pme_hub``
+     - global route at 52.272 um (19,000 um2), each slice served by its own half; stopped on congestion
+     - -7.8 (placed, ideal clocks)
+     - n/a
+     - n/a
+     - 22,101 tracks first route, 17 edges short
+     - n/a
+     - 18,997
+     - Nets across the hub's middle
+   * - hub-m7
+     - ``pme_hub``
+     - global route at 52.272 um with M7 for the hub's signals (comparison, not adopted)
+     - -5.8 (placed, ideal clocks)
+     - n/a
+     - n/a
+     - 25 edges at the end of the stage, none short
+     - n/a
+     - 18,997
+     - Nets across the hub's middle
