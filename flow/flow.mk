@@ -35,11 +35,16 @@ report_stage_final = 6_final
 # Paths in a stamp count from the project, so that a stamp holds in any checkout.
 flow_relative = $(patsubst $(FLOW_PROJECT)/%,%,$(abspath $(1)))
 
-# The top's own views, written after its sign-off, read sign-off's parasitics at each corner.
+# Every level's views read sign-off's parasitics at each corner. The top's are written
+# after its own sign-off. A partition's come from a sign-off run of the extraction alone,
+# so that the top's layout need not wait for the partition's whole sign-off.
 view_spef_code_slow    = SS
 view_spef_code_fast    = FF
 view_spef_code_typical = TT
-view_spef  = $(if $(filter adak_pme,$(1)),$(FLOW_BUILD)/signoff/$(1)/parasitics/$(view_spef_code_$(2)).spef)
+view_parasitics_adak_pme ?= $(FLOW_BUILD)/signoff/adak_pme/parasitics
+view_parasitics_pme_slice = $(FLOW_BUILD)/pme_slice/extraction/parasitics
+view_parasitics_pme_hub   = $(FLOW_BUILD)/pme_hub/extraction/parasitics
+view_spef  = $(view_parasitics_$(1))/$(view_spef_code_$(2)).spef
 view_spefs = $(foreach corner,slow fast typical,$(call view_spef,$(1),$(corner)))
 # and its own SDC, the functional clocks without the flow's scan clock (see that file).
 view_sdc   = $(if $(filter adak_pme,$(1)),$(FLOW_PROJECT)/constraints/$(1).view.sdc)
@@ -143,6 +148,16 @@ $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))
 
 # The top places the partitions by their placed views.
 floorplan-adak_pme: abstract-pme_slice abstract-pme_hub
+
+# A partition's parasitics, from the exported layout that its sign-off reads. The run also
+# times every mode and corner to see each net annotated, and takes about 3 minutes a partition.
+# The layout export is stamped by content, so the extraction is redone only for a new layout.
+define view_extraction
+$(call view_spefs,$(1)) &: $(call flow_relative,$(FLOW_BUILD)/$(1)/layout/final.def)
+	$$(SIGNOFF) run signoff/$(1).toml --only parasitics -j $$(SIGNOFF_CORES) --out $(FLOW_BUILD)/$(1)/extraction
+endef
+
+$(foreach part,pme_slice pme_hub,$(eval $(call view_extraction,$(part))))
 
 # The floorplan check must fail on a layout that breaks every rule.
 .PHONY: test-check-floorplan
