@@ -636,55 +636,97 @@ and no power.
   the whole outline on M1 to M6 and the threshold-voltage layers. It gives no antenna data, which ASAP7 does
   not need, and no internal routing, so nothing can be routed through a partition below M7.
 * Liberty. The slow, fast and typical views hold the port timing and the clock tree path, written from the
-  routed partition without the driving cell that the partition SDC sets. They hold no power. The top's
-  power and IR analysis take each partition's power from its own sign-off run (see Power). Their SRAM arcs
-  come from a typical-only model (see below). Each view is written in a session with its corner alone, and
-  ``make check-views`` holds every delay arc in corner order. Run by hand on run *v1.0*'s views, after that
-  run, it passed 434 arcs of the slice, 3,002 of the hub and 318 of the top, with the fast delays at a
-  median of 0.58, 0.62 and 0.55 of the slow ones; it runs inside ``make signoff`` from commit ``289f2bc``
-  on, and passed in run *pre-1.0.1* with the same figures.
-* Partition Liberty against the partition's layout. The partitions' views are written from the flow's own
-  extraction, as the top's were in release 1.0, and the top's layout and sign-off read them. ``make
-  view-arrivals`` on run *v1.0.1*'s build, after that run, set them against their layouts (view minus
-  layout, ``func`` mode, budgets counted from the clock):
+  routed partition and sign-off's parasitics, without the driving cell that the partition SDC sets. They
+  hold no power. The top's power and IR analysis take each partition's power from its own sign-off run (see
+  Power). Their SRAM arcs come from a typical-only model (see below). Each view is written in a session with
+  its corner alone, and ``make check-views`` holds every delay arc in corner order. Run by hand on run
+  *v1.0*'s views, after that run, it passed 434 arcs of the slice, 3,002 of the hub and 318 of the top, with
+  the fast delays at a median of 0.58, 0.62 and 0.55 of the slow ones; it runs inside ``make signoff`` from
+  commit ``289f2bc`` on, and passed in run *pre-1.0.1* with the same figures. On the partitions' views of
+  commit ``2d3c97a`` it passed the same arcs, at medians of 0.58 and 0.63.
+* Partition Liberty against the partition's layout. The partitions' views are written from sign-off's
+  parasitics at each corner, as the top's are, and the top's layout and sign-off read them. The parasitics
+  come from a sign-off run of the partition's extraction alone (``signoff run signoff/NAME.toml --only
+  parasitics``, into ``build/NAME/extraction``), so that the top's layout can start before the partition's
+  whole sign-off. Its SPEF files equal the whole run's but for their date line. The run also times every
+  mode and corner to see that each net is annotated, and took 173 s for the slice and 243 s for the hub at
+  4 cores, against about 10 s for writing the three views. It is redone only when the partition's exported
+  layout changes, and the top's layout only when a view's content changes.
+
+  ``make view-arrivals`` set the views against their layouts (view minus layout, ``func`` mode, budgets
+  counted from the clock). The first rows of each partition are run *v1.0.1*'s views, from the flow's own
+  extraction, and the second are views written by commit ``2d3c97a`` from the same layouts, on run
+  *v1.0.1*'s build.
 
   .. list-table::
      :header-rows: 1
 
-     * - partition, corner
+     * - partition, corner, views
        - latest arrival at the outputs
        - earliest arrival at the outputs
        - setup slack at the inputs
        - hold slack at the inputs
-     * - ``pme_slice``, SS
+     * - ``pme_slice``, SS, flow extraction
        - +7.7 to +14.0 ps
        - +6.8 to +12.0 ps
        - -2.8 to +7.4 ps
        - -8.7 to +2.2 ps
-     * - ``pme_slice``, FF
+     * - ``pme_slice``, SS, sign-off's parasitics
+       - +1.5 to +2.1 ps
+       - +1.1 to +1.5 ps
+       - -8.1 to +1.4 ps
+       - -1.6 to +6.7 ps
+     * - ``pme_slice``, FF, flow extraction
        - +3.0 to +6.8 ps
        - +2.6 to +5.8 ps
        - -2.6 to +4.1 ps
        - -4.6 to +1.5 ps
-     * - ``pme_hub``, SS
+     * - ``pme_slice``, FF, sign-off's parasitics
+       - +1.3 to +1.7 ps
+       - +0.9 to +1.2 ps
+       - -5.1 to +1.2 ps
+       - -1.4 to +4.3 ps
+     * - ``pme_hub``, SS, flow extraction
        - -4.5 to +10.0 ps
        - -4.4 to +8.4 ps
        - -18.8 to +0.6 ps
        - -2.5 to +15.3 ps
-     * - ``pme_hub``, FF
+     * - ``pme_hub``, SS, sign-off's parasitics
+       - +0.9 to +2.3 ps
+       - +0.3 to +1.3 ps
+       - -11.8 to +1.3 ps
+       - -1.8 to +9.9 ps
+     * - ``pme_hub``, FF, flow extraction
        - -6.1 to +5.0 ps
        - -5.7 to +4.0 ps
        - -11.5 to +5.1 ps
        - -4.7 to +10.4 ps
+     * - ``pme_hub``, FF, sign-off's parasitics
+       - +1.8 to +2.4 ps
+       - +1.2 to +1.6 ps
+       - -6.7 to +1.6 ps
+       - -1.9 to +5.6 ps
 
-  A later earliest arrival at an output, or more hold slack at an input, is optimistic for hold; at FF the
-  views are so by up to 5.8 ps at the slice's outputs and 10.4 ps at the hub's input
-  ``s1_save_context[25]``. The top's sign-off, which reads these views, gives +9.2 ps of hold; the flat
-  timing check, which reads the partitions' netlists with sign-off's parasitics instead, gives +8.9 ps of
-  hold and +3.5 ps of setup, and is the figure that holds across the boundary. Fast views written by hand
-  from sign-off's parasitics of the same layouts came within 2.4 ps at the outputs and 5.6 ps at the
-  inputs. Writing them so changes the top's layout inputs, and waits for the top's next layout; a chip
-  that times the top from the partitions' views should keep the margins above.
+  A later earliest arrival at an output, or more hold slack at an input, is optimistic for hold. At FF the
+  views were so by up to 5.8 ps at the slice's outputs and 10.4 ps at the hub's input
+  ``s1_save_context[25]``, and are now so by up to 1.6 ps at the outputs and 5.6 ps at that input. The
+  layout side of every comparison is unchanged. What is left lies at the inputs, and is not extraction.
+  At FF, 2 of the slice's 378 input and clock pairs are over +2 ps (``scan_in[3]`` +4.3 ps and
+  ``scan_in[2]`` +2.3 ps, where the old views gave -3.0 and +1.5 ps), and 116 of the hub's 1,014 (+2.0 to
+  +5.6 ps), nearly all on the four slices' ``save_context`` buses and on ``seg_data``. No input is more
+  than 2 ps pessimistic for hold. A chip that times the top from the partitions' views should keep
+  these margins, and the flat timing check, which reads the partitions' netlists with sign-off's
+  parasitics, is the figure that holds across the boundary.
+
+  The top, laid out again on these views from run *v1.0.1*'s build (the partitions unchanged), was timed
+  by a sign-off run of the timing checks alone, at 4 cores in 347 s. It passed every timing check with
+  +9.2 ps of setup (``func``, SS, at ``scan_in[16]`` into ``u_slice3``) and +2.0 ps of hold (``shift``,
+  FF, ``core_rst_n`` into the reset synchronizer), against run *v1.0.1*'s +35.0 and +9.2 ps. The
+  ``func`` hold at FF is +9.1 ps. The slice's new view takes 6 ps off the setup path, which the old view
+  read optimistic at ``scan_in[0]``; the rest, and the reset's hold, are inside the top and come from the
+  new layout, not from the views. The top's own views, written from that run's parasitics, are within
+  1 ps of the new top at every output and within 2.4 ps at the data inputs, resets aside. The top's
+  whole sign-off, the flat timing check and the partitions' whole sign-off on this commit were not run.
 * GDS. The kit's SRAM models have no layout, and each SRAM is an empty cell in the partitions' GDS and in the
   merged top GDS. DRC and LVS of the block cover everything but the SRAMs' insides, and the chip must put
   in real SRAM layouts of the same footprint and pins.
@@ -836,6 +878,7 @@ their die-area goals alone, and every other check of theirs passes. The hub's mu
        most 4.1 ps optimistic for hold at the data inputs, and read the resets' bounds 459 ps optimistic
        (see the hand-off at the start of these notes). They were compared in ``func`` mode only
    * - views of the partitions
-     - written from the flow's extraction, and at FF up to 5.8 ps (slice outputs) and 10.4 ps (a hub input)
-       optimistic for hold against their layouts, which the top's sign-off reads; flat timing, which does
-       not, holds +8.9 ps (see Routing layers and views)
+     - from commit ``2d3c97a`` on, written from sign-off's parasitics, and at FF up to 1.6 ps (outputs) and
+       5.6 ps (a hub input) optimistic for hold against their layouts, where release 1.0.1's, from the flow's
+       extraction, were up to 5.8 and 10.4 ps. The top's sign-off reads them, and flat timing, which does
+       not, held +8.9 ps in run *v1.0.1* (see Routing layers and views)
