@@ -725,8 +725,14 @@ and no power.
   ``func`` hold at FF is +9.1 ps. The slice's new view takes 6 ps off the setup path, which the old view
   read optimistic at ``scan_in[0]``; the rest, and the reset's hold, are inside the top and come from the
   new layout, not from the views. The top's own views, written from that run's parasitics, are within
-  1 ps of the new top at every output and within 2.4 ps at the data inputs, resets aside. The top's
-  whole sign-off, the flat timing check and the partitions' whole sign-off on this commit were not run.
+  1 ps of the new top at every output and within 2.4 ps at the data inputs, resets aside.
+
+  The flat timing check's own script, run by hand on the new top with that run's parasitics and the
+  partitions' whole runs of release 1.0.1, passed with +1.3 ps of setup and +8.9 ps of hold, against
+  +3.5 and +8.9 ps in run *v1.0.1*. Its worst setup path is the same, from the hub's
+  ``u_intake.wr_data[119]`` to the top's ``scan_out[3]``, and the slices' paths to ``scan_out`` fell
+  from +26.5 to +3.0 ps, so the new top's layout leaves little setup margin at its scan outputs. The top's
+  whole sign-off and ``make signoff`` from a clean checkout were not run on this commit.
 * GDS. The kit's SRAM models have no layout, and each SRAM is an empty cell in the partitions' GDS and in the
   merged top GDS. DRC and LVS of the block cover everything but the SRAMs' insides, and the chip must put
   in real SRAM layouts of the same footprint and pins.
