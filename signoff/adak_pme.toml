@@ -1,10 +1,20 @@
-include = "signoff/adak_pme.limits.toml"
-design = "designs/adak_pme.json"
+include = ["signoff/adak_pme.limits.toml", "signoff/$revision/adak_pme.power.toml"]
+name = "adak_pme$variant"
+design = "$designs/adak_pme.json"
+
+# REVISION
+# B0 by default. make REV=a0 gives A0's design, slice, power and build folder, and the name that keeps
+# its records apart. The hub is the same in both revisions and is built once, in build/.
+[vars]
+revision = "b0"
+variant = ""
+designs = "designs"
+build = "build"
 
 [files]
-synth = "build/adak_pme/synth/adak_pme.v"
-def = "build/adak_pme/layout/final.def"
-gds = "build/adak_pme/flow/results/asap7/adak_pme/base/6_final.gds"
+synth = "$build/adak_pme/synth/adak_pme.v"
+def = "$build/adak_pme/layout/final.def"
+gds = "$build/adak_pme/flow/results/asap7/adak_pme/base/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -16,9 +26,9 @@ sdc = ["constraints/adak_pme.shift.sdc"]
 
 [[macro]]
 name = "pme_slice"
-lef = "build/pme_slice/views/pme_slice.lef"
-gds = "build/pme_slice/flow/results/asap7/pme_slice/base/6_final.gds"
-lib = { slow = "build/pme_slice/views/pme_slice_slow.lib", fast = "build/pme_slice/views/pme_slice_fast.lib", typical = "build/pme_slice/views/pme_slice_typical.lib" }
+lef = "$build/pme_slice/views/pme_slice.lef"
+gds = "$build/pme_slice/flow/results/asap7/pme_slice/base/6_final.gds"
+lib = { slow = "$build/pme_slice/views/pme_slice_slow.lib", fast = "$build/pme_slice/views/pme_slice_fast.lib", typical = "$build/pme_slice/views/pme_slice_typical.lib" }
 
 [[macro]]
 name = "pme_hub"
@@ -34,14 +44,6 @@ name = "fakeram_256x64"
 
 [[macro]]
 name = "fakeram7_256x32"
-
-# POWER
-# A partition's timing view carries no power, so each copy is given its own sign-off run's total
-# (SRAM, logic and clock, typical corner, the workload run) from runs/signoff.csv. The hub's comes
-# from its own bench's workload run.
-[power]
-macro_mw.pme_slice = 56.245
-macro_mw.pme_hub = 25.784
 
 # CLOCK-DOMAIN CROSSINGS
 # core_clk and fab_clk meet only in the report FIFO and the reset block.

@@ -1,10 +1,18 @@
 include = "signoff/pme_slice.limits.toml"
-design = "designs/pme_slice.json"
+name = "pme_slice$variant"
+design = "$designs/pme_slice.json"
+
+# REVISION
+# B0 by default. make REV=a0 gives A0's design and build folder, and the name that keeps its records apart.
+[vars]
+variant = ""
+designs = "designs"
+build = "build"
 
 [files]
-synth = "build/pme_slice/synth/pme_slice.v"
-def = "build/pme_slice/layout/final.def"
-gds = "build/pme_slice/flow/results/asap7/pme_slice/base/6_final.gds"
+synth = "$build/pme_slice/synth/pme_slice.v"
+def = "$build/pme_slice/layout/final.def"
+gds = "$build/pme_slice/flow/results/asap7/pme_slice/base/6_final.gds"
 
 [[mode]]
 name = "func"
