@@ -1,6 +1,29 @@
-BUILD := build
 LEVELS := pme_slice pme_hub adak_pme
 PARTITIONS := pme_slice pme_hub
+
+# REVISIONS
+# Both revisions are built from this tree: B0 in build/ from designs/, A0 in build/a0 from designs/a0,
+# whose slice and top configuration RTL lies in rtl/a0. The hub is the same in both, so another
+# revision than B0 reads it from B0's folder and it is built once.
+REV ?= b0
+REVS ?= $(REV)
+SHARED_LEVELS := pme_hub
+revision_build_b0 := build
+revision_build_a0 := build/a0
+BUILD := $(revision_build_$(REV))
+$(if $(revision_build_$(REV)),,$(error REV=$(REV) is not a revision; give one of a0 b0))
+DESIGNS := $(if $(filter b0,$(REV)),designs,designs/$(REV))
+$(foreach level,$(LEVELS),$(eval BUILD_$(level) := \
+	$(if $(filter-out b0,$(REV)),$(if $(filter $(level),$(SHARED_LEVELS)),$(revision_build_b0),$(BUILD)),$(BUILD))))
+design_file = $(or $(wildcard $(DESIGNS)/$(1).json),designs/$(1).json)
+revision_levels = $(if $(filter-out b0,$(REV)),$(filter-out $(SHARED_LEVELS),$(LEVELS)))
+
+# The sign-off configurations take the revision as variables. A shared level has none.
+signoff_defines_a0 := -D variant=-a0 -D designs=designs/a0 -D build=build/a0
+signoff_defines_a0_adak_pme := -D revision=a0
+signoff_defines = $(if $(filter $(1),$(revision_levels)),$(signoff_defines_$(REV)) $(signoff_defines_$(REV)_$(1)))
+signoff_out = $(BUILD_$(1))/signoff/$(1)
+signoff_report = $(call signoff_out,$(1))/report.json
 CI_LEVEL := pme_slice
 SIGNOFF := signoff
 SIGNOFF_CORES := 4
@@ -18,10 +41,10 @@ comma := ,
 
 # SOURCES
 # Each level's design description lists its RTL and bench. A list prints its entries separated by blanks.
-design_list = $(shell python3 -c 'import functools, json, sys; value = functools.reduce(lambda v, k: v[int(k)] if isinstance(v, list) else v[k], sys.argv[2].split("."), json.load(open(sys.argv[1]))); print(*value if isinstance(value, list) else [value])' designs/$(1).json $(2))
+design_list = $(shell python3 -c 'import functools, json, sys; value = functools.reduce(lambda v, k: v[int(k)] if isinstance(v, list) else v[k], sys.argv[2].split("."), json.load(open(sys.argv[1]))); print(*value if isinstance(value, list) else [value])' $(call design_file,$(1)) $(2))
 
 $(foreach level,$(LEVELS),$(eval rtl_$(level) := $(call design_list,$(level),files)))
-design_size = $(shell python3 -c 'import functools, json, sys; print(len(functools.reduce(lambda v, k: v[k], sys.argv[2].split("."), json.load(open(sys.argv[1])))))' designs/$(1).json $(2))
+design_size = $(shell python3 -c 'import functools, json, sys; print(len(functools.reduce(lambda v, k: v[k], sys.argv[2].split("."), json.load(open(sys.argv[1])))))' $(call design_file,$(1)) $(2))
 
 bench_adak_pme := $(call design_list,adak_pme,bench.files)
 
@@ -40,10 +63,12 @@ FORCE:
 # flow/flow.mk runs the layout of each level in build/NAME/flow from the netlist and flow SDC
 # named here. It provides floorplan-NAME, place-NAME and check-floorplan-NAME, and for the
 # whole run final-NAME and abstract-NAME. The placed database is exported to DEF and Verilog.
-synth_netlist = $(BUILD)/$(1)/synth/$(1).v
-layout_results = $(BUILD)/$(1)/flow/results/asap7/$(1)/base
-placed_def = $(BUILD)/$(1)/layout/placed.def
-placed_netlist = $(BUILD)/$(1)/layout/placed.v
+synth_netlist = $(BUILD_$(1))/$(1)/synth/$(1).v
+layout_results = $(BUILD_$(1))/$(1)/flow/results/asap7/$(1)/base
+placed_def = $(BUILD_$(1))/$(1)/layout/placed.def
+placed_netlist = $(BUILD_$(1))/$(1)/layout/placed.v
+FLOW_BUILD := $(CURDIR)/$(BUILD)
+$(foreach level,$(LEVELS),$(eval FLOW_BUILD_$(level) := $(CURDIR)/$(BUILD_$(level))))
 $(foreach level,$(LEVELS),$(eval FLOW_SDC_$(level) := $(CURDIR)/constraints/$(level).flow.sdc))
 $(foreach level,$(LEVELS),$(eval FLOW_NETLIST_$(level) := $(call synth_netlist,$(level))))
 
@@ -78,35 +103,50 @@ views: $(addprefix abstract-,$(PARTITIONS))
 # SIGN-OFF
 # The partitions are signed off before the top, whose levels check reads their runs. Every level
 # and every project check runs, so that one report shows all that failed. SIGNOFF_FLAGS takes
-# --record when the figures in runs/signoff.csv are to be renewed.
+# --record when the figures in runs/signoff.csv are to be renewed. With several REVS each revision
+# runs in turn, and the shared levels are signed off with the first; the later ones read that run.
 SIGNOFF_FLAGS ?=
+SIGNOFF_SKIP ?=
 
+ifeq ($(words $(REVS)),1)
 signoff:
 	@failed=""; \
-	$(MAKE) --no-print-directory -k $(addprefix signoff-,$(PARTITIONS)) || failed="partitions"; \
+	$(MAKE) --no-print-directory -k $(addprefix signoff-,$(filter-out $(SIGNOFF_SKIP),$(PARTITIONS))) || failed="partitions"; \
 	$(MAKE) --no-print-directory signoff-adak_pme || failed="$$failed adak_pme"; \
 	$(MAKE) --no-print-directory -k checks || failed="$$failed checks"; \
-	if [ -n "$$failed" ]; then echo "SIGN-OFF FAILED:$$failed"; exit 1; fi; \
-	verdicts="$$(for level in $(LEVELS); do printf '%s ' "$$level=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' $(BUILD)/signoff/$$level/report.json)"; done)"; \
-	case "$$verdicts" in *OPEN*) echo "SIGN-OFF OPEN, the checks passed: $$verdicts";; *) echo "SIGN-OFF PASSED: $$verdicts";; esac
+	if [ -n "$$failed" ]; then echo "SIGN-OFF $(REV) FAILED:$$failed"; exit 1; fi; \
+	verdicts="$(foreach level,$(LEVELS),$(level)=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' $(call signoff_report,$(level))))"; \
+	case "$$verdicts" in *OPEN*) echo "SIGN-OFF $(REV) OPEN, the checks passed: $$verdicts";; *) echo "SIGN-OFF $(REV) PASSED: $$verdicts";; esac
+else
+signoff:
+	@failed=""; skip=""; \
+	for revision in $(REVS); do \
+		$(MAKE) --no-print-directory signoff REV=$$revision REVS=$$revision SIGNOFF_SKIP="$$skip" || failed="$$failed $$revision"; \
+		skip="$(SHARED_LEVELS)"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "SIGN-OFF FAILED:$$failed"; exit 1; fi
+endif
 
 $(addprefix signoff-,$(LEVELS)): signoff-%: final-%
-	$(MAKE) --no-print-directory $(BUILD)/$*/layout/final.def
-	$(SIGNOFF) run signoff/$*.toml -j $(or $(SIGNOFF_CORES_$*),$(SIGNOFF_CORES)) $(SIGNOFF_FLAGS)
+	$(MAKE) --no-print-directory $(call final_def,$*)
+	$(SIGNOFF) run signoff/$*.toml $(call signoff_defines,$*) --out $(call signoff_out,$*) \
+		-j $(or $(SIGNOFF_CORES_$*),$(SIGNOFF_CORES)) $(SIGNOFF_FLAGS)
 
 signoff-adak_pme: views
 
 signoff-quick:
-	$(SIGNOFF) run signoff/adak_pme.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(BUILD)/signoff_quick
+	$(SIGNOFF) run signoff/adak_pme.toml $(call signoff_defines,adak_pme) --only lock,design,bench -j $(SIGNOFF_CORES) \
+		--out $(BUILD)/signoff_quick
 
 # Constraints and taps before routing: the CI level on its placed layout, the others on their netlists.
 early-$(CI_LEVEL): place-$(CI_LEVEL)
 	$(MAKE) --no-print-directory $(call placed_def,$(CI_LEVEL))
-	$(SIGNOFF) run signoff/$(CI_LEVEL).toml --early $(call placed_def,$(CI_LEVEL)) -j $(SIGNOFF_CORES) \
+	$(SIGNOFF) run signoff/$(CI_LEVEL).toml $(call signoff_defines,$(CI_LEVEL)) --early $(call placed_def,$(CI_LEVEL)) -j $(SIGNOFF_CORES) \
 		--out $(BUILD)/signoff_early/$(CI_LEVEL)
 
 $(addprefix early-,$(filter-out $(CI_LEVEL),$(LEVELS))): early-%: synth-%
-	$(SIGNOFF) run signoff/$*.toml --early $(call synth_netlist,$*) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff_early/$*
+	$(SIGNOFF) run signoff/$*.toml $(call signoff_defines,$*) --early $(call synth_netlist,$*) -j $(SIGNOFF_CORES) \
+		--out $(BUILD)/signoff_early/$*
 
 early: $(addprefix early-,$(LEVELS))
 
@@ -114,17 +154,17 @@ early: $(addprefix early-,$(LEVELS))
 # A level's placed database against its flow SDC: unconstrained endpoints and unclocked
 # registers, SDC queries that match nothing, illegal macros and cells, and open supplies.
 # The top reads its partitions' slow views. $(1) level, $(2) database, $(3) SDC, $(4) output stem.
-check_placed_libs = $(PROOF_LIBS) $(foreach part,$(synth_boxes_$(1)),$(BUILD)/$(part)/views/$(part)_slow.lib)
+check_placed_libs = $(PROOF_LIBS) $(foreach part,$(synth_boxes_$(1)),$(BUILD_$(part))/$(part)/views/$(part)_slow.lib)
 check_placed = CHECK_LIBS="$(call check_placed_libs,$(1))" CHECK_DB=$(2) CHECK_SDC=$(3) \
 	CHECK_PLACEMENT_REPORT=$(CURDIR)/$(4).placement.json \
 	$(PNR_EXE) -exit scripts/check_placed.tcl > $(4).log 2>&1
 
 .PHONY: $(addprefix check-placed-,$(LEVELS)) test-check-placed
 $(addprefix check-placed-,$(LEVELS)): check-placed-%:
-	@mkdir -p $(BUILD)/$*/layout
-	@$(call check_placed,$*,$(call layout_results,$*)/3_place.odb,$(CURDIR)/constraints/$*.flow.sdc,$(BUILD)/$*/layout/check_placed) \
-		|| { grep '^FAIL' $(BUILD)/$*/layout/check_placed.log || tail -20 $(BUILD)/$*/layout/check_placed.log; exit 1; }
-	@grep '^PASS' $(BUILD)/$*/layout/check_placed.log
+	@mkdir -p $(BUILD_$*)/$*/layout
+	@$(call check_placed,$*,$(call layout_results,$*)/3_place.odb,$(CURDIR)/constraints/$*.flow.sdc,$(BUILD_$*)/$*/layout/check_placed) \
+		|| { grep '^FAIL' $(BUILD_$*)/$*/layout/check_placed.log || tail -20 $(BUILD_$*)/$*/layout/check_placed.log; exit 1; }
+	@grep '^PASS' $(BUILD_$*)/$*/layout/check_placed.log
 
 # The check must fail on each kind of bad input. A case with a Tcl script damages a copy
 # of the CI level's placed database; a case with an SDC is read in place of the flow SDC.
@@ -157,14 +197,14 @@ test-check-placed: $(foreach name,$(check_placed_case_names),$(check_placed_test
 # What sign-off does not measure. Each check prints one PASS or FAIL line with its figure.
 CHECKS := $(BUILD)/checks
 CHECK_CASES := tests/cases/checks
-final_netlist = $(BUILD)/signoff/$(1)/layout/final.v
+final_netlist = $(call signoff_out,$(1))/layout/final.v
 # Sign-off names its parasitics by the kit's corners: SS for slow, FF for fast.
 spef_corner_slow := SS
 spef_corner_fast := FF
-final_spef = $(BUILD)/signoff/$(1)/parasitics/$(spef_corner_$(2)).spef
-stitched_netlist = $(BUILD)/$(1)/layout/final.v
-final_def = $(BUILD)/$(1)/layout/final.def
-partition_lefs := $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views/$(level).lef)
+final_spef = $(call signoff_out,$(1))/parasitics/$(spef_corner_$(2)).spef
+stitched_netlist = $(BUILD_$(1))/$(1)/layout/final.v
+final_def = $(BUILD_$(1))/$(1)/layout/final.def
+partition_lefs := $(foreach level,$(PARTITIONS),$(BUILD_$(level))/$(level)/views/$(level).lef)
 sram_models := $(filter tb/models/fakeram%,$(SIM_MODELS))
 
 # $(1) command, $(2) log. The tool's output goes to the log, the verdict and its detail to the screen.
@@ -178,14 +218,18 @@ flat_env = FLAT_TOP=adak_pme FLAT_SDC=constraints/adak_pme.func.sdc \
 	$(foreach slice,0 1 2 3,u_slice$(slice)=$(call final_spef,pme_slice,$(1)))"
 
 .PHONY: checks check-reset check-reset-netlist check-slvt check-channels check-flat-timing \
-	check-clock-skew check-scan check-power check-pins a0-pins check-ports check-views view-arrivals check-cases
+	check-clock-skew check-scan check-power check-pins a0-pins a0-ports check-ports check-views view-arrivals check-cases
 
-# Every top and partition port stays as the frozen A0 RTL has it. The reference list was written
-# from that RTL (commit 167a4d8) by compare_ports.py --write.
+# Every top and partition port stays as the frozen A0 RTL has it. The reference list is written
+# from A0's RTL by make a0-ports.
 A0_PORTS := signoff/a0_ports.txt
+revision_rtl = $(if $(filter a0,$(1)),--rtl rtl/a0) --rtl rtl
 
 check-ports:
-	python3 scripts/compare_ports.py --reference $(A0_PORTS)
+	python3 scripts/compare_ports.py --reference $(A0_PORTS) $(call revision_rtl,$(REV))
+
+a0-ports:
+	python3 scripts/compare_ports.py --write $(call revision_rtl,a0) > $(A0_PORTS)
 
 check-reset:
 	SIM='$(CHECK_SIM)' python3 scripts/reset_xcheck.py --work $(CHECKS)/reset_xcheck/rtl \
@@ -213,11 +257,11 @@ check-scan:
 		$(addprefix --model ,$(sram_models)) $(foreach level,$(LEVELS),$(call stitched_netlist,$(level)))
 
 check-power:
-	python3 scripts/power_sum.py signoff/adak_pme.toml $(BUILD)/signoff/adak_pme/report.json $(call final_def,adak_pme) \
-		$(foreach part,$(PARTITIONS),$(part)=$(BUILD)/signoff/$(part)/report.json)
+	python3 scripts/power_sum.py signoff/$(REV)/adak_pme.power.toml $(call signoff_report,adak_pme) $(call final_def,adak_pme) \
+		$(foreach part,$(PARTITIONS),$(part)=$(call signoff_report,$(part)))
 
 # Pin positions of every level against those of A0, which B0 keeps. The reference is written
-# from A0's routed DEFs by make a0-pins.
+# from A0's routed DEFs by make a0-pins, in A0's build whatever REV is given.
 A0_PINS := signoff/a0_pins.txt
 
 check-pins:
@@ -240,12 +284,17 @@ view-arrivals: views abstract-adak_pme
 	$(foreach level,$(LEVELS),$(foreach corner,slow fast,python3 scripts/view_arrivals.py --exe "$(CHECK_STA)" \
 		--corner $(corner) --top $(level) --work $(CHECKS)/view_arrivals/$(level) \
 		--netlist $(call final_netlist,$(level)) --spef $(call final_spef,$(level),$(corner)) \
-		--sdc $(BUILD)/signoff/$(level)/timing/func/$(spef_corner_$(corner))/effective.sdc \
+		--sdc $(call signoff_out,$(level))/timing/func/$(spef_corner_$(corner))/effective.sdc \
 		--view $(call flow_views,$(level))/$(level)_$(corner).lib $(addprefix --lib ,$(call corner_libs,$(spef_corner_$(corner)))) \
 		$(addprefix --partition-lib ,$(call view_layout_libs,$(level),$(corner))) &&)) true
 
+ifeq ($(REV),a0)
 a0-pins:
 	python3 scripts/pin_positions.py write $(foreach level,$(LEVELS),$(level)=$(call final_def,$(level))) > $(A0_PINS)
+else
+a0-pins:
+	$(MAKE) --no-print-directory a0-pins REV=a0 REVS=a0
+endif
 
 checks: check-reset check-reset-netlist check-slvt check-channels check-flat-timing check-clock-skew check-scan check-power \
 	check-pins check-ports check-views
@@ -325,12 +374,13 @@ picture_note = Generated by make pictures ($(2)) from the routed layout of $(1).
 picture: picture-adak_pme
 pictures: $(addprefix picture-,$(LEVELS))
 
-$(addprefix picture-,$(LEVELS)): picture-%: $(BUILD)/%/layout/final.def
+$(addprefix picture-,$(LEVELS)): picture-%:
+	$(MAKE) --no-print-directory $(call final_def,$*)
 	mkdir -p $(PICTURES)
-	python3 scripts/floorplan_picture.py --level $* --def $< --lef $(call picture_lefs,$*) \
+	python3 scripts/floorplan_picture.py --level $* --def $(call final_def,$*) --lef $(call picture_lefs,$*) \
 		--png $(PICTURES)/$*_floorplan.png --note "$(call picture_note,$*,scripts/floorplan_picture.py)"
 	PICTURE_LEFS="$(call picture_lefs,$*)" PICTURE_KIND=route PICTURE_SIZE=1000 \
-		PICTURE_DEF=$< PICTURE_PNG=$(PICTURES)/$*_routed.png \
+		PICTURE_DEF=$(call final_def,$*) PICTURE_PNG=$(PICTURES)/$*_routed.png \
 		QT_QPA_PLATFORM=offscreen openroad -gui -no_init flow/common/picture.tcl > $(PICTURES)/$*_routed.log 2>&1 \
 		|| { tail -20 $(PICTURES)/$*_routed.log; exit 1; }
 	python3 scripts/png_note.py $(PICTURES)/$*_routed.png "$(call picture_note,$*,flow/common/picture.tcl)"
@@ -350,10 +400,11 @@ $(eval $(call equivalence,$(CI_LEVEL),placed,$(call placed_netlist,$(CI_LEVEL)))
 # The sign-off command's bench and mutant checks and the slice's layout steps share no files, so
 # the first runs beside the others on its own cores and its log is printed when both are done.
 ci_steps := place-$(CI_LEVEL) check-placed-$(CI_LEVEL) test-check-placed check-floorplan-$(CI_LEVEL) \
-	test-check-floorplan check-cases $(BUILD)/$(CI_LEVEL)/equivalence/placed.pass early
+	test-check-floorplan check-cases $(BUILD_$(CI_LEVEL))/$(CI_LEVEL)/equivalence/placed.pass early
 
 signoff-ci:
-	$(SIGNOFF) run signoff/adak_pme.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff_ci
+	$(SIGNOFF) run signoff/adak_pme.toml $(call signoff_defines,adak_pme) --only lock,design,bench,coverage,mutants \
+		-j $(SIGNOFF_CORES) --out $(BUILD)/signoff_ci
 
 ci:
 	@mkdir -p $(BUILD); rm -f $(BUILD)/ci_signoff.status; \

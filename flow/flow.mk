@@ -1,6 +1,8 @@
 # LEVELS AND PATHS
 FLOW_PROJECT   := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_BUILD     ?= $(FLOW_PROJECT)/build
+# A level that another revision shares is built in that revision's folder, FLOW_BUILD_LEVEL.
+flow_build      = $(or $(FLOW_BUILD_$(1)),$(FLOW_BUILD))
 FLOW_LEVELS    := pme_slice pme_hub adak_pme
 FLOW_CORES     ?= 4
 # The tool include names the place-and-route program
@@ -8,9 +10,9 @@ PNR_EXE        ?= $(shell command -v openroad)
 FLOW_HOME      ?= /opt/orfs/flow
 FLOW_DONT_USE   = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-flow_root       = $(FLOW_BUILD)/$(1)/flow
+flow_root       = $(call flow_build,$(1))/$(1)/flow
 flow_results    = $(call flow_root,$(1))/results/asap7/$(1)/base
-flow_views      = $(FLOW_BUILD)/$(1)/views
+flow_views      = $(call flow_build,$(1))/$(1)/views
 
 # The netlist and SDC are copied in as the synthesis results; -o keeps the
 # flow from rerunning its own synthesis for them. The stages of one level run in
@@ -39,7 +41,7 @@ flow_relative = $(patsubst $(FLOW_PROJECT)/%,%,$(abspath $(1)))
 view_spef_code_slow    = SS
 view_spef_code_fast    = FF
 view_spef_code_typical = TT
-view_spef  = $(if $(filter adak_pme,$(1)),$(FLOW_BUILD)/signoff/$(1)/parasitics/$(view_spef_code_$(2)).spef)
+view_spef  = $(if $(filter adak_pme,$(1)),$(call flow_build,$(1))/signoff/$(1)/parasitics/$(view_spef_code_$(2)).spef)
 view_spefs = $(foreach corner,slow fast typical,$(call view_spef,$(1),$(corner)))
 # and its own SDC, the functional clocks without the flow's scan clock (see that file).
 view_sdc   = $(if $(filter adak_pme,$(1)),$(FLOW_PROJECT)/constraints/$(1).view.sdc)
@@ -51,23 +53,23 @@ flow_view_files_adak_pme = $(foreach part,pme_slice pme_hub,$(call flow_views,$(
 
 define flow_level
 FLOW_SDC_$(1) ?= $(FLOW_PROJECT)/constraints/$(1).flow.sdc
-FLOW_NETLIST_$(1) ?= $(FLOW_BUILD)/$(1)/synth/$(1).v
+FLOW_NETLIST_$(1) ?= $(call flow_build,$(1))/$(1)/synth/$(1).v
 
 # The flow's inputs by content: netlist, SDCs, the level's and the common settings and
 # scripts, and for the top its partitions' views. The stamp changes only with their content,
 # and then the level's layout starts again from the floorplan.
-$(FLOW_BUILD)/$(1)/flow_inputs: $$(FLOW_NETLIST_$(1)) $(flow_view_targets_$(1)) FORCE
+$(call flow_build,$(1))/$(1)/flow_inputs: $$(FLOW_NETLIST_$(1)) $(flow_view_targets_$(1)) FORCE
 	$$(call stamp,$$(call flow_relative,$$(FLOW_NETLIST_$(1)) $$(FLOW_SDC_$(1)) \
 		$(FLOW_PROJECT)/constraints/$(1).core.sdc \
 		$$(sort $$(wildcard $(FLOW_PROJECT)/flow/$(1)/* $(FLOW_PROJECT)/flow/common/*)) \
 		$$(wildcard $(flow_view_files_$(1)))),$(FLOW_DONT_USE) $(FLOW_CORES))
 
-$(call flow_results,$(1))/1_2_yosys.v: $(FLOW_BUILD)/$(1)/flow_inputs
+$(call flow_results,$(1))/1_2_yosys.v: $(call flow_build,$(1))/$(1)/flow_inputs
 	mkdir -p $$(@D)
 	cp $$(FLOW_NETLIST_$(1)) $$@
 
 # The SDC is sourced from its own folder, where the files it sources lie.
-$(call flow_results,$(1))/1_2_yosys.sdc: $(FLOW_BUILD)/$(1)/flow_inputs
+$(call flow_results,$(1))/1_2_yosys.sdc: $(call flow_build,$(1))/$(1)/flow_inputs
 	mkdir -p $$(@D)
 	echo 'source $$(FLOW_SDC_$(1))' > $$@
 
@@ -109,9 +111,9 @@ route-$(1): grt-$(1)
 # Filler cells, the final report and the GDS. The stock flow merges the GDS again at every
 # call, which changes its bytes and so the layout that sign-off judged, so the stage runs only
 # when the flow's inputs have changed.
-final-$(1): $(FLOW_BUILD)/$(1)/final.done
+final-$(1): $(call flow_build,$(1))/$(1)/final.done
 
-$(FLOW_BUILD)/$(1)/final.done: $(call flow_results,$(1))/1_2_yosys.v $(call flow_results,$(1))/1_2_yosys.sdc
+$(call flow_build,$(1))/$(1)/final.done: $(call flow_results,$(1))/1_2_yosys.v $(call flow_results,$(1))/1_2_yosys.sdc
 	$$(MAKE) --no-print-directory route-$(1)
 	$$(call flow_make,$(1)) SDC_FILE=$(call flow_results,$(1))/1_2_yosys.sdc finish
 	touch $$@
@@ -136,7 +138,7 @@ check-floorplan-$(1):
 		--db $(call flow_results,$(1))/3_place.odb --pending $(FLOW_PROJECT)/signoff/pending
 
 clean-flow-$(1):
-	rm -rf $(call flow_root,$(1)) $(FLOW_BUILD)/$(1)/final.done
+	rm -rf $(call flow_root,$(1)) $(call flow_build,$(1))/$(1)/final.done
 endef
 
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))
