@@ -45,32 +45,33 @@ $(foreach level,$(LEVELS),$(eval $(call synthesis,$(level))))
 units_macros := fakeram_256x128 fakeram_256x64 fakeram7_256x32
 .PHONY: $(addprefix units-,$(LEVELS))
 $(addprefix units-,$(LEVELS)): units-%:
-	@mkdir -p $(BUILD)/$*/units
-	printf '%s\n' $(rtl_$*) > $(BUILD)/$*/units/files.f
+	@mkdir -p $(BUILD_$*)/$*/units
+	printf '%s\n' $(rtl_$*) > $(BUILD_$*)/$*/units/files.f
 	SYNTH_BY_UNIT=1 SYNTH_THREADS=$(or $(SYNTH_THREADS),4) $(GATESYN) tools/synth.tcl $* constraints/$*.flow.sdc \
-		$(BUILD)/$*/units $(BUILD)/$*/units/files.f $(synth_boxes_$*) > $(BUILD)/$*/units/synth.log 2>&1 \
-		|| { tail -20 $(BUILD)/$*/units/synth.log; exit 1; }
-	grep -h "FLOW-040" $(BUILD)/$*/units/synth.log
-	python3 tools/cells_by_unit.py $* $(BUILD)/$*/units/cells.txt $(synth_boxes_$*) $(units_macros)
+		$(BUILD_$*)/$*/units $(BUILD_$*)/$*/units/files.f $(synth_boxes_$*) > $(BUILD_$*)/$*/units/synth.log 2>&1 \
+		|| { tail -20 $(BUILD_$*)/$*/units/synth.log; exit 1; }
+	grep -h "FLOW-040" $(BUILD_$*)/$*/units/synth.log
+	python3 tools/cells_by_unit.py $* $(BUILD_$*)/$*/units/cells.txt $(synth_boxes_$*) $(units_macros)
 
 # LAYOUT EXPORT
 # Sign-off and the equivalence check read DEF and Verilog, since OpenROAD cannot read laypnr's
 # database. $(1) level, $(2) name of the export, $(3) database of the flow.
 define layout_export
-$(BUILD)/$(1)/layout/$(2).inputs: FORCE
+$(BUILD_$(1))/$(1)/layout/$(2).inputs: FORCE
 	$$(call stamp,$(3),$$(shell $(PNR_EXE) -version))
 
-$(BUILD)/$(1)/layout/$(2).def $(BUILD)/$(1)/layout/$(2).v &: $(BUILD)/$(1)/layout/$(2).inputs
-	LAYOUT_DB=$(3) LAYOUT_DEF=$(BUILD)/$(1)/layout/$(2).def LAYOUT_NETLIST=$(BUILD)/$(1)/layout/$(2).v \
-		$(PNR_EXE) -exit tools/export_layout.tcl > $(BUILD)/$(1)/layout/$(2).log 2>&1 \
-		|| { tail -20 $(BUILD)/$(1)/layout/$(2).log; exit 1; }
+$(BUILD_$(1))/$(1)/layout/$(2).def $(BUILD_$(1))/$(1)/layout/$(2).v &: $(BUILD_$(1))/$(1)/layout/$(2).inputs
+	LAYOUT_DB=$(3) LAYOUT_DEF=$(BUILD_$(1))/$(1)/layout/$(2).def LAYOUT_NETLIST=$(BUILD_$(1))/$(1)/layout/$(2).v \
+		$(PNR_EXE) -exit tools/export_layout.tcl > $(BUILD_$(1))/$(1)/layout/$(2).log 2>&1 \
+		|| { tail -20 $(BUILD_$(1))/$(1)/layout/$(2).log; exit 1; }
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call layout_export,$(level),placed,$(call layout_results,$(level))/3_place.odb)))
 $(foreach level,$(LEVELS),$(eval $(call layout_export,$(level),final,$(call layout_results,$(level))/6_final.odb)))
 
 # EQUIVALENCE
-# $(1) level, $(2) name of the proof, $(3) netlist. The reference and a copy of the netlist
+# $(1) level, $(2) name of the proof, $(3) netlist, $(4) the reference's RTL if not the level's
+# own. The reference and a copy of the netlist
 # lose scan_out, which the RTL ties low and the layout drives from the chains, and scan_en is
 # held low. The checker refuses links and inputs in its own folder, so it runs in the real
 # folder with its inputs one folder below.
@@ -80,16 +81,16 @@ eqcheck_resets_adak_pme := core_rst_n fab_rst_n
 eqcheck_resets = $(or $(eqcheck_resets_$(1)),core_rst_n)
 
 define equivalence
-$(BUILD)/$(1)/equivalence/$(2).inputs: $(3) $(call synth_netlist,$(1)) FORCE
-	$$(call stamp,$(3) $$(rtl_$(1)) $(call synth_netlist,$(1)) tools/eqcheck.yaml.in tools/remove_ports.py tools/tools.mk,$$(gatesyn_version) $$(eqcheck_version))
+$(BUILD_$(1))/$(1)/equivalence/$(2).inputs: $(3) $(call synth_netlist,$(1)) $(4) FORCE
+	$$(call stamp,$(3) $$(or $(4),$$(rtl_$(1))) $(call synth_netlist,$(1)) tools/eqcheck.yaml.in tools/remove_ports.py tools/tools.mk,$$(gatesyn_version) $$(eqcheck_version))
 
-$(BUILD)/$(1)/equivalence/$(2).pass: $(BUILD)/$(1)/equivalence/$(2).inputs
+$(BUILD_$(1))/$(1)/equivalence/$(2).pass: $(BUILD_$(1))/$(1)/equivalence/$(2).inputs
 	rm -rf $$(@D)/$(2) && mkdir -p $$(@D)/$(2)/in
 	$(GATESYN) ref --top $(1) $$(addprefix --lib ,$$(PROOF_LIBS)) $$(addprefix --blackbox ,$$(synth_boxes_$(1))) \
-		--remove-port scan_out -o $$(@D)/$(2)/in/reference.v $$(rtl_$(1)) > $$(@D)/$(2)/reference.log 2>&1 \
+		--remove-port scan_out -o $$(@D)/$(2)/in/reference.v $$(or $(4),$$(rtl_$(1))) > $$(@D)/$(2)/reference.log 2>&1 \
 		|| { tail -20 $$(@D)/$(2)/reference.log; exit 1; }
 	python3 tools/remove_ports.py $(1) scan_out < $(3) > $$(@D)/$(2)/in/netlist.v
-	cp -r $(BUILD)/$(1)/synth/stages $$(@D)/$(2)/in/stages
+	cp -r $(BUILD_$(1))/$(1)/synth/stages $$(@D)/$(2)/in/stages
 	sed -e 's|@TOP@|$(1)|g' \
 		-e "s|@LIBS@|$$(subst $$(space),$$(comma) ,$$(strip $$(PROOF_LIBS)))|" \
 		-e "s|@RESETS@|$$(subst @, ,$$(subst $$(space),$$(comma)@,$$(patsubst %,%:@0,$$(call eqcheck_resets,$(1)))))|" \
@@ -104,7 +105,47 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call equivalence,$(level),synth,$(call synth_netlist,$(level)))))
 
-equivalence: $(foreach level,$(LEVELS),$(BUILD)/$(level)/equivalence/synth.pass)
+# A0 AGAINST ITS TAG
+# A0's netlist of each level that it does not share with B0, proved equal to the RTL of tag a0. With
+# the proof of that netlist against the RTL here, A0's RTL in this tree equals the tag's. The top
+# keeps its partitions as black boxes, so the hub may change. The altered copy of the tag's RTL
+# must fail the proof, with a difference found.
+A0_TAG := a0
+tag_levels := pme_slice adak_pme
+tag_tree = $(BUILD)/tag_$(A0_TAG)$(1)
+tag_rtl = $(addprefix $(call tag_tree,$(2))/,$(subst rtl/a0/,rtl/,$(rtl_$(1))))
+.PHONY: equivalence-tag test-equivalence-tag
+
+ifeq ($(REV),a0)
+$(call tag_tree)/rtl/%.sv:
+	mkdir -p $(@D)
+	git show $(A0_TAG):rtl/$*.sv > $@
+
+$(call tag_tree,_altered)/rtl/%.sv: $(call tag_tree)/rtl/%.sv
+	mkdir -p $(@D)
+	cp $< $@
+
+$(call tag_tree,_altered)/rtl/slice_lane.sv: $(call tag_tree)/rtl/slice_lane.sv
+	mkdir -p $(@D)
+	sed 's/& !access_half;/\& access_half;/' $< > $@
+	! cmp -s $< $@
+
+$(foreach level,$(tag_levels),$(eval $(call equivalence,$(level),tag,$(call synth_netlist,$(level)),$(call tag_rtl,$(level)))))
+$(eval $(call equivalence,pme_slice,tag_altered,$(call synth_netlist,pme_slice),$(call tag_rtl,pme_slice,_altered)))
+
+equivalence-tag: $(foreach level,$(tag_levels),$(BUILD_$(level))/$(level)/equivalence/synth.pass \
+	$(BUILD_$(level))/$(level)/equivalence/tag.pass)
+
+test-equivalence-tag:
+	@if $(MAKE) --no-print-directory $(BUILD_pme_slice)/pme_slice/equivalence/tag_altered.pass; then \
+		echo "the proof against tag $(A0_TAG) passed an altered copy"; exit 1; fi
+	grep -h "Verdict: NOT-EQUIVALENT (exit 1)" $(BUILD_pme_slice)/pme_slice/equivalence/tag_altered/eqcheck.log
+else
+equivalence-tag test-equivalence-tag:
+	$(MAKE) --no-print-directory $@ REV=a0 REVS=a0
+endif
+
+equivalence: $(foreach level,$(LEVELS),$(BUILD_$(level))/$(level)/equivalence/synth.pass)
 
 # SIMULATION
 # Every run of the top's bench on the RTL. The bench's file list adds its SRAM and clock-gate models.
@@ -113,7 +154,8 @@ sim_runs := $(shell seq 0 $$(( $(call design_size,adak_pme,bench.plusargs) - 1 )
 sim_period := $(call design_list,adak_pme,clocks.0.period_ns)
 
 $(BUILD)/sim/inputs: FORCE
-	$(call stamp,$(rtl_adak_pme) $(SIM_LIST) $(shell cat $(SIM_LIST)) $(wildcard tests/cases/*/*.hex) designs/adak_pme.json,$(poppy_version))
+	$(call stamp,$(rtl_adak_pme) $(SIM_LIST) $(shell cat $(SIM_LIST)) $(wildcard tests/cases/*/*.hex tests/cases/b0/*/*.hex) \
+		$(call design_file,adak_pme),$(poppy_version))
 
 $(BUILD)/sim/run%.pass: $(BUILD)/sim/inputs
 	$(POPPY) sim $(rtl_adak_pme) -f $(SIM_LIST) --top adak_pme_tb --threads 4 --cache $(BUILD)/sim/cache \
@@ -131,7 +173,7 @@ hub_sim_runs := $(shell seq 0 $$(( $(call design_size,pme_hub,bench.plusargs) - 
 hub_sim_period := $(call design_list,pme_hub,clocks.0.period_ns)
 
 $(BUILD)/sim_hub/inputs: FORCE
-	$(call stamp,$(rtl_pme_hub) $(HUB_SIM_LIST) $(shell cat $(HUB_SIM_LIST)) designs/pme_hub.json,$(poppy_version))
+	$(call stamp,$(rtl_pme_hub) $(HUB_SIM_LIST) $(shell cat $(HUB_SIM_LIST)) $(call design_file,pme_hub),$(poppy_version))
 
 $(BUILD)/sim_hub/run%.pass: $(BUILD)/sim_hub/inputs
 	$(POPPY) sim $(rtl_pme_hub) -f $(HUB_SIM_LIST) --top pme_hub_tb --threads 2 --cache $(BUILD)/sim_hub/cache \
