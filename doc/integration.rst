@@ -590,8 +590,9 @@ testbench's sustained workload.
      - 55.3 each
 
 The worst sum over the levels is 1.69% + 0.50% = 2.19%, inside the 3%. The top's analysis carries each
-partition copy at its own sign-off power, given in the ``[power]`` table of ``signoff/adak_pme.toml``
-(``macro_mw.pme_slice = 55.349``, ``macro_mw.pme_hub = 25.784``), because a timing view carries no power. Of
+partition copy at its own sign-off power, given in the ``[power]`` table of the revision's
+``signoff/a0/adak_pme.power.toml`` or ``signoff/b0/adak_pme.power.toml`` (at A0,
+``macro_mw.pme_slice = 55.349``, ``macro_mw.pme_hub = 25.784``), because a timing view carries no power. Of
 the top's 254.9 mW, 247.2 mW is the partitions' (4 x 55.349 + 25.784) and 7.7 mW the top's own cells. The
 hub's figure comes from its own bench's workload, which keeps more of the hub busy than the top's bench does
 (20.9 mW there in run *release*), so the top's drop errs on the safe side. The drop
