@@ -4,3 +4,11 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 
 source [file join [file dirname [info script]] adak_pme.core.sdc]
+
+# SCAN OUTPUTS
+# Every path to scan_out is cut here, setup and hold, although it stays inside core_clk (fab_clk for
+# scan_out[22]). Each scan_out bit is driven only by the last flop of its chain, the ADAK-PME interface
+# specification (Top-level ports) times the scan ports on the scan clock alone, and in this mode
+# scan_en is held at 0, so nothing samples scan_out. The shift SDC times the same paths, setup and hold,
+# against the 3 ns budget on scan_clk, and the flow SDC still holds them to the core SDC's budgets.
+set_false_path -to [get_ports scan_out*]
