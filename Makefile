@@ -171,8 +171,9 @@ sram_models := $(filter tb/models/fakeram%,$(SIM_MODELS))
 # The subshell's exit ends only this command, so that a list of them runs on.
 logged = mkdir -p $(dir $(2)) && ( $(1) > $(2) 2>&1; status=$$?; grep -E '^(PASS|FAIL|Worst|Earliest|Latest|  )' $(2); exit $$status )
 
-# The flat session reads every level's final netlist and the parasitics of each copy.
-flat_env = FLAT_TOP=adak_pme FLAT_SDC=constraints/adak_pme.func.sdc \
+# The flat session reads every level's final netlist and the parasitics of each copy. $(1) corner,
+# $(2) mode's SDC, the functional one by default.
+flat_env = FLAT_TOP=adak_pme FLAT_SDC=constraints/adak_pme.$(or $(2),func).sdc \
 	FLAT_NETLISTS="$(foreach level,$(LEVELS),$(call final_netlist,$(level)))" \
 	FLAT_SPEF="=$(call final_spef,adak_pme,$(1)) u_hub=$(call final_spef,pme_hub,$(1)) \
 	$(foreach slice,0 1 2 3,u_slice$(slice)=$(call final_spef,pme_slice,$(1)))"
@@ -201,9 +202,14 @@ check-slvt:
 check-channels:
 	python3 scripts/channel_widths.py $(call final_def,adak_pme) $(partition_lefs)
 
+# Functional paths under the func SDC, and the scan ports under the shift SDC, which alone times them.
+flat_group_mode_functional := func
+flat_group_mode_scan := shift
+
 check-flat-timing:
-	$(foreach corner,slow fast,$(call logged,$(call flat_env,$(corner)) FLAT_CORNER=$(corner) \
-		$(CHECK_TIMEOUT) $(CHECK_STA) scripts/flat_timing.tcl,$(CHECKS)/flat_timing/$(corner).log) &&) true
+	$(foreach corner,slow fast,$(foreach group,functional scan,\
+		$(call logged,$(call flat_env,$(corner),$(flat_group_mode_$(group))) FLAT_CORNER=$(corner) FLAT_GROUP=$(group) \
+		$(CHECK_TIMEOUT) $(CHECK_STA) scripts/flat_timing.tcl,$(CHECKS)/flat_timing/$(corner)_$(group).log) &&)) true
 
 check-clock-skew:
 	$(call logged,$(call flat_env,slow) $(CHECK_TIMEOUT) $(CHECK_STA) scripts/clock_skew.tcl,$(CHECKS)/clock_skew/slow.log)
@@ -253,7 +259,7 @@ checks: check-reset check-reset-netlist check-slvt check-channels check-flat-tim
 # BAD INPUTS
 # Every check is shown failing once. $(1) command, $(2) log, $(3) text that its FAIL line must hold.
 expect_fail = mkdir -p $(dir $(2)) && { $(1) > $(2) 2>&1; test $$? -ne 0; } && grep -E '^FAIL .*$(3)' $(2)
-tiny_flat = FLAT_TOP=tiny_top FLAT_SDC=$(CHECK_CASES)/flat_timing/tiny_top.sdc \
+tiny_flat = FLAT_TOP=tiny_top FLAT_SDC=$(or $(2),$(CHECK_CASES)/flat_timing/tiny_top.sdc) \
 	FLAT_NETLISTS="$(CHECK_CASES)/flat_timing/tiny_top.v $(CHECK_CASES)/flat_timing/tiny_part.v" \
 	FLAT_SPEF="=$(CHECK_CASES)/flat_timing/tiny_top.spef u_a=$(1) u_b=$(1)"
 patched = rm -rf $(2) && mkdir -p $(2) && cp -r $(1) $(2)/ && patch -s -p1 -d $(2) < $(3)
@@ -282,7 +288,14 @@ check-cases:
 	$(call patched,$(CHECK_CASES)/flat_timing/tiny_part.spef,$(CHECKS)/cases/boundary_net_load,\
 		$(CHECK_CASES)/flat_timing/boundary_net_load.patch) && \
 	$(call expect_fail,$(call tiny_flat,$(CHECKS)/cases/boundary_net_load/tiny_part.spef) FLAT_CORNER=slow \
-		$(CHECK_TIMEOUT) $(CHECK_STA) scripts/flat_timing.tcl,$(CHECKS)/cases/boundary_net_load.log,setup WNS -)
+		FLAT_GROUP=functional $(CHECK_TIMEOUT) $(CHECK_STA) scripts/flat_timing.tcl,$(CHECKS)/cases/boundary_net_load.log,setup WNS -)
+	$(call patched,$(CHECK_CASES)/flat_timing/tiny_top.shift.sdc,$(CHECKS)/cases/scan_out_late,\
+		$(CHECK_CASES)/flat_timing/scan_out_late.patch) && \
+	$(call expect_fail,$(call tiny_flat,$(CHECK_CASES)/flat_timing/tiny_part.spef,$(CHECKS)/cases/scan_out_late/tiny_top.shift.sdc) \
+		FLAT_CORNER=slow FLAT_GROUP=scan $(CHECK_TIMEOUT) $(CHECK_STA) scripts/flat_timing.tcl,\
+		$(CHECKS)/cases/scan_out_late.log,scan: setup WNS -[0-9.]+ ps \(egress_reg/QN -> scan_out\))
+	$(call expect_fail,$(call tiny_flat,$(CHECK_CASES)/flat_timing/tiny_part.spef) FLAT_CORNER=fast FLAT_GROUP=scan \
+		$(CHECK_TIMEOUT) $(CHECK_STA) scripts/flat_timing.tcl,$(CHECKS)/cases/scan_unconstrained.log,no setup path in the scan group)
 	$(call patched,$(CHECK_CASES)/flat_timing/tiny_part.spef,$(CHECKS)/cases/missing_net,\
 		$(CHECK_CASES)/flat_timing/missing_net.patch) && \
 	$(call expect_fail,$(call tiny_flat,$(CHECKS)/cases/missing_net/tiny_part.spef) FLAT_CORNER=slow \

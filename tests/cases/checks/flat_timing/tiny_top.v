@@ -1,7 +1,8 @@
-module tiny_top(clk, din, dout);
+module tiny_top(clk, din, dout, scan_out);
   input clk;
   input din;
   output dout;
+  output scan_out;
   wire trunk_clk;
   wire din_qn;
   wire a_out;
@@ -40,5 +41,9 @@ module tiny_top(clk, din, dout);
   INVx1_ASAP7_75t_L output_inverter (
     .A(dout_qn),
     .Y(dout)
+  );
+  BUFx2_ASAP7_75t_L scan_buffer (
+    .A(dout_qn),
+    .Y(scan_out)
   );
 endmodule
