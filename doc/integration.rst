@@ -351,16 +351,21 @@ outputs into 10 fF.
      - ``fab_clk``
      - input 0, 720
      -
-   * - ``scan_in[21:0]``, ``scan_out[21:0]``
+   * - ``scan_in[21:0]``
      - ``func``
      - ``core_clk``
-     - 0, 667
+     - input 0, 667
      - no functional data. 60% of the period outside, as at a partition boundary
-   * - ``scan_in[22]``, ``scan_out[22]``
+   * - ``scan_in[22]``
      - ``func``
      - ``fab_clk``
-     - 0, 960
+     - input 0, 960
      - the ``fab_clk`` chain, 60% of its period
+   * - ``scan_out``
+     - ``func``
+     - none
+     - false path, setup and hold
+     - each bit is a chain's last flop and carries nothing while ``scan_en`` is 0. Timed in ``shift``
    * - ``core_rst_n``, ``fab_rst_n``
      - ``func``
      - none
@@ -393,10 +398,14 @@ wire across the channel the remaining 20%.
      - mode
      - clock
      - delay outside, min and max (ps)
-   * - every data port
+   * - every data port but ``scan_out``
      - ``func``
      - ``core_clk``
      - input and output 0, 667, with at most 150 ps of slew at each output
+   * - ``scan_out``
+     - ``func``
+     - none
+     - false path, as at the top
    * - every port
      - ``shift``
      - ``scan_clk``
@@ -404,7 +413,8 @@ wire across the channel the remaining 20%.
 
 Flat timing across all levels, with each level's own parasitics (project check, run *a0*), gave a setup
 WNS of +11.6 ps at SS and a hold WNS of +8.9 ps at FF. The boundary paths therefore close with the top's wires
-in.
+in. The check now times the scan ports apart, under the ``shift`` SDC. On run *v1.0.1* the functional paths
+gave +93.2 ps of setup at SS and +8.9 ps of hold at FF, and the scan ports +6,527.5 ps and +17.8 ps.
 
 Resets
 ------
