@@ -12,4 +12,15 @@ source [file join [file dirname [info script]] pme_slice.core.sdc]
 # clock alone, and in this mode scan_en is held at 0, so nothing samples scan_out. The shift SDC times the
 # same paths, setup and hold, against the 3 ns budget on scan_clk, and the flow SDC still holds them to
 # the boundary budget.
-set_false_path -to [get_ports scan_out*]
+# Synthesis ties scan_out low until the layout stitches the chains, and a cut with no path fails an
+# early run, so only the bits that a register drives are cut.
+set chain_ends {}
+foreach port [get_ports scan_out*] {
+    set starts [get_fanin -to $port -startpoints_only -flat]
+    if { [lsearch -exact -not [lmap start $starts { get_full_name $start }] [get_full_name $port]] >= 0 } {
+        lappend chain_ends $port
+    }
+}
+if { $chain_ends != "" } {
+    set_false_path -to $chain_ends
+}
