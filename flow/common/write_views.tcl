@@ -4,8 +4,9 @@
 # without the scan clock that the flow adds on both clock ports) is read afresh
 # with ::writing_views set, so the input driving cell is not counted into every
 # arc, and with the tree built, so the clock arrivals inside the level are in
-# every arc. The top's views read sign-off's parasitics: from the flow's own
-# extraction they were up to 17 ps off the routed top at its outputs.
+# every arc. Every level's views read sign-off's parasitics: from the flow's own
+# extraction they were up to 17 ps off the routed top at its outputs, and up to
+# 10 ps optimistic for hold at the partitions' pins.
 source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
