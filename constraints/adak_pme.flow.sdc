@@ -22,3 +22,16 @@ set_input_delay {*}$scan -max 3000 -add_delay [get_ports scan_in*]
 set_input_delay {*}$scan -min 0 -add_delay [get_ports scan_in*]
 set_output_delay {*}$scan -max 3000 -add_delay [get_ports scan_out*]
 set_output_delay {*}$scan -min 0 -add_delay [get_ports scan_out*]
+
+# RESETS ON THE SCAN CLOCK
+# The tester drives the resets on the scan clock, and shift mode times their release at the
+# synchronizers against it. The flow times them the same way, with 50 ps more than the shift
+# budget, so that hold repair delays a reset whose synchronizer sits on a late leaf. Without this
+# the flow never saw these checks, and one layout missed removal at sign-off by 23 ps. The core
+# constraints' hold exception stays for the functional clocks.
+set resets [get_ports {core_rst_n fab_rst_n}]
+set_input_delay {*}$scan -max 0 -add_delay $resets
+set_input_delay {*}$scan -min -50 -add_delay $resets
+unset_path_exceptions -hold -from [get_ports core_rst_n]
+unset_path_exceptions -hold -from [get_ports fab_rst_n]
+set_false_path -hold -from $resets -to [get_clocks {core_clk fab_clk}]
