@@ -165,9 +165,15 @@ def main():
     # An output that neither side reaches from any clock fails; so does a check that the layout makes
     # and the view does not. Checks in the view alone (paths between the clocks that the layout's
     # crossing exceptions remove, which the view cannot carry) are pessimistic and are counted.
-    unreached = sorted({port for port, _, kind in layout if kind.startswith("arrival")}
-                       - {port for (port, _, kind), value in layout.items()
-                          if kind.startswith("arrival") and value is not None and model[(port, _, kind)] is not None})
+    # An output that the mode's constraints cut (scan_out in func) is reached on neither side and is
+    # listed; one reached on one side only fails.
+    outputs = {port for port, _, kind in layout if kind.startswith("arrival")}
+    compared_outputs = {port for (port, _, kind), value in layout.items()
+                        if kind.startswith("arrival") and value is not None and model[(port, _, kind)] is not None}
+    cut_outputs = sorted(port for port in outputs - compared_outputs
+                         if all(layout[key] is None and model[key] is None
+                                for key in layout if key[0] == port and key[2].startswith("arrival")))
+    unreached = sorted(outputs - compared_outputs - set(cut_outputs))
     layout_only = sorted(f"{port} {kind} {clock}" for (port, clock, kind) in layout
                          if layout[(port, clock, kind)] is not None and model[(port, clock, kind)] is None)
     for kind, what in KINDS.items():
@@ -188,6 +194,8 @@ def main():
                         and (value is not None or model[key] is not None) for port in [key[0]]})
     if untimed:
         print(f"view_arrivals {options.corner}: data inputs timed on neither side: {', '.join(untimed)}")
+    if cut_outputs:
+        print(f"view_arrivals {options.corner}: outputs timed on neither side: {', '.join(cut_outputs)}")
     print(f"view_arrivals: table in {report}")
     if unreached:
         fail(f"{len(unreached)} output ports not reached on both sides: {', '.join(unreached[:8])}")
