@@ -92,6 +92,11 @@ signoff``, and was run by hand after the runs named below.
      - -1.0 to 0.0 / -0.5 to 0.0 ps
      - -4.7 to 0.0, -0.1 to +4.1 / -3.8 to 0.0, -0.2 to +3.5 ps, resets aside; no arc or check on one
        side alone
+   * - the same, release 1.1 (``v1.1`` hand-off), run *v1.1-b0*'s build, 66 outputs without ``scan_out``
+     - +0.3 to +1.0 / +0.2 to +0.5 ps
+     - -0.8 to -0.1 / -0.5 to -0.1 ps
+     - -2.3 to 0.0, 0.0 to +2.8 / -3.3 to -0.1, +0.1 to +2.9 ps, resets aside; no arc or check on one
+       side alone
 
 Three causes lie behind the differences, and each is now dealt with or stated.
 
@@ -111,8 +116,9 @@ Three causes lie behind the differences, and each is now dealt with or stated.
   (1,111 and 1,600 ps) to the first stages of their synchronizers. The view's checks at these pins carry the
   block's clock insertion, which that option cannot take out, so under the same bound the view reads 459.4
   and 459.6 ps more slack than the layout at SS, and 283.0 and 260.4 ps at FF. The layout's own slack is
-  +798.4 and +1,282.2 ps at SS. The chip should hold the resets to these figures, not time them on the
-  view.
+  +798.4 and +1,282.2 ps at SS. In release 1.1 the view reads 451.5 and 455.7 ps more at SS and 283.2 and
+  255.0 ps at FF, and the layout's own slack is +652.3 and +1,287.5 ps at SS. The chip should hold the
+  resets to the layout's figures, not time them on the view.
 
 Elsewhere at the data inputs the view is at most 4.7 ps pessimistic for setup and at most 4.1 ps optimistic
 for hold (``in_bytes[2]``, SS), and the chip should keep that much hold margin at the ingress ports when it
@@ -457,6 +463,13 @@ its full effect. Tables and class maps are SRAMs that power up undefined, and re
 power-up, software must write every reachable row before it sends traffic. In ``test_mode`` both synchronized
 resets are held inactive, and the reset pins cannot disturb a scan load.
 
+The tester drives the resets on the scan clock, and the shift mode times their release at the first
+synchronizer stages against it (removal, with the port's budget starting at the scan clock's mean arrival
+in the block). From release 1.1 the top's flow times the same checks, with 50 ps beyond the shift budget,
+so that hold repair delays a reset whose synchronizer sits on a late clock leaf. In runs *v1.1-a0* and
+*v1.1-b0* the worst removal slack there is +69.4 and +106.7 ps (FF). The functional mode has no hold check
+on the resets, since they are asynchronous there.
+
 The project's four-state check (run *a0*) found no unknown ``in_ready`` sample in 420 core cycles and no
 unknown ``rpt_valid`` sample in 292 fab cycles after reset, on the RTL and on the synthesized netlists.
 
@@ -729,21 +742,12 @@ and no power.
   these margins, and the flat timing check, which reads the partitions' netlists with sign-off's
   parasitics, is the figure that holds across the boundary.
 
-  The top, laid out again on these views from run *v1.0.1*'s build (the partitions unchanged), was timed
-  by a sign-off run of the timing checks alone, at 4 cores in 347 s. It passed every timing check with
-  +9.2 ps of setup (``func``, SS, at ``scan_in[16]`` into ``u_slice3``) and +2.0 ps of hold (``shift``,
-  FF, ``core_rst_n`` into the reset synchronizer), against run *v1.0.1*'s +35.0 and +9.2 ps. The
-  ``func`` hold at FF is +9.1 ps. The slice's new view takes 6 ps off the setup path, which the old view
-  read optimistic at ``scan_in[0]``; the rest, and the reset's hold, are inside the top and come from the
-  new layout, not from the views. The top's own views, written from that run's parasitics, are within
-  1 ps of the new top at every output and within 2.4 ps at the data inputs, resets aside.
-
-  The flat timing check's own script, run by hand on the new top with that run's parasitics and the
-  partitions' whole runs of release 1.0.1, passed with +1.3 ps of setup and +8.9 ps of hold, against
-  +3.5 and +8.9 ps in run *v1.0.1*. Its worst setup path is the same, from the hub's
-  ``u_intake.wr_data[119]`` to the top's ``scan_out[3]``, and the slices' paths to ``scan_out`` fell
-  from +26.5 to +3.0 ps, so the new top's layout leaves little setup margin at its scan outputs. The top's
-  whole sign-off and ``make signoff`` from a clean checkout were not run on this commit.
+  Release 1.1 lays the top out on these views. In run *v1.1-b0* (commit ``69c7878``) the top signed off with
+  +21.7 ps of setup and +9.3 ps of hold, and the views of that run's partitions, written from the same
+  layouts, gave the margins above to the tenth of a picosecond (run record *Release 1.1 sign-off*). Flat
+  timing, which reads the partitions' netlists with sign-off's parasitics, passed with +93.2 ps of
+  functional setup at SS and +8.9 ps of hold at FF, so the views' remaining error at the inputs is covered
+  there.
 * GDS. The kit's SRAM models have no layout, and each SRAM is an empty cell in the partitions' GDS and in the
   merged top GDS. DRC and LVS of the block cover everything but the SRAMs' insides, and the chip must put
   in real SRAM layouts of the same footprint and pins.
@@ -839,8 +843,39 @@ in a clean checkout of that commit, gave run *b0*'s verdicts and figures, with r
 the same (run record *Release 1.0 sign-off*). Release 1.0.1, tag ``v1.0.1`` on commit ``86ca3b0``, is the
 same layout with the top's own views written from sign-off's parasitics and its functional clocks alone.
 Run *v1.0.1*, ``make signoff`` in a clean checkout of that commit, gave the same verdicts and figures (run
-record *Release 1.0.1 sign-off*). The hand-off for the chip is tag ``v1.0.1``'s; tag ``v1.0``'s differs only
+record *Release 1.0.1 sign-off*). Tag ``v1.0``'s hand-off differs from tag ``v1.0.1``'s only
 in the top's three Liberty views, whose margins are given at the start of these notes.
+
+Release 1.1, tag ``v1.1`` on commit ``69c7878``, builds both revisions from main: B0 by ``make signoff`` and
+A0 by ``make signoff REV=a0``, from tag ``a0``'s slice and top RTL kept in ``rtl/a0`` and proved equal to that
+tag by ``make equivalence-tag``. Runs *v1.1-b0* and *v1.1-a0* (run record *Release 1.1 sign-off*) give
+``pme_slice`` SIGNOFF PASS, ``pme_hub`` SIGNOFF OPEN on its die-area goal and ``adak_pme`` SIGNOFF OPEN
+on its ``levels`` check at both revisions, with every project check passed. The hand-off for the chip is tag ``v1.1``'s B0 (``runs/handoff_v1_1.txt``).
+
+Release 1.1 moves no pin and no outline. Against release 1.0.1 the chip sees these differences:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - change in release 1.1
+   * - outlines, pin positions, channels, ports
+     - none at either revision. ``make check-pins`` and ``make check-ports`` hold B0 to A0 (6,603 pin
+       shapes, 168 ports), and A0's slice and top, built from main, have the pins of run *a0*
+   * - partitions' layouts
+     - none. Both partitions' routed DEFs and netlists are release 1.0.1's
+   * - partitions' LEF and Liberty
+     - the LEF is the same. The Liberty views are written from sign-off's parasitics, one corner a session,
+       and differ from release 1.0.1's (see Routing layers and views)
+   * - top layout
+     - laid out again on the new partition views, with the resets' release timed on the scan clock in the
+       flow, so every file of the top differs from release 1.0.1's
+   * - functional constraints
+     - ``scan_out`` carries nothing in the functional mode and is cut there at every level. The shift mode
+       times it at the tester's 3 ns budget (see Port budgets)
+   * - hub RTL
+     - none. The attempt at the hub's die area in run record *Nets across the hub's middle* was not adopted
 
 Two of the project's checks hold B0 to A0's boundary, and each fails on any difference.
 
@@ -854,9 +889,9 @@ Two of the project's checks hold B0 to A0's boundary, and each fails on any diff
 Open items
 ----------
 
-These are the rows of ``signoff/pending`` and the other gaps at run *a0*. Both partitions are SIGNOFF OPEN on
-their die-area goals alone, and every other check of theirs passes. The hub's mutant score, open at run
-*release*, is met on the hub's own bench (27 of 30 and 17 of 20 caught, run record *Mutant survivors*).
+These are the rows of ``signoff/pending`` and the other gaps at release 1.1 (runs *v1.1-a0* and *v1.1-b0*).
+Both slices are SIGNOFF PASS, the hub is SIGNOFF OPEN on its die-area goal alone, and every other check of
+every level passes at both revisions.
 
 .. list-table::
    :header-rows: 1
@@ -864,38 +899,34 @@ their die-area goals alone, and every other check of theirs passes. The hub's mu
 
    * - item
      - state
-   * - slice die area goal
-     - 20,957 um2 (119.232 x 175.77 um) against 20,600 um2. B0 routes at 61.6% (2,785 um2 of cells). At
-       117.072 um wide (20,578 um2) its trial placed at 59.8%, and global routing left 8.4% of the die above
-       capacity with -128 ps of slack
    * - hub die area goal
      - 21,666 um2 (59.616 x 363.42 um) against 19,000 um2. Every north-south wire passes the banks in the
        logic column or on M5 over them. At 19,000 um2 global routing stops with 1,409 nets across the lower
-       edge of the north banks against 1,230 tracks. 24 um is the narrowest column that routed with no more
-       overflow than the 30 um one
+       edge of the north banks against 1,230 tracks. Narrower columns, mirrored banks and a hub whose slices
+       take their jobs from their own half (1,397 nets) all failed, since a 128-bit store word crosses each
+       way. With M7 for its signals the hub would route at 19,000 um2, but M7 is the top's only layer over
+       the hub (run record *Nets across the hub's middle*)
    * - hub utilization (project floorplan check)
      - 34.8% placed and 37.7% at global route, the same in A0 and B0, against 54%. The eight SRAMs and the
        24 um logic column set the outline, and 54% would need a column of about 17 um, which does not route
    * - ``adak_pme``
-     - SIGNOFF OPEN on its ``levels`` check alone, because both partitions are OPEN. Every other check of the
-       top and every project check pass
-   * - B0
-     - run *b0*: every level SIGNOFF OPEN on the same items as A0, and its pins and ports equal A0's
+     - SIGNOFF OPEN on its ``levels`` check alone, because the hub is OPEN. Every other check of the top and
+       every project check pass at both revisions
    * - hand-off
-     - the views of tags ``a0``, ``b0``, ``v1.0`` and ``v1.0.1`` were built by ``make handoff`` from runs
-       *a0*, *b0*, *v1.0* and *v1.0.1* (manifests ``runs/handoff_a0.txt``, ``runs/handoff_b0.txt``,
-       ``runs/handoff_v1_0.txt`` and ``runs/handoff_v1_0_1.txt``); only the last two hold the top's LEF
-       and Liberty and the applied SDCs
+     - the views of tags ``a0``, ``b0``, ``v1.0``, ``v1.0.1`` and ``v1.1`` were built by ``make handoff``
+       from runs *a0*, *b0*, *v1.0*, *v1.0.1* and *v1.1-b0* (manifests ``runs/handoff_a0.txt``,
+       ``runs/handoff_b0.txt``, ``runs/handoff_v1_0.txt``, ``runs/handoff_v1_0_1.txt`` and
+       ``runs/handoff_v1_1.txt``); only the last three hold the top's LEF and Liberty and the applied SDCs,
+       and the chip takes tag ``v1.1``'s, which is B0
    * - SRAM models
      - typical-only. Every figure of the previous section is an estimate
    * - views of the top
-     - collected from release 1.0 on; the hand-offs of tags ``a0`` and ``b0`` have none. Tag ``v1.0``'s are
-       up to 16.8 ps optimistic for setup and 3.1 ps for hold at the outputs and carry the scan clock's
-       ``core_clk`` arcs at the ``fab_clk`` ports. Tag ``v1.0.1``'s are within 1 ps at the outputs, at
-       most 4.1 ps optimistic for hold at the data inputs, and read the resets' bounds 459 ps optimistic
-       (see the hand-off at the start of these notes). They were compared in ``func`` mode only
+     - collected from release 1.0 on; the hand-offs of tags ``a0`` and ``b0`` have none. Tag ``v1.1``'s are
+       within 1 ps of the top's layout at every output, at most 3.3 ps pessimistic for setup and 2.9 ps
+       optimistic for hold at the data inputs (``scan_in[14]``), and read the resets' bounds up to 455.7 ps
+       optimistic (see the hand-off at the start of these notes). They were compared in ``func`` mode only
    * - views of the partitions
-     - from commit ``2d3c97a`` on, written from sign-off's parasitics, and at FF up to 1.6 ps (outputs) and
-       5.6 ps (a hub input) optimistic for hold against their layouts, where release 1.0.1's, from the flow's
-       extraction, were up to 5.8 and 10.4 ps. The top's sign-off reads them, and flat timing, which does
-       not, held +8.9 ps in run *v1.0.1* (see Routing layers and views)
+     - in release 1.1 written from sign-off's parasitics, and at FF up to 1.6 ps (outputs) and 5.6 ps (a hub
+       input) optimistic for hold against their layouts, where release 1.0.1's, from the flow's extraction,
+       were up to 5.8 and 10.4 ps. The top's sign-off reads them, and flat timing, which does not, held
+       +8.9 ps of hold in runs *v1.1-a0* and *v1.1-b0* (see Routing layers and views)

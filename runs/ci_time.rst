@@ -56,6 +56,14 @@ Two measurements stand, and they differ by the load beside them.
      - ``d2154c9``
      - none
      - 615 s (10 min 15 s)
+   * - fresh clone with an empty ``HOME``, by hand, B0, the hub's crossing count merged
+     - ``dc59f98``
+     - none
+     - 667 s (11 min 7 s)
+   * - fresh clone with an empty ``HOME``, by hand, B0, both revisions from main, at lowered priority
+     - ``171c039``
+     - runs *v1.1-pre-b0* and *v1.1-pre-a0*, both at normal priority
+     - 2,075 s (34 min 35 s)
 
 The second figure is the one against the 20-minute aim, which it meets with about six minutes
 to spare. No check was dropped. The first was slowed by the sign-off run, which shared the cores

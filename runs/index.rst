@@ -398,3 +398,23 @@ row names sign-off. Area is the die. Each run has a record in this folder.
      - n/a
      - 18,997
      - Nets across the hub's middle
+   * - v1.1-pre-b0, v1.1-pre-a0
+     - all three, both revisions
+     - sign-off of ``171c039``; A0's top failed removal in shift at u_reset's core synchronizer
+     - B0 +121.6, +96.0, +9.2; A0 +219.5, +96.0, +73.9 (sign-off)
+     - 0
+     - B0 +7.4, +4.2, +2.0; A0 +6.9, +4.2, -22.6
+     - none short
+     - 0
+     - 20,957, 21,666, 129,884
+     - Release 1.1 sign-off
+   * - v1.1-b0, v1.1-a0
+     - ``adak_pme``, both revisions (partitions of the runs above)
+     - top's layout and sign-off at ``69c7878``, tag ``v1.1``
+     - B0 +21.7; A0 +62.1 (sign-off)
+     - 0
+     - B0 +9.3; A0 +9.2
+     - none short
+     - 0
+     - 129,884
+     - Release 1.1 sign-off
