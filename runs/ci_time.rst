@@ -64,6 +64,10 @@ Two measurements stand, and they differ by the load beside them.
      - ``171c039``
      - runs *v1.1-pre-b0* and *v1.1-pre-a0*, both at normal priority
      - 2,075 s (34 min 35 s)
+   * - fresh clone with an empty ``HOME``, by hand, B0, release 1.1 recorded
+     - ``582810d``
+     - none
+     - 693 s (11 min 33 s)
 
 The second figure is the one against the 20-minute aim, which it meets with about six minutes
 to spare. No check was dropped. The first was slowed by the sign-off run, which shared the cores
