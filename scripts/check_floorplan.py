@@ -11,6 +11,7 @@ import tempfile
 TARGETS = {
     "pme_slice": {
         "top_layer": "M6",
+        "supply_layer": "M6",
         "b0_utilization_pct": 55.0,
         # The layout is built from B0's own netlist, so nothing is added
         "b0_added_area_um2": 0.0,
@@ -21,7 +22,9 @@ TARGETS = {
         "chains": {0: "core_clk", 1: "core_clk", 2: "core_clk", 3: "core_clk"},
     },
     "pme_hub": {
-        "top_layer": "M6",
+        # The hub owns M7 over its outline for its signals and its supply pins.
+        "top_layer": "M7",
+        "supply_layer": "M7",
         "b0_utilization_pct": 54.0,
         "b0_added_cells": 0,
         "pin_edges": {"s0_*": "west", "s1_*": "west", "seg_*": "west", "cfg_*": "west",
@@ -33,6 +36,7 @@ TARGETS = {
     },
     "adak_pme": {
         "top_layer": "M7",
+        "supply_layer": "M9",
         "b0_utilization_pct": None,
         "b0_added_cells": 0,
         "pin_edges": {"in_*": "west", "rpt_*": "east", "fab_clk": "east", "core_clk": "south",
@@ -201,7 +205,7 @@ def check(level, facts, settings, results):
     bad = []
     if settings.get("MAX_ROUTING_LAYER") != target["top_layer"]:
         bad.append(f"MAX_ROUTING_LAYER {settings.get('MAX_ROUTING_LAYER')}, wants {target['top_layer']}")
-    supply_top = "M6" if level != "adak_pme" else "M9"
+    supply_top = target["supply_layer"]
     for layer in facts["supply_layers"]:
         if layer in LAYERS and LAYERS.index(layer) > LAYERS.index(supply_top):
             bad.append(f"supply on {layer}")

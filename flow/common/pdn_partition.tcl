@@ -5,9 +5,17 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
-# The partition's grid stops at M6, where its supply pins are; the top
-# drops onto these straps from M7.
-define_pdn_grid -name core -voltage_domains CORE -pins M6
+# The partition's supply pins are its top straps, on PARTITION_SUPPLY_LAYER:
+# M6 for the slice, onto which the top drops from M7, and M7 for the hub,
+# which routes its own signals on M7 and onto which the top drops from M8.
+set supply_layer M6
+if { [info exists ::env(PARTITION_SUPPLY_LAYER)] } {
+  set supply_layer $::env(PARTITION_SUPPLY_LAYER)
+}
+if { $supply_layer ni {M6 M7} } {
+  utl::error FLW 130 "PARTITION_SUPPLY_LAYER is $supply_layer, not M6 or M7"
+}
+define_pdn_grid -name core -voltage_domains CORE -pins $supply_layer
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
@@ -15,6 +23,13 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
+# M7 straps as narrow as the M6 ones, in pairs every 10.8 um as the top's M8 mesh above
+# them: they give up 12 of the 169 M7 tracks in a pitch to the supply. pdngen's own V6
+# cuts stand closer than the deck allows.
+if { $supply_layer == "M7" } {
+  add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.0
+  add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+}
 
 # SRAM GRID
 # SRAM rails run across each macro on M4; the M5 straps of the core grid

@@ -38,5 +38,10 @@ if { [llength $outside] > 0 } {
 }
 
 # REPAIR
+# A level may repair here with wider margins (POST_CTS_SETUP_MARGIN, POST_CTS_HOLD_MARGIN, in
+# ps) than the global route stage, so that fewer cells change after global routing, whose
+# incremental routing of the changed nets is where the overflow comes back.
+if { [info exists ::env(POST_CTS_SETUP_MARGIN)] } { set ::env(SETUP_SLACK_MARGIN) $::env(POST_CTS_SETUP_MARGIN) }
+if { [info exists ::env(POST_CTS_HOLD_MARGIN)] } { set ::env(HOLD_SLACK_MARGIN) $::env(POST_CTS_HOLD_MARGIN) }
 repair_timing_helper
 detailed_placement

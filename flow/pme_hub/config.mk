@@ -4,14 +4,22 @@ export FLOW_DIR     := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 LEVEL_DIR           := $(FLOW_DIR)/pme_hub
 include $(FLOW_DIR)/common/partition.mk
 
+# LAYERS
+# The hub routes signals on M2 to M7 and brings its supply to the top on M7
+# straps over its M5 and M6 grid: its north-south nets pass the banks, which
+# block M1 to M4, and M7 is the vertical layer above M5. The top routes no
+# signal and no strap over the hub.
+export MAX_ROUTING_LAYER      = M7
+export PARTITION_SUPPLY_LAYER = M7
+
 # FLOORPLAN
-# Two slices and H1 (11.88 um) tall; two SRAM columns and a 24 um logic
-# column wide. The column carries every wire between the north and the south
-# half, since the banks block M1 to M4: at 20.3 um global routing ran short
-# of tracks beside the middle, and at 16.7 um (the B0 utilization target)
-# two thirds of the die asked for more than the tracks there.
-export DIE_AREA      = 0 0 59.616 363.42
-export CORE_AREA     = 1.08 1.08 58.536 362.34
+# Two slices and H1 (11.88 um) tall; two SRAM columns and a 14.7 um logic
+# column wide, at the specification's B0 utilization of 54% (run record
+# *Hub outline at the specification's utilization*). The column carries every
+# wire between the north and the south half on M2 to M7 and over the banks,
+# which block M1 to M4, on M5 to M7.
+export DIE_AREA      = 0 0 50.328 363.42
+export CORE_AREA     = 1.08 1.08 49.248 362.34
 export FOOTPRINT_TCL       = $(LEVEL_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
 
@@ -19,6 +27,10 @@ export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
 export PLACE_DENSITY = 0.62
 
 # CLOCK TREE
+# Repair after the tree keeps 40 ps of setup and 25 ps of hold in hand, so
+# that the global route stage changes fewer cells (see post_cts.tcl).
+export POST_CTS_SETUP_MARGIN = 40
+export POST_CTS_HOLD_MARGIN  = 25
 # The banks stand 360 um from the south clock pin; SLVT tree cells keep the
 # insertion within the partition's 260 ps.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30 \
