@@ -9,7 +9,9 @@ export CORNER        = WC
 # Views of the placed partitions; flow.mk passes their folders.
 export SLICE_WIDTH   = 119.232
 export SLICE_HEIGHT  = 175.77
-export HUB_WIDTH     = 59.616
+# The hub's width is read from its view, so that the top follows the hub's outline.
+export HUB_WIDTH    := $(shell awk '$$1 == "SIZE" { print $$2; exit }' $(PME_HUB_VIEWS)/pme_hub.lef 2>/dev/null)
+$(if $(HUB_WIDTH),,$(error the hub's view $(PME_HUB_VIEWS)/pme_hub.lef gives no width))
 export HUB_HEIGHT    = 363.42
 PARTITION_LEFS       = $(PME_SLICE_VIEWS)/pme_slice.lef $(PME_HUB_VIEWS)/pme_hub.lef
 export ADDITIONAL_LEFS = $(PARTITION_LEFS)

@@ -6,7 +6,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CHANNEL AND MESH GRID
 # Rails and M5/M6 straps feed the cells in the channels. M7 runs over the
-# partitions and drops onto their M6 supply pins; M8 and M9 form the mesh
+# channels and the slices and drops onto the slices' M6 supply pins; the hub
+# owns M7 over its outline, so the M7 straps stop at its obstruction and the
+# M8 straps drop onto the hub's own M7 supply pins. M8 and M9 form the mesh
 # that the bumps feed.
 define_pdn_grid -name top -voltage_domains CORE -pins {M8 M9}
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -30,6 +32,9 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 # PARTITION SUPPLY PINS
 # The channel straps stop 0.4 um short of the partitions: ending at the edge,
 # M6 straps in V1 and V2 shorted or stood too close to the hub's M6 pins.
-define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {pme_slice pme_hub} \
+define_pdn_grid -name slices -voltage_domains CORE -macro -cells {pme_slice} \
   -halo {0.4 0.4 0.4 0.4}
-add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
+define_pdn_grid -name hub -voltage_domains CORE -macro -cells {pme_hub} \
+  -halo {0.4 0.4 0.4 0.4}
+add_pdn_connect -grid hub -layers {M7 M8}
