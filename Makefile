@@ -103,10 +103,12 @@ views: $(addprefix abstract-,$(PARTITIONS))
 # SIGN-OFF
 # The partitions are signed off before the top, whose levels check reads their runs. Every level
 # and every project check runs, so that one report shows all that failed. SIGNOFF_FLAGS takes
-# --record when the figures in runs/signoff.csv are to be renewed. With several REVS each revision
-# runs in turn, and the shared levels are signed off with the first; the later ones read that run.
+# --record when the figures in runs/signoff.csv are to be renewed. With several REVS the shared
+# levels are signed off with the first revision, and the later ones read that run.
 SIGNOFF_FLAGS ?=
 SIGNOFF_SKIP ?=
+
+signoff_verdicts = verdicts="$(foreach level,$(LEVELS),$(level)=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' $(call signoff_report,$(level))))"
 
 ifeq ($(words $(REVS)),1)
 signoff:
@@ -115,17 +117,42 @@ signoff:
 	$(MAKE) --no-print-directory signoff-adak_pme || failed="$$failed adak_pme"; \
 	$(MAKE) --no-print-directory -k checks || failed="$$failed checks"; \
 	if [ -n "$$failed" ]; then echo "SIGN-OFF $(REV) FAILED:$$failed"; exit 1; fi; \
-	verdicts="$(foreach level,$(LEVELS),$(level)=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' $(call signoff_report,$(level))))"; \
+	$(signoff_verdicts); \
 	case "$$verdicts" in *OPEN*) echo "SIGN-OFF $(REV) OPEN, the checks passed: $$verdicts";; *) echo "SIGN-OFF $(REV) PASSED: $$verdicts";; esac
 else
+# Several revisions run side by side, in four steps that each wait for all revisions: the
+# partitions (the shared levels with the first revision alone), the views one revision at a
+# time (a shared level's views are written once, by the first), the tops with
+# SIGNOFF_CORES_TOPS cores each, and the project checks. Each revision's steps log to
+# $(SIGNOFF_LOGS)/REV-STEP.log, and a step that fails names its log.
+SIGNOFF_LOGS := $(revision_build_b0)/signoff_logs
+SIGNOFF_CORES_TOPS ?= 6
+signoff_step = { $(MAKE) --no-print-directory REV=$$revision REVS=$$revision $(2) > $(SIGNOFF_LOGS)/$$revision-$(1).log 2>&1 \
+	|| echo "$$revision $(1) ($(SIGNOFF_LOGS)/$$revision-$(1).log)" >> $(SIGNOFF_LOGS)/failed; }
 signoff:
-	@failed=""; skip=""; \
+	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS) && touch $(SIGNOFF_LOGS)/failed; \
+	skip="$(SIGNOFF_SKIP)"; \
 	for revision in $(REVS); do \
-		$(MAKE) --no-print-directory signoff REV=$$revision REVS=$$revision SIGNOFF_SKIP="$$skip" || failed="$$failed $$revision"; \
-		skip="$(SHARED_LEVELS)"; \
+		$(call signoff_step,partitions,-k signoff-partitions SIGNOFF_SKIP="$$skip") & \
+		skip="$(SIGNOFF_SKIP) $(SHARED_LEVELS)"; \
+	done; wait; \
+	for revision in $(REVS); do $(call signoff_step,views,views); done; \
+	for revision in $(REVS); do \
+		$(call signoff_step,top,signoff-adak_pme SIGNOFF_CORES_adak_pme=$(SIGNOFF_CORES_TOPS)) & \
+	done; wait; \
+	for revision in $(REVS); do $(call signoff_step,checks,-k checks) & done; wait; \
+	for revision in $(REVS); do \
+		$(MAKE) --no-print-directory -s signoff-verdicts REV=$$revision REVS=$$revision; \
 	done; \
-	if [ -n "$$failed" ]; then echo "SIGN-OFF FAILED:$$failed"; exit 1; fi
+	if [ -s $(SIGNOFF_LOGS)/failed ]; then echo "SIGN-OFF FAILED:"; cat $(SIGNOFF_LOGS)/failed; exit 1; fi
 endif
+
+.PHONY: signoff-partitions signoff-verdicts
+signoff-partitions: $(addprefix signoff-,$(filter-out $(SIGNOFF_SKIP),$(PARTITIONS)))
+
+signoff-verdicts:
+	@$(signoff_verdicts); \
+	case "$$verdicts" in *OPEN*|*FAIL*) echo "SIGN-OFF $(REV): $$verdicts";; *) echo "SIGN-OFF $(REV) PASSED: $$verdicts";; esac
 
 $(addprefix signoff-,$(LEVELS)): signoff-%: final-%
 	$(MAKE) --no-print-directory $(call final_def,$*)
