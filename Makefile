@@ -50,11 +50,12 @@ bench_adak_pme := $(call design_list,adak_pme,bench.files)
 
 # CONTENT STAMPS
 # A stamp holds the hashes of a stage's inputs and is rewritten only when they change, so a
-# stage is redone when the content of its inputs changes, never for a date alone.
+# stage is redone when the content of its inputs changes, never for a date alone. Revisions that
+# run side by side check the shared levels' stamps at once, so each writes its own new file.
 define stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(1) && echo '$(2)'; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.new.$$$$; { sha256sum $(1) && echo '$(2)'; } > $$new && \
+		if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 FORCE:
