@@ -7,7 +7,7 @@ and power plans, and the design's own hazards. Each row is a fault shown by such
 in the plan and the test or run that shows the fix holds. Rows 14 to 18 come from a second pass over the
 revised plan. The report fence changed the architecture after those passes and had the same review. Rows 19
 to 21 are its faults, each with a failing case from the protocol model. Rows 22 to 27 are findings on the
-signed-off A0 layout and its records. The interface specification and the plan already contain every fix.
+signed-off A0 layout and its records, and row 28 on the layer budget of release 1.1. The interface specification and the plan already contain every fix.
 
 .. list-table::
    :header-rows: 1
@@ -220,3 +220,11 @@ signed-off A0 layout and its records. The interface specification and the plan a
      - The table gives the measured cells with the estimates beside them, and the top's cells are counted by
        unit. The merger's input FIFOs and the report FIFO take 11,637 of them.
      - ``make units-adak_pme``, plan section *Top cells by unit*
+   * - 28
+     - The hub's outline missed the specification's 54% and its 19,000 um2 goal by 2,666 um2, because the
+       top held M7 over the hub and the hub's north-south nets had only M3 in its column and M5 over its
+       banks, where 1,409 nets met 1,230 tracks.
+     - high
+     - The hub owns M7 over its outline for signals and supply pins. The top's M7 straps stop at the hub and
+       its M8 straps drop onto the hub's M7 pins. The hub is 50.328 x 363.42 um and places B0 at 54.2%.
+     - run record *Hub outline at the specification's utilization*, ``make check-floorplan-pme_hub``

@@ -137,22 +137,25 @@ larger outlines. Its figures no longer hold.
 Outlines and pins
 -----------------
 
-The top is a rectangle of 346.08 x 375.3 um. The hub stands in the middle column with two slices on each side,
-separated by channels of at most 12 um (W, V1, V2 and E are 12 um wide, and S, H1 and H2 are 11.7 to 11.9 um
-as placed). The slice is 119.232 x 175.77 um, with its port registers and job and report control in the
-sixth of its six slots (run record *Slice floorplan without the control strip*). The hub is 59.616 x
-363.42 um, with a 24 um logic column between its two columns of context banks (run record *Hub floorplan
-with a 24 um logic column*). These outlines are frozen for A0 and B0.
+The top is a rectangle of 336.792 x 375.3 um. The hub stands in the middle column with two slices on each
+side, separated by channels of at most 12 um (W, V1, V2 and E are 12 um wide, and S, H1 and H2 are 11.7 to
+11.9 um as placed). The slice is 119.232 x 175.77 um, with its port registers and job and report control in
+the sixth of its six slots (run record *Slice floorplan without the control strip*). The hub is 50.328 x
+363.42 um, with a 14.7 um logic column between its two columns of context banks, and routes its own signals
+up to M7 (run record *Hub outline at the specification's utilization*). A0 and B0 share these outlines.
 
-Both partitions' die areas stay above the goals in the locked limits, the slice by 357 um2 (20,957 against
-20,600 um2) and the hub by 2,666 um2 (21,666 against 19,000 um2). At its goal B0's slice places at 59.8%,
-and global routing leaves 8.4% of the die above capacity with -128 ps of slack. At the hub's goal 1,409 nets
-must cross the lower edge of the north banks, which has 1,230 tracks (see Open items).
+Both partitions' die areas meet the goals in the locked limits, the slice with 20,957 against 21,500 um2 and
+the hub with 18,290 against 19,000 um2. Up to release 1.1 the hub was 59.616 um wide (21,666 um2) and the top
+346.08 um, because on M2 to M6 alone 1,409 nets had to cross the lower edge of the hub's north banks, which
+had 1,230 tracks.
 
 ``flow/adak_pme/pins.tcl`` computes the top's pin positions from the partitions' heights and the channel
-widths in ``flow/adak_pme/config.mk``, and never from the netlist. Against run *release*, the narrower top
-moved the scan, reset and test pins on the south edge and the narrower hub moved its own south pins. The
-ingress and report pins and every pin between the hub and the slices kept their positions.
+widths in ``flow/adak_pme/config.mk``, and never from the netlist. The top takes the hub's width from the
+hub's view. Against release 1.1 the narrower hub moved the top's east edge 9.288 um west, with its report
+pins and ``fab_clk``, and the scan, reset and test pins below the hub and V2. In the hub, the east face with
+the port groups of slices 2 and 3 and the report feedthroughs moved by the same 9.288 um, and the south pins
+moved with the narrower south edge. No pin moved along its edge, and no pin changed layer. The hub's supply
+pins are now its M7 straps. The table below was generated from the pin lists of both releases.
 
 The top's pins are placed by interface.
 
@@ -175,6 +178,8 @@ slice on M6, at the same heights as that slice's pins, mirrored for the slices p
 wire crosses V1 or V2 straight. The hub's ingress and configuration pins are on its west face and its report
 feedthroughs on its east face, between the two slice groups. Its clock, reset and test pins are on its south
 edge.
+
+.. include:: integration_pin_changes.rst
 
 .. include:: integration_pins.rst
 
@@ -561,11 +566,11 @@ M9, where the top's grid has its supply pins.
    * - top
      - M7
      - 0.544 um, pairs every 10.8 um
-     - over the partitions, dropping onto their M6 supply pins
+     - over the channels and the slices, dropping onto the slices' M6 supply pins. None over the hub
    * - top
      - M8
      - 1.6 um, pairs every 10.8 um
-     - mesh, supply pins
+     - mesh, supply pins, dropping onto the hub's M7 supply pins
    * - top
      - M9
      - 1.6 um, pairs every 21.6 um
@@ -577,7 +582,11 @@ M9, where the top's grid has its supply pins.
    * - partitions
      - M5, M6
      - 0.12 um and 0.288 um, pairs every 5.4 um
-     - core grid. The M6 straps are the partition's supply pins
+     - core grid. The M6 straps are the slice's supply pins
+   * - hub
+     - M7
+     - 0.288 um, pairs every 10.8 um
+     - the hub's supply pins, over its M6 straps
    * - partitions
      - M4 to M5
      - vias only
@@ -640,25 +649,30 @@ Routing layers and views
      - M1, M2, M5, M6
      - signals on M4, supply on M6
    * - ``pme_hub``
-     - M2 to M6
-     - M1, M2, M5, M6
-     - slice groups on M6, the rest on M4, M5 and M6, supply on M6
+     - M2 to M7
+     - M1, M2, M5 to M7
+     - slice groups on M6, the rest on M4, M5 and M6, supply on M7
    * - ``adak_pme``
      - M2 to M7
      - M1, M2, M5 to M9
      - signals on M4, M5 and M6, supply on M8 and M9
 
-M8 and M9 over the block carry only its power mesh. Over the partitions the top routes only on M7, which is
-vertical in ASAP7.
+M8 and M9 over the block carry only its power mesh. Over the slices the top routes only on M7, which is
+vertical in ASAP7. The hub owns M7 over its outline for its own signals and supply, because its north-south
+nets must pass its banks, which block M1 to M4, and M5 alone did not carry them (run record *Hub outline at
+the specification's utilization*). The top therefore routes no signal and no strap over the hub, and its M8
+straps drop onto the hub's M7 supply pins.
 
 The partition views are abstracts and leave things out, and so do the top's, in the same way: the top's LEF
 holds its outline, signal pins, the M8 and M9 supply straps as pins and one obstruction over the whole
 outline on M1 to M9 and the threshold-voltage layers, and its Liberty holds port timing and the clock path,
 and no power.
 
-* LEF. Each partition's LEF holds its outline, its signal pins, its M6 supply pins and one obstruction over
-  the whole outline on M1 to M6 and the threshold-voltage layers. It gives no antenna data, which ASAP7 does
-  not need, and no internal routing, so nothing can be routed through a partition below M7.
+* LEF. Each partition's LEF holds its outline, its signal pins, its supply pins and one obstruction over
+  the whole outline on every layer it uses and the threshold-voltage layers: M1 to M6 with M6 supply pins
+  for the slice, M1 to M7 with M7 supply pins for the hub. It gives no antenna data, which ASAP7 does not
+  need, and no internal routing, so nothing can be routed through a slice below M7 or through the hub below
+  M8.
 * Liberty. The slow, fast and typical views hold the port timing and the clock tree path, written from the
   routed partition and sign-off's parasitics, without the driving cell that the partition SDC sets. They
   hold no power. The top's power and IR analysis take each partition's power from its own sign-off run (see

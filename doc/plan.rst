@@ -415,8 +415,9 @@ wires.
 Floorplan
 ---------
 
-ASAP7 routes M7 vertically and M6 and M8 horizontally. Over a partition the top has only M7, so every
-east-west top wire runs in a horizontal channel or through a partition as a registered feedthrough.
+ASAP7 routes M7 vertically and M6 and M8 horizontally. Over a slice the top has only M7, and the hub keeps
+M7 over its outline for itself, so every east-west top wire runs in a horizontal channel or through a
+partition as a registered feedthrough.
 
 .. code-block:: text
 
@@ -436,7 +437,7 @@ east-west top wire runs in a horizontal channel or through a partition as a regi
 * Ingress pins are on the west edge at H1, report pins and ``fab_clk`` on the east edge at H2, ``core_clk``
   at the southwest corner, and resets and test ports on the south edge.
 * In the hub the eight context SRAMs stand in two columns of four with their pins toward a central logic
-  column 24 um wide. The hub has one port group per slice on the face toward that slice.
+  column 14.7 um wide. The hub has one port group per slice on the face toward that slice.
 * A slice has six slots in three columns of two rows. Five hold a lane each and the last, in the column
   next to the hub-facing edge, holds the two segment buffers and the class map. In each slot two 16.72 um
   wide SRAMs face each other (one mirrored) across a 5.584 um gap that holds the lane's loop logic. The
@@ -510,35 +511,35 @@ B0 cell area is its A0 area.
      - top
    * - die (width x height, um)
      - 119.232 x 175.77
-     - 59.616 x 363.42
-     - 346.08 x 375.3
+     - 50.328 x 363.42 (59.616 until release 1.1)
+     - 336.792 x 375.3 (346.08 until release 1.1)
    * - die area (um2)
      - 20,957
-     - 21,666
-     - 129,884
+     - 18,290 (21,666)
+     - 126,398 (129,884)
    * - core area less the macros' outlines (um2)
      - 4,525
-     - 9,521
+     - 6,165 (9,521)
      - n/a
    * - cell area A0, routed (um2)
      - 1,915
-     - 3,590
+     - 3,590 in the 59.616 um outline
      - see run record
    * - utilization A0 routed
      - 42.3%
-     - 37.7%
+     - 37.7% in the 59.616 um outline
      - n/a
-   * - utilization B0, placed trial
-     - 55.2%
-     - 37.7% (the same netlist as A0)
+   * - utilization B0, placed
+     - 55.2% (trial)
+     - 54.2% (the same netlist as A0)
      - n/a
    * - utilization target, B0
      - 55%
-     - 54%, unmet
+     - 54%, met from release 1.2
      - none
    * - die area goal
-     - 20,600 um2, unmet by 357 um2
-     - 19,000 um2, unmet by 2,666 um2
+     - 21,500 um2 (20,600 until release 1.1), met
+     - 19,000 um2, met from release 1.2 (unmet by 2,666 um2 until release 1.1)
      - none
    * - channel widths
      - n/a
@@ -546,20 +547,23 @@ B0 cell area is its A0 area.
      - 12 um for W, V1, V2 and E, 11.88 um for S, H1 and H2
 
 In the release run both utilization targets were unmet, because the SRAMs set the outlines and the logic
-measured a third of the estimate.
+measured a third of the estimate. The slice's was met with the outline without the control strip, and the
+hub's from release 1.2 on, with M7 over the hub.
 
 * Slice. B0's trial netlist placed 2,496 um2 of cells, about 800 um2 more than A0 and more than the
   2,300 um2 projected above. At 55% that needs 4,540 um2 of free core, which the outline without the
   control strip gives (55.2% placed). The goal of 20,600 um2 was set from the projection. At that outline
   B0 places at 59.8% and global routing fails, so the slice stays 357 um2 above it.
-* Hub. B0 at 54% needs 3,623 / 0.54 = 6,710 um2 of free core. At the fixed height of two slices and H1 that
-  is a logic column of about 17 um between the two bank columns. The banks block M1 to M4, so every wire
-  between the north and the south half runs on M3 in the column or on M5 across the whole width. At a
-  16.7 um column (a die of 19,000 um2) about 1,410 nets must cross the lower edge of the north banks against
-  1,230 tracks, and global routing stops. A 20.3 um column ran short of tracks, and 24 um is the narrowest
-  that routed with no more overflow than 30 um. The hub is therefore 59.616 x 363.42 um (21,666 um2), and
-  places at 34.8% at A0 and B0 (run record *Hub floorplan with a 24 um logic column*). The table above
-  holds the release figures of the 30 um column.
+* Hub. The banks block M1 to M4, so every wire between the north and the south half runs in the logic
+  column or over the banks. On M2 to M6 alone, at a 16.7 um column (a die of 19,000 um2), about 1,410 nets
+  had to cross the lower edge of the north banks against 1,230 tracks and global routing stopped, and 24 um
+  was the narrowest column that routed (run record *Hub floorplan with a 24 um logic column*). Up to
+  release 1.1 the hub was therefore 59.616 x 363.42 um (21,666 um2) and placed at 34.8%. The count of the
+  crossing nets by cause showed that they follow from the store's words and the feedthroughs, not from the
+  choice of entries (run record *Nets across the hub's middle*), so from release 1.2 on the hub routes its
+  signals on M2 to M7 and owns M7 over its outline. Its column is then 14.7 um, and the hub is
+  50.328 x 363.42 um (18,290 um2), where B0 places at 54.2% (run record *Hub outline at the
+  specification's utilization*). The table above holds the release figures of the 30 um column.
 
 The floorplan check reports the hub's as unmet, and it stays open. Macros are neither shrunk nor logic added to
 reach them.
@@ -710,10 +714,12 @@ arrivals were read on the top sign-off's database and parasitics.
 Power
 -----
 
-Partitions use M1 to M6, with their grid and power pins up to M6. The top routes signals up to M7 and
-carries power on M7, M8 and M9, with stacked vias down to the partitions' M6 pins and to the rails in the
-channels. M7 straps are 0.544 um wide every 10.8 um, M8 and M9 straps 1.6 um wide, M8 every 10.8 um and M9
-every 21.6 um. Sign-off feeds the grid over the M9 straps, since the specification places no bumps.
+The slice uses M1 to M6, with its grid and power pins up to M6. The hub uses M1 to M7, with M7 straps of
+0.288 um in pairs every 10.8 um over its M5 and M6 grid as its power pins. The top routes signals up to M7
+and carries power on M7, M8 and M9, with stacked vias down to the slices' M6 pins and to the rails in the
+channels, and from M8 onto the hub's M7 pins. Its M7 straps, 0.544 um wide every 10.8 um, stop at the hub.
+M8 and M9 straps are 1.6 um wide, M8 every 10.8 um and M9 every 21.6 um. Sign-off feeds the grid over the
+M9 straps, since the specification places no bumps.
 
 The static drop limit of 3% per rail is divided between the levels, because their drops add. At 0.7 V
 (the typical corner, where sign-off reads power) that is 21 mV, split as 14 mV (2%) for the top and 7 mV
