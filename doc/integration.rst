@@ -569,7 +569,7 @@ M9, where the top's grid has its supply pins.
      - over the channels and the slices, dropping onto the slices' M6 supply pins. None over the hub
    * - top
      - M8
-     - 1.6 um, pairs every 10.8 um
+     - 1.6 um, pairs every 5.4 um
      - mesh, supply pins, dropping onto the hub's M7 supply pins
    * - top
      - M9
@@ -585,7 +585,7 @@ M9, where the top's grid has its supply pins.
      - core grid. The M6 straps are the slice's supply pins
    * - hub
      - M7
-     - 0.288 um, pairs every 10.8 um
+     - 0.288 um, pairs every 5.4 um
      - the hub's supply pins, over its M6 straps
    * - partitions
      - M4 to M5

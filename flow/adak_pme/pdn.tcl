@@ -16,9 +16,11 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.512 -pitch 10.8 -offset 2.0
-# M8 at twice M9's density: with each partition's own power on its pins, the M8 straps
-# at 21.6 um left 2.1% of static drop against the top's 2%
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 4.0
+# M8 at four times M9's density. With each partition's own power on its pins, M8 at
+# 21.6 um left 2.1% of static drop against the top's 2%. The hub's M7 supply pins run the
+# hub's whole height, and sign-off draws each pin's share of the hub's current at its
+# middle, so at 10.8 um the M7 between two M8 straps of a net left 4.7%.
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 4.0
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}

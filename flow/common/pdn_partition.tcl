@@ -23,11 +23,12 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-# M7 straps as narrow as the M6 ones, in pairs every 10.8 um as the top's M8 mesh above
-# them: they give up 12 of the 169 M7 tracks in a pitch to the supply. pdngen's own V6
-# cuts stand closer than the deck allows.
+# M7 straps as narrow as the M6 ones, in pairs every 5.4 um: they give up 24 of the 169 M7
+# tracks in each 10.8 um to the supply. At 10.8 um the hub's own drop was 0.97% against its 1%,
+# and the top's 2.6%, at the middle of the hub's M7 pins. pdngen's own V6 cuts stand closer
+# than the deck allows.
 if { $supply_layer == "M7" } {
-  add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.0
+  add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 2.0
   add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 }
 
