@@ -3,4 +3,4 @@
 # from its own bench's workload run.
 [power]
 macro_mw.pme_slice = 55.349
-macro_mw.pme_hub = 26.120
+macro_mw.pme_hub = 26.013
