@@ -14,7 +14,7 @@ from sim_run import simulate  # noqa: E402
 EXTRA_CYCLES = 64        # compared bits per chain beyond its length
 SCAN_FLOP = re.compile(r"^SDF\w+_ASAP7")
 BUFFER = re.compile(r"^(BUF|HB)\w+_ASAP7")
-INVERTER = re.compile(r"^INV\w+_ASAP7")
+INVERTER = re.compile(r"^(INV|CKINVDC)\w+_ASAP7")  # CKINVDC: the kit's clock inverter, which repair also uses
 
 
 class BrokenChain(Exception):
