@@ -596,7 +596,7 @@ The specification's static drop of 3% per rail is shared between the levels, bec
 has 2% and each partition 1%. Sign-off reads power at the typical corner (0.7 V) with the activity of the
 testbench's sustained workload.
 
-.. list-table:: Static IR drop, run *a0*
+.. list-table:: Static IR drop, run *v1.2*, B0
    :header-rows: 1
    :widths: 28 18 18 18 18
 
@@ -607,25 +607,28 @@ testbench's sustained workload.
      - power (mW)
    * - ``adak_pme`` (own grid)
      - 2%
-     - 1.69% (VSS, VDD 1.68%)
-     - 11.8
-     - 254.9 in all
+     - 1.61% (VDD at the hub, VSS 1.52% at slice 1)
+     - 11.3
+     - 258.9 in all
    * - ``pme_hub``
      - 1%
-     - 0.50% (VSS, VDD 0.44%)
-     - 3.5
-     - 25.8
+     - 0.59% (VSS, VDD 0.43%)
+     - 4.1
+     - 26.0
    * - ``pme_slice``
      - 1%
-     - 0.42% (VDD, VSS 0.37%)
+     - 0.43%
      - 3.0
-     - 55.3 each
+     - 56.2 each
 
-The worst sum over the levels is 1.69% + 0.50% = 2.19%, inside the 3%. The top's analysis carries each
+The worst sum over the levels is 1.61% + 0.59% = 2.20%, inside the 3%. The top's analysis carries each
 partition copy at its own sign-off power, given in the ``[power]`` table of the revision's
-``signoff/a0/adak_pme.power.toml`` or ``signoff/b0/adak_pme.power.toml`` (at A0,
-``macro_mw.pme_slice = 55.349``, ``macro_mw.pme_hub = 25.784``), because a timing view carries no power. Of
-the top's 254.9 mW, 247.2 mW is the partitions' (4 x 55.349 + 25.784) and 7.7 mW the top's own cells. The
+``signoff/a0/adak_pme.power.toml`` or ``signoff/b0/adak_pme.power.toml`` (at B0,
+``macro_mw.pme_slice = 56.245``, ``macro_mw.pme_hub = 26.013``), because a timing view carries no power. Of
+the top's 258.9 mW at B0, 251.0 mW is the partitions' (4 x 56.245 + 26.013) and 7.9 mW the top's own cells.
+The analysis draws each partition pin's share of that power at the middle of the pin. The hub's pins are
+its full-height M7 straps, so its worst drop sits at the hub's middle row, between the top's M8 straps
+(run record *Hub outline at the specification's utilization*). The
 hub's figure comes from its own bench's workload, which keeps more of the hub busy than the top's bench does
 (20.9 mW there in run *release*), so the top's drop errs on the safe side. The drop
 is analysed with the M9 straps as ideal sources, because the specification places no bumps. The drop along M9
@@ -903,9 +906,8 @@ Two of the project's checks hold B0 to A0's boundary, and each fails on any diff
 Open items
 ----------
 
-These are the rows of ``signoff/pending`` and the other gaps at release 1.1 (runs *v1.1-a0* and *v1.1-b0*).
-Both slices are SIGNOFF PASS, the hub is SIGNOFF OPEN on its die-area goal alone, and every other check of
-every level passes at both revisions.
+At release 1.2 (run *v1.2*) every level of both revisions is SIGNOFF PASS and ``signoff/pending`` is
+empty. These are the gaps that remain.
 
 .. list-table::
    :header-rows: 1
@@ -913,34 +915,22 @@ every level passes at both revisions.
 
    * - item
      - state
-   * - hub die area goal
-     - 21,666 um2 (59.616 x 363.42 um) against 19,000 um2. Every north-south wire passes the banks in the
-       logic column or on M5 over them. At 19,000 um2 global routing stops with 1,409 nets across the lower
-       edge of the north banks against 1,230 tracks. Narrower columns, mirrored banks and a hub whose slices
-       take their jobs from their own half (1,397 nets) all failed, since a 128-bit store word crosses each
-       way. With M7 for its signals the hub would route at 19,000 um2, but M7 is the top's only layer over
-       the hub (run record *Nets across the hub's middle*)
-   * - hub utilization (project floorplan check)
-     - 34.8% placed and 37.7% at global route, the same in A0 and B0, against 54%. The eight SRAMs and the
-       24 um logic column set the outline, and 54% would need a column of about 17 um, which does not route
-   * - ``adak_pme``
-     - SIGNOFF OPEN on its ``levels`` check alone, because the hub is OPEN. Every other check of the top and
-       every project check pass at both revisions
+   * - project checks at the release commit
+     - at ``0c3b39c`` the scan chain check stopped at a clock inverter in the hub's chain 1, which its trace
+       did not know. With ``70b211c`` every project check passed on the same build (record *Release 1.2
+       sign-off*)
+   * - hub global route
+     - the stage ended with 64 edges over the router's reserve, none short of tracks, against the floorplan's
+       pass line of 9. Detailed routing closed with no violation
    * - hand-off
-     - the views of tags ``a0``, ``b0``, ``v1.0``, ``v1.0.1`` and ``v1.1`` were built by ``make handoff``
-       from runs *a0*, *b0*, *v1.0*, *v1.0.1* and *v1.1-b0* (manifests ``runs/handoff_a0.txt``,
-       ``runs/handoff_b0.txt``, ``runs/handoff_v1_0.txt``, ``runs/handoff_v1_0_1.txt`` and
-       ``runs/handoff_v1_1.txt``); only the last three hold the top's LEF and Liberty and the applied SDCs,
-       and the chip takes tag ``v1.1``'s, which is B0
+     - tag ``v1.2``'s views, B0's, were collected by ``make handoff`` from run *v1.2*'s clone (manifest
+       ``runs/handoff_v1_2.txt``). A0 has no hand-off of its own, since the chip takes B0
    * - SRAM models
      - typical-only. Every figure of the previous section is an estimate
-   * - views of the top
-     - collected from release 1.0 on; the hand-offs of tags ``a0`` and ``b0`` have none. Tag ``v1.1``'s are
-       within 1 ps of the top's layout at every output, at most 3.3 ps pessimistic for setup and 2.9 ps
-       optimistic for hold at the data inputs (``scan_in[14]``), and read the resets' bounds up to 455.7 ps
-       optimistic (see the hand-off at the start of these notes). They were compared in ``func`` mode only
-   * - views of the partitions
-     - in release 1.1 written from sign-off's parasitics, and at FF up to 1.6 ps (outputs) and 5.6 ps (a hub
-       input) optimistic for hold against their layouts, where release 1.0.1's, from the flow's extraction,
-       were up to 5.8 and 10.4 ps. The top's sign-off reads them, and flat timing, which does not, held
-       +8.9 ps of hold in runs *v1.1-a0* and *v1.1-b0* (see Routing layers and views)
+   * - views
+     - ``make view-arrivals`` on run *v1.2*'s build, ``func`` mode, view minus layout: at FF the views are
+       at most 2.5 ps optimistic for hold at an output (the hub's ``s3_wr_valid``) and 4.9 ps at an input
+       (the hub's ``seg_session[5]``), and the top's 2.3 ps (``scan_in[6]``), against 1.6, 5.6 and 2.9 ps in
+       release 1.1. The top's views read the
+       resets' bounds up to 471.3 ps optimistic at SS (``fab_rst_n``) and 273.1 ps at FF
+       (``core_rst_n``)

@@ -68,6 +68,10 @@ Two measurements stand, and they differ by the load beside them.
      - ``582810d``
      - none
      - 693 s (11 min 33 s)
+   * - fresh clone with an empty ``HOME``, by hand, B0, at lowest priority
+     - ``da63896``
+     - run *v1.2*'s three partitions at normal priority
+     - 1,208 s (20 min 8 s)
 
 The second figure is the one against the 20-minute aim, which it meets with about six minutes
 to spare. No check was dropped. The first was slowed by the sign-off run, which shared the cores

@@ -418,3 +418,33 @@ row names sign-off. Area is the die. Each run has a record in this folder.
      - 0
      - 129,884
      - Release 1.1 sign-off
+   * - hub-outline trials
+     - ``pme_hub``
+     - global route at 50.328 to 52.272 um with M7, nine settings of reserve, margins and grid
+     - -15.6 to 0.0 (placed, ideal clocks)
+     - n/a
+     - n/a
+     - 1 to 204 edges at the end of the stage, none short
+     - n/a
+     - 18,290 to 18,997
+     - Hub outline at the specification's utilization
+   * - development build
+     - all three, both revisions
+     - the hub at 50.328 um with M7 at ``6ab535d`` and ``8dbe365``; top IR 3.15% and 4.67%, then 1.62% and 1.52%
+     - hub +58.8, then +63.4 (sign-off)
+     - 0
+     - hub +11.7, then +7.8
+     - hub 1, then 64 edges at the end of the stage, none short
+     - 0
+     - 20,957, 18,290, 126,398
+     - Hub outline at the specification's utilization
+   * - v1.2
+     - all three, both revisions
+     - one ``make -j3 signoff REVS="b0 a0"`` of ``0c3b39c``, tag ``v1.2``; every level SIGNOFF PASS
+     - B0 +121.6, +63.4, +34.9; A0 +219.5, +63.4, +28.8 (sign-off)
+     - 0
+     - B0 +7.4, +7.8, +7.7; A0 +6.9, +7.8, +9.8
+     - hub 64 edges at the end of the stage, none short
+     - 0
+     - 20,957, 18,290, 126,398
+     - Release 1.2 sign-off

@@ -2,47 +2,47 @@ name,figure,value
 adak_pme,bench_burst_bytes_per_cycle,2.697
 adak_pme,bench_bytes_per_cycle,3.992
 adak_pme,bench_clear_bytes_per_cycle,3.935
-adak_pme,cell_area_um2,3270.16
-adak_pme,core_area_um2,129866
-adak_pme,die_area_um2,129884
+adak_pme,cell_area_um2,3220.18
+adak_pme,core_area_um2,126380
+adak_pme,die_area_um2,126398
 adak_pme,excepted_endpoints,237
 adak_pme,exceptions,13
-adak_pme,hold_slack_ns,0.009344
+adak_pme,hold_slack_ns,0.007726
 adak_pme,max_delays_ns,2.711
 adak_pme,period_ns,1.111
-adak_pme,power_mw,258.569
-adak_pme,setup_slack_ns,0.021659
+adak_pme,power_mw,258.858
+adak_pme,setup_slack_ns,0.034858
 adak_pme,synth_cells,14244
 adak_pme,timed_endpoints,22861
-adak_pme,wire_length_um,236932
+adak_pme,wire_length_um,241472
 adak_pme-a0,bench_burst_bytes_per_cycle,2.697
 adak_pme-a0,bench_bytes_per_cycle,3.992
 adak_pme-a0,bench_clear_bytes_per_cycle,3.932
-adak_pme-a0,cell_area_um2,3234.82
-adak_pme-a0,core_area_um2,129866
-adak_pme-a0,die_area_um2,129884
+adak_pme-a0,cell_area_um2,3231.73
+adak_pme-a0,core_area_um2,126380
+adak_pme-a0,die_area_um2,126398
 adak_pme-a0,excepted_endpoints,237
 adak_pme-a0,exceptions,13
-adak_pme-a0,hold_slack_ns,0.009231
+adak_pme-a0,hold_slack_ns,0.009825
 adak_pme-a0,max_delays_ns,2.711
 adak_pme-a0,period_ns,1.111
-adak_pme-a0,power_mw,255.015
-adak_pme-a0,setup_slack_ns,0.062143
+adak_pme-a0,power_mw,255.21
+adak_pme-a0,setup_slack_ns,0.02881
 adak_pme-a0,synth_cells,14029
 adak_pme-a0,timed_endpoints,22829
-adak_pme-a0,wire_length_um,245206
-pme_hub,cell_area_um2,3590.05
-pme_hub,core_area_um2,20756.6
-pme_hub,die_area_um2,21665.6
+adak_pme-a0,wire_length_um,244235
+pme_hub,cell_area_um2,3873.28
+pme_hub,core_area_um2,17401.2
+pme_hub,die_area_um2,18290.2
 pme_hub,excepted_endpoints,4
 pme_hub,exceptions,5
-pme_hub,hold_slack_ns,0.004169
+pme_hub,hold_slack_ns,0.007797
 pme_hub,period_ns,1.111
-pme_hub,power_mw,25.7841
-pme_hub,setup_slack_ns,0.095955
+pme_hub,power_mw,26.013
+pme_hub,setup_slack_ns,0.063351
 pme_hub,synth_cells,16399
 pme_hub,timed_endpoints,22426
-pme_hub,wire_length_um,511665
+pme_hub,wire_length_um,550242
 pme_slice,bench_burst_bytes_per_cycle,2.697
 pme_slice,bench_bytes_per_cycle,3.992
 pme_slice,bench_clear_bytes_per_cycle,3.935
