@@ -97,6 +97,11 @@ signoff``, and was run by hand after the runs named below.
      - -0.8 to -0.1 / -0.5 to -0.1 ps
      - -2.3 to 0.0, 0.0 to +2.8 / -3.3 to -0.1, +0.1 to +2.9 ps, resets aside; no arc or check on one
        side alone
+   * - the same, release 1.2 (``v1.2`` hand-off), run *v1.2*'s build, 66 outputs without ``scan_out``
+     - +0.3 to +0.9 / +0.1 to +0.5 ps
+     - -0.8 to -0.2 / -0.4 to -0.1 ps
+     - -3.0 and -2.6 ps at worst for setup, 0.0 to +2.3 / 0.0 to +2.3 ps for hold, resets aside; no arc or
+       check on one side alone
 
 Three causes lie behind the differences, and each is now dealt with or stated.
 
@@ -117,7 +122,8 @@ Three causes lie behind the differences, and each is now dealt with or stated.
   block's clock insertion, which that option cannot take out, so under the same bound the view reads 459.4
   and 459.6 ps more slack than the layout at SS, and 283.0 and 260.4 ps at FF. The layout's own slack is
   +798.4 and +1,282.2 ps at SS. In release 1.1 the view reads 451.5 and 455.7 ps more at SS and 283.2 and
-  255.0 ps at FF, and the layout's own slack is +652.3 and +1,287.5 ps at SS. The chip should hold the
+  255.0 ps at FF, and the layout's own slack is +652.3 and +1,287.5 ps at SS. In release 1.2 the view reads
+up to 471.3 ps more at SS (``fab_rst_n``) and 273.1 ps at FF (``core_rst_n``). The chip should hold the
   resets to the layout's figures, not time them on the view.
 
 Elsewhere at the data inputs the view is at most 4.7 ps pessimistic for setup and at most 4.1 ps optimistic
@@ -893,6 +899,30 @@ Release 1.1 moves no pin and no outline. Against release 1.0.1 the chip sees the
        times it at the tester's 3 ns budget (see Port budgets)
    * - hub RTL
      - none. The attempt at the hub's die area in run record *Nets across the hub's middle* was not adopted
+
+Release 1.2, tag ``v1.2`` on commit ``0c3b39c``, builds both revisions from main in one call, ``make -j3
+signoff REVS="b0 a0"``. Run *v1.2* (run record *Release 1.2 sign-off*) gives every level of both revisions
+SIGNOFF PASS. The hand-off for the chip is tag ``v1.2``'s B0 (``runs/handoff_v1_2.txt``). Against release
+1.1 the chip sees these differences:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - change in release 1.2
+   * - top outline
+     - 336.792 x 375.3 um (346.08 x 375.3 um). The east edge with the report pins and ``fab_clk`` is
+       9.288 um further west, and some scan, reset and test pins on the south edge moved west with the hub
+       (see Outlines and pins). No pin changed layer, and the ingress pins and ``core_clk`` did not move
+   * - top supply
+     - M8 straps in pairs every 5.4 um (10.8 um), the supply pins on M8 and M9 as before
+   * - hub
+     - 50.328 x 363.42 um (59.616 um wide), routed on M2 to M7, supply pins on M7, RTL unchanged
+   * - slices
+     - none. Their layouts equal release 1.1's
+   * - ports, constraints
+     - none. ``make check-pins`` and ``make check-ports`` hold B0 to A0 (6,623 pin shapes, 168 ports)
 
 Two of the project's checks hold B0 to A0's boundary, and each fails on any difference.
 
