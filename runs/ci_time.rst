@@ -72,6 +72,10 @@ Two measurements stand, and they differ by the load beside them.
      - ``da63896``
      - run *v1.2*'s three partitions at normal priority
      - 1,208 s (20 min 8 s)
+   * - fresh clone with an empty ``HOME``, by hand, B0, release 1.2 recorded
+     - ``b021c27``
+     - none
+     - 656 s (10 min 56 s)
 
 The second figure is the one against the 20-minute aim, which it meets with about six minutes
 to spare. No check was dropped. The first was slowed by the sign-off run, which shared the cores
