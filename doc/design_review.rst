@@ -226,5 +226,5 @@ signed-off A0 layout and its records, and row 28 on the layer budget of release 
        banks, where 1,409 nets met 1,230 tracks.
      - high
      - The hub owns M7 over its outline for signals and supply pins. The top's M7 straps stop at the hub and
-       its M8 straps drop onto the hub's M7 pins. The hub is 50.328 x 363.42 um and places B0 at 54.2%.
+       its M8 straps drop onto the hub's M7 pins. The hub is 50.328 x 363.42 um and places B0 at 54.4%.
      - run record *Hub outline at the specification's utilization*, ``make check-floorplan-pme_hub``

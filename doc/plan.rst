@@ -531,7 +531,7 @@ B0 cell area is its A0 area.
      - n/a
    * - utilization B0, placed
      - 55.2% (trial)
-     - 54.2% (the same netlist as A0)
+     - 54.4% (the same netlist as A0), run *v1.2*
      - n/a
    * - utilization target, B0
      - 55%
@@ -562,7 +562,7 @@ hub's from release 1.2 on, with M7 over the hub.
   crossing nets by cause showed that they follow from the store's words and the feedthroughs, not from the
   choice of entries (run record *Nets across the hub's middle*), so from release 1.2 on the hub routes its
   signals on M2 to M7 and owns M7 over its outline. Its column is then 14.7 um, and the hub is
-  50.328 x 363.42 um (18,290 um2), where B0 places at 54.2% (run record *Hub outline at the
+  50.328 x 363.42 um (18,290 um2), where B0 places at 54.4% in run *v1.2* (run record *Hub outline at the
   specification's utilization*). The table above holds the release figures of the 30 um column.
 
 The floorplan check reports the hub's as unmet, and it stays open. Macros are neither shrunk nor logic added to
