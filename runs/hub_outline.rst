@@ -2,7 +2,7 @@ Hub outline at the specification's utilization
 ==============================================
 
 The hub now routes its signals on M2 to M7 and brings its supply to the top on M7 straps, and its outline
-is 50.328 x 363.42 um (18,290 um2), where B0 places at 54.2% against the specification's 54%. Release 1.1's
+is 50.328 x 363.42 um (18,290 um2), where B0 places at 54.4% against the specification's 54%. Release 1.1's
 outline was 59.616 x 363.42 um (21,666 um2, 34.8% placed). Run record *Nets across the hub's middle* showed
 that the outline is set by the layers over the banks, not by the logic. About 1,400 nets cross the banks'
 edges whatever the RTL does, and with M1 to M4 blocked by the banks only M3 in the column and M5 over the
