@@ -980,6 +980,159 @@ A second model follows the hub's in-flight table cycle by cycle, with its stalls
 runs it in three configurations and with six broken variants that must fail. Its state counts are not
 entered here.
 
+Spare cells and metal-only ECO
+------------------------------
+
+Every level keeps spare cells in its logic area, so that a late functional change can be made in metal
+alone once the base layers are frozen. The spares are not in the RTL. The layout's scripts insert them, so
+the RTL, its mutants and the synthesized netlists are the same with and without them.
+
+Spare groups
+~~~~~~~~~~~~
+
+A group holds what a late fix usually needs. The cells are the kit's LVT cells that repair already uses,
+and the flip-flop is the design's own scan flop.
+
+.. list-table:: Content of a spare group
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - cell
+     - count
+     - use
+   * - ``INVx1``
+     - 4
+     - polarity, and the output of an AOI or a NOR used as an OR
+   * - ``BUFx2``
+     - 2
+     - a new load far from its driver, or a hold delay
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - decodes and general logic
+   * - ``AOI21x1``, ``OAI21x1``
+     - 2 each
+     - a term ORed or ANDed into a register's D input, the most common late fix
+   * - ``XOR2x1``
+     - 1
+     - an inverted bit or a parity under control
+   * - ``SDFHx1``
+     - 2
+     - a late state bit, with a scan twin so that a later scan insertion can stitch it
+   * - ``TIELOx1``
+     - 17
+     - one for each spare, holding its inputs low
+
+A group is 17 spares and 17 tie cells, 10.3 um of row or 2.8 um2. Each spare's inputs (a flip-flop's D, SI, SE and
+CLK too) are tied low through the spare's own tie cell, and its outputs are left open. An ECO that takes a
+spare moves its inputs off the tie net, and the tie cell then stays in place with fewer loads or none.
+
+Cells of group N are named ``spare_gN_CELL_K`` and its tie cells ``spare_gN_tie_K``. Every project check
+that counts cells finds the spares by this prefix and counts them apart.
+
+Spacing and count
+~~~~~~~~~~~~~~~~~
+
+Every placed logic cell must have a spare group within 40 um, measured from the cell's centre to the
+group's centroid on the routed layout.
+
+* The groups are inserted after global placement and scan stitching, when the cells' places are known.
+* They lie on a grid of 48 um in both directions from the core's lower left corner plus half a pitch. Each
+  grid point is moved to the nearest row within 24 um, and points deeper in a macro are dropped.
+* A globally placed cell that is then further than 34 um from every group gets a group at its own place.
+  The 6 um between 34 and 40 allow for legalization.
+* A pitch of 48 um leaves at most 34 um to the nearest point, and a removed group leaves a cell 48 um from
+  the next, so the spacing check fails when a group is missing.
+
+.. list-table:: Spare groups per level
+   :header-rows: 1
+   :widths: 25 25 50
+
+   * - level
+     - logic area
+     - groups
+   * - ``pme_slice``
+     - three columns, a band and the east region
+     - about 12 a slice, counted by ``make check-spares``
+   * - ``pme_hub``
+     - the logic column and the crossing band
+     - about 9, one each 48 um of the column
+   * - ``adak_pme``
+     - the channels
+     - about 30, along the channels that hold cells
+
+The spares take less than half a point of a level's utilization. The hub takes its share at the specification's
+54% like the other levels. The placed-cell figures list the spares apart, and they count toward no size
+target.
+
+Treatment in the flow
+~~~~~~~~~~~~~~~~~~~~~
+
+* The spares and their tie cells are ``dont_touch``, so repair never sizes, buffers or removes them. The
+  spare flip-flops are left free, because the tree builder stops on a ``dont_touch`` flip-flop. Their clock
+  pin sits on a tie net, so they are no clock sink, and with D and CLK tied they start no timing path.
+* Detailed placement legalizes them with the other cells, and the later stages keep them as they keep every
+  placed cell. Fill and taps go around them.
+* Sign-off counts them in power, LVS and DRC like any cell. The spare flip-flops are no scan cells in any
+  chain, and the floorplan and scan checks count them apart by name.
+
+Base and tag
+~~~~~~~~~~~~
+
+B0's layout with spares is the base of any ECO. It is tagged ``b0-base``, and the digests of its routed
+DEFs and GDS files (the GDS with its time stamps zeroed) are committed in ``eco/b0_base.digests``.
+``make signoff`` fails when a rebuilt base differs from them, since B1's proof holds only against the base
+that was tagged. From the tag on, the base's RTL and scripts do not change.
+
+Metal-only ECO flow
+~~~~~~~~~~~~~~~~~~~
+
+The ECO is a scripted stage on the base's routed top (``6_final.odb``).
+
+#. The change file (``eco/b1/changes.txt``) lists netlist edits: which spare serves as which new cell, and
+   each pin to disconnect or connect. The stage applies them by odb calls on the named spares.
+#. The nets whose pins changed lose their wires. These are the new nets, the existing nets that gain or
+   lose a load, and the tie nets of the spares taken.
+#. In a scratch session read from the patched DEF, every other net is made special, with its wires as
+   special wires, so that the router cannot touch it. Global and detailed routing then route only the
+   changed nets, on M2 to M5.
+#. Their new wiring is spliced into the patched DEF, and the stage writes the database, GDS, netlist, SPEF
+   (from sign-off's extraction) and views that any routed stage writes.
+
+No cell is added, removed, moved, resized or swapped, tie cells, fill and taps included.
+
+B1's sign-off configuration has the top's limits and a ``[frozen]`` table. It starts from the base's routed
+top and keeps ``base_layers``, ``placement``, ``pins``, ``outline`` and ``ports``. It allows changes on M1 to
+M5 and their vias, because the changed nets are local and the router reaches the cell pins from M2 with
+M1 patches. It lists the rewired spares under ``except``. Its goals are 0 for ``cells_added``,
+``cells_removed``, ``cells_moved`` and ``cells_resized``, and ``nets_rerouted`` at most the change file's net
+count.
+
+The equivalence check proves the ECO netlist equal to B1's RTL, and must find it different from B0's RTL.
+That second check passes only on the checker's own not-equal verdict, because any other exit means no
+proof.
+
+Revision B1
+~~~~~~~~~~~
+
+B1 changes the top's configuration unit alone (interface specification, section Read targets).
+
+* The revision register reads ``0x000000B1``.
+* Read target 6 returns the capability word ``0x00000B45``: 5 lanes per slice in [3:0], 4 slices in [7:4]
+  and 11 session handle bits in [11:8].
+* Targets 7 to 15 stay reserved and return 0.
+
+B1's RTL is ``eco/b1/rtl.patch``, applied by make to a copy of B0's RTL. Its partitions are the base's, byte
+for byte. In the base netlist the local read word reaches ``row_high[31:0]`` through one AO32 a bit. B1 ORs
+one term into the D input of bits 0, 2, 6, 8, 9 and 11. Bit 0 takes a read of target 4 or 6, the others a
+read of target 6.
+
+* Decode, from the header's target bits and the local-read select: one NAND2, two NOR2 and one INV.
+* Each of the six bits: one AOI21 and one INV between the old D net and the flop.
+
+That is 16 spares in three or more groups around the configuration unit, and about 40 changed nets. The
+new paths start at the header register, which holds for the whole drain, and end at ``row_high``. They are
+timed as single-cycle paths, with no exception.
+
 Main sizes and margins
 ----------------------
 

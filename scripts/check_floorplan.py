@@ -51,6 +51,12 @@ TAP_REACH_UM = 25.0
 EDGE_TOLERANCE_UM = 0.5
 FILL_OR_DECAP = re.compile(r"^(FILLER|DECAP)")
 TAP = re.compile(r"^TAPCELL")
+SPARE = re.compile(r"^spare_")
+
+
+def is_spare(cell):
+    """Spare cells and their tie cells, found by instance name."""
+    return len(cell) > 7 and bool(SPARE.match(cell[7]))
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
 
 
@@ -135,8 +141,11 @@ def check(level, facts, settings, results):
     utilization = 100.0 * cell_area / free if free > 0 else 100.0
     added = target.get("b0_added_area_um2", target.get("b0_added_cells", 0) * mean_area)
     b0 = 100.0 * (cell_area + added) / free if free > 0 else 100.0
+    spares = [c for c in logic if is_spare(c)]
+    spare_area = sum(c[4] * c[5] for c in spares)
     detail = (f"placed {utilization:.1f}%, B0 {b0:.1f}% ({cell_area:.0f} um2 of cells over {free:.0f} um2, "
-              f"core {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um)")
+              f"core {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um; spares included, "
+              f"{len(spares)} spare and tie cells of {spare_area:.1f} um2)")
     goal = target["b0_utilization_pct"]
     if goal is not None:
         verdict("utilization", abs(b0 - goal) <= UTILIZATION_TOLERANCE_PCT,
@@ -235,7 +244,8 @@ def check(level, facts, settings, results):
     # SCAN CHAINS
     bad = []
     chains = {c["bit"]: c for c in facts["chains"]}
-    scan_flops = sum(1 for c in cells if c[0].startswith("SDF"))
+    scan_flops = sum(1 for c in cells if c[0].startswith("SDF") and not is_spare(c))
+    spare_flops = sum(1 for c in cells if c[0].startswith("SDF") and is_spare(c))
     on_chains = 0
     for bit in target["chains"]:
         chain = chains.get(bit)
@@ -250,7 +260,7 @@ def check(level, facts, settings, results):
     if on_chains != scan_flops:
         bad.append(f"{on_chains} flops on chains of {scan_flops} scan flops")
     verdict("scan chains", not bad, "; ".join(bad) or
-            f"{len(target['chains'])} chains, {on_chains} flops")
+            f"{len(target['chains'])} chains, {on_chains} flops, {spare_flops} spare flops apart")
 
 
 def main():

@@ -158,12 +158,22 @@ proc setup_faults { option } {
 
 set endpoints [expr { [llength [all_registers -data_pins]] + [llength [all_outputs]] }]
 set clock_pins [llength [all_registers -clock_pins]]
+# Spare flip-flops are tied off and belong to no clock, so they are counted apart.
+set spare_pins 0
 set unconstrained [setup_faults -unconstrained_endpoints]
 foreach pin $unconstrained {
+  if { [string match spare_* $pin] } {
+    incr spare_pins
+    continue
+  }
   fail timing "unconstrained endpoint $pin"
 }
 set unclocked [setup_faults -no_clock]
 foreach pin $unclocked {
+  if { [string match spare_* $pin] } {
+    incr spare_pins
+    continue
+  }
   fail timing "unclocked register pin $pin"
 }
 
@@ -362,7 +372,7 @@ foreach net $supply_nets {
 # VERDICT
 report_hidden
 set checked [list \
-  "timing $endpoints endpoints and $clock_pins register clock pins" \
+  "timing $endpoints endpoints and $clock_pins register clock pins, $spare_pins pins of spare flops" \
   "sdc $queries queries" \
   "macro [llength $macros] macros with $macro_pins signal pins" \
   "placement $instances instances" \

@@ -38,7 +38,7 @@ foreach inst [$block getInsts] {
   lassign [$inst getLocation] x y
   set entry [json_array [json_string [$master getName]] \
     [json_string $kind] [um $x] [um $y] [um [$master getWidth]] [um [$master getHeight]] \
-    [json_string [$inst getPlacementStatus]]]
+    [json_string [$inst getPlacementStatus]] [json_string [$inst getName]]]
   lappend cells $entry
 }
 

@@ -53,7 +53,10 @@ export MAX_ROUTING_LAYER   = M7
 export SCAN_CHAINS            = 20 core_clk 21 core_clk 22 fab_clk
 export SCAN_AVOID_LAST        = *stage1*
 export PRE_GLOBAL_PLACE_TCL   = $(LEVEL_DIR)/repeaters.tcl
-export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/common/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/common/post_global_place.tcl
+# Spare groups 48 um apart, and one within 34 um of every placed cell
+export SPARE_PITCH            = 48
+export SPARE_REACH            = 34
 export PLACE_DENSITY          = 0.55
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1

@@ -24,7 +24,10 @@ export MAX_ROUTING_LAYER = M6
 
 # PLACEMENT
 export SCAN_CHAINS           = 0 core_clk 1 core_clk 2 core_clk 3 core_clk
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/common/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/common/post_global_place.tcl
+# Spare groups 48 um apart, and one within 34 um of every placed cell
+export SPARE_PITCH           = 48
+export SPARE_REACH           = 34
 export GPL_TIMING_DRIVEN     = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
