@@ -13,6 +13,9 @@ set arrivals {}
 set sram_arrivals {}
 foreach pin [get_pins -of_objects [all_registers -cells] -filter "direction==input"] {
   set name [get_full_name $pin]
+  if { [string match spare_* $name] } {
+    continue
+  }
   if { [lsearch -exact $::sram_clock_pins $name] >= 0 } {
     lappend sram_arrivals $name [clock_arrival $pin]
   } elseif { [regexp {/CLK$} $name] } {
