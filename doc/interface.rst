@@ -12,7 +12,8 @@ replicated matchers follow the approach of *FPGA-Accelerated Pattern Matching ov
 The design is the top ``adak_pme`` with one hub partition ``pme_hub`` and four slice partitions ``pme_slice``.
 The hub takes the segments, keeps the sessions' contexts and dispatches each segment to a slice. A slice
 scans one byte per cycle through its lanes. Everything below holds for revision A0 and for B0, which adds
-one bounded-repeat counter per lane. Where the two differ, the text says so.
+one bounded-repeat counter per lane. Revision B1 is B0 with a capability register in the top, and what is
+said of B0 holds for B1 as well. Where the revisions differ, the text says so.
 
 .. list-table:: Parameters
    :header-rows: 1
@@ -254,11 +255,15 @@ is followed by two data beats holding ``row[63:0]`` and then ``row[127:64]``. A 
      - A0 returns 0. B0 returns the lane's fail state in [7:0], upper bits 0.
    * - 4
      - revision
-     - ``0x000000A0`` in A0, ``0x000000B0`` in B0
+     - ``0x000000A0`` in A0, ``0x000000B0`` in B0, ``0x000000B1`` in B1
    * - 5
      - status
      - [15:0] dropped packets of reserved type, [31:16] truncated segments
-   * - 6 to 15
+   * - 6
+     - capability
+     - A0 and B0 return 0. B1 returns [3:0] lanes per slice (``LANES``), [7:4] slices, [11:8] bits of the
+       session handle and upper bits 0, which is ``0x00000B45``.
+   * - 7 to 15
      - reserved
      - 0
 
@@ -312,11 +317,15 @@ Registers and tables
    * - revision
      - read
      - constant
-     - ``0x000000A0`` or ``0x000000B0``
+     - ``0x000000A0``, ``0x000000B0`` or ``0x000000B1``
    * - status
      - read
      - 0
      - two saturating 16-bit counters
+   * - capability
+     - read
+     - constant
+     - ``0x00000B45`` in B1. A0 and B0 have none.
 
 Tables and class maps are SRAMs. They power up undefined and a reset does not clear them, so every row
 that a scan can reach must be written before traffic. A row whose write is in progress when core reset is
@@ -364,7 +373,7 @@ context and a clear zeroes one.
    * - ``[123:100]``
      - stream offset, the bytes scanned since the session was cleared, modulo 2^24
    * - ``[127:124]``
-     - flags, reserved and 0 in both revisions
+     - flags, reserved and 0 in every revision
 
 Bits of absent lanes are 0, and with five lanes the lane fields fill bits [99:0]. A segment of length n is
 scanned from its session's context as follows, byte by byte in stream order and, for each byte, lane by lane
@@ -531,6 +540,7 @@ Partition ports
 Every partition output is driven straight from a flop and every input is captured straight into a flop.
 All partition ports are on ``core_clk`` and are the same in A0 and B0. The hub is also the same in both,
 because it stores and forwards every context whole, so the repeat counters need no change to the hand-off.
+B1 uses B0's partitions unchanged.
 
 .. list-table:: ``pme_slice``
    :header-rows: 1

@@ -3,6 +3,7 @@ SLICES = 4
 SESSIONS = 2048
 REVISION_A0 = 0xA0
 REVISION_B0 = 0xB0
+REVISION_B1 = 0xB1
 MAX_SEGMENT_BEATS = 256
 OFFSET_MASK = (1 << 24) - 1
 COUNTER_MAX = 4095
@@ -29,6 +30,7 @@ TARGET_BOUND = 2
 TARGET_FAIL = 3
 TARGET_REVISION = 4
 TARGET_STATUS = 5
+TARGET_CAPABILITY = 6
 
 # Counter operations
 COUNT_KEEP = 0
@@ -37,6 +39,7 @@ COUNT_ADD = 2
 COUNT_TEST = 3
 
 READ_KEY = SESSIONS  # read reports are ordered among themselves
+CAPABILITY = LANES | SLICES << 4 | (SESSIONS - 1).bit_length() << 8
 
 
 def header(opcode, target=0, slice_index=0, lane=0, half=0, word=0,
@@ -90,7 +93,7 @@ class Model:
     """Takes accepted ingress beats and resets in port order, lists every report."""
 
     def __init__(self, revision=REVISION_A0):
-        if revision not in (REVISION_A0, REVISION_B0):
+        if revision not in (REVISION_A0, REVISION_B0, REVISION_B1):
             raise ValueError("unknown revision %#x" % revision)
         self.revision = revision
         self.table = [[dict(), dict()] for _ in range(LANES)]  # lane, half -> {state: row}
@@ -206,6 +209,9 @@ class Model:
             value = self.revision
         elif target == TARGET_STATUS:
             value = self.dropped | (self.truncated << 16)
+        elif target == TARGET_CAPABILITY:
+            if self.revision == REVISION_B1:
+                value = CAPABILITY
         echo = (data >> 32) & 0xFFFFFFF
         self.reports.append(Report(READ_KEY, (1 << 62) | (echo << 34) | value, None))
 
@@ -250,7 +256,7 @@ class Model:
 
     @property
     def counters(self):
-        return self.revision == REVISION_B0
+        return self.revision in (REVISION_B0, REVISION_B1)
 
     def context_record(self, session):
         context = self.contexts.get(session, Context())

@@ -33,6 +33,8 @@ FIGURE_BURST = 2
 
 ALL_ONES = (1 << 32) - 1
 
+REVISION_NAMES = {pme.REVISION_A0: "A0", pme.REVISION_B0: "B0", pme.REVISION_B1: "B1"}
+
 
 class Rules:
     """Random DFAs, one per lane, with class 15 accepting from every state."""
@@ -246,8 +248,8 @@ class Case:
         return True
 
     @property
-    def b0(self):
-        return self.revision == pme.REVISION_B0
+    def counters(self):
+        return self.model.counters
 
     def write(self, root):
         folder = os.path.join(root, self.name)
@@ -283,7 +285,8 @@ class Case:
             figure_bytes,
             0 if self.figure is None else self.figure,
         ]
-        notice = NOTICE % (" --revision B0" if self.b0 else "")
+        name = REVISION_NAMES[self.revision]
+        notice = NOTICE % ("" if name == "A0" else " --revision " + name)
         with open(os.path.join(folder, "stimulus.hex"), "w") as handle:
             handle.write(notice)
             handle.writelines("%024x\n" % word for word in self.stim)
@@ -298,7 +301,7 @@ class Case:
 
 # CASES
 def setup(case, **rule_options):
-    rules = Rules(case.rng, counters=case.b0, **rule_options)
+    rules = Rules(case.rng, counters=case.counters, **rule_options)
     case.config(rules.commands())
     return rules
 
@@ -326,7 +329,7 @@ def directed(case):
         read(pme.TARGET_TABLE, slice_index=2, lane=4, half=1, word=0, address=0),
         read(pme.TARGET_TABLE, slice_index=0, lane=7, half=1, word=3, address=255),
     ])
-    if case.b0:
+    if case.counters:
         case.config(rules.register_commands())
 
     # table and class-map read-back from every slice
@@ -427,6 +430,47 @@ def directed(case):
             case.config(words)
         case.config([pme.header(pme.OP_CLASS_WRITE, address=0xFF, data=original)])
 
+    if case.revision == pme.REVISION_B1:
+        capability_reads(case, rules)
+
+
+def capability_reads(case, rules):
+    # every read target, with the fields that it does not use drawn at random
+    words = []
+    for target in range(16):
+        lane = case.rng.randrange(pme.LANES)
+        words.append(read(target, slice_index=case.rng.randrange(4), lane=lane, half=case.rng.randrange(2),
+                          word=case.rng.randrange(4), bound=case.rng.randrange(16),
+                          address=case.rng.randrange(rules.states[lane]), data=case.rng.getrandbits(32)))
+    case.config(words)
+
+    # capability and revision with their unused fields all ones, mixed and zero
+    case.config([
+        read(pme.TARGET_CAPABILITY, slice_index=3, lane=4, half=1, word=3, bound=15, address=0xFF, data=ALL_ONES),
+        read(pme.TARGET_CAPABILITY, slice_index=2, lane=3, half=0, word=1, bound=10, address=0x5A, data=0xA5A5),
+        read(pme.TARGET_CAPABILITY),
+        read(pme.TARGET_REVISION, slice_index=1, lane=3, half=1, word=2, bound=5, address=0xA5, data=ALL_ONES),
+        read(pme.TARGET_REVISION, slice_index=3, lane=4, half=1, word=3, bound=15, address=0xFF),
+    ])
+
+    # Capability and revision reads offered right behind segments of several sessions, which are
+    # still scanning when the reads arrive, and followed at once by more segments of the same
+    # sessions. In the last round rpt_ready is low, so the reads also wait behind a full report FIFO.
+    sessions = case.rng.sample(range(2048), 6)
+    for round_index in range(4):
+        if round_index == 3:
+            case.ready_mode(READY_LOW, cycles=3000)
+        for session in sessions:
+            case.segment(session, case.payload(case.rng.randint(200, 1500), ends=True))
+        case.config([read(pme.TARGET_CAPABILITY, slice_index=round_index, lane=round_index + 1, word=round_index,
+                          address=case.rng.getrandbits(8)),
+                     read(pme.TARGET_REVISION, slice_index=3 - round_index, half=1, bound=round_index,
+                          address=case.rng.getrandbits(8))])
+        for session in sessions[:3]:
+            case.segment(session, case.payload(case.rng.randint(9, 300), ends=True))
+        case.config([read(pme.TARGET_CAPABILITY, lane=round_index)])
+        case.segment(sessions[round_index], case.payload(case.rng.randint(1, 64), ends=True))
+
 
 def random_traffic(case, segments=140):
     case.params.update(stall_percent=30, stall_max=6, ready_mode=READY_RANDOM, ready_percent=50)
@@ -449,7 +493,7 @@ def random_traffic(case, segments=140):
             byte = case.rng.randrange(256)
             case.config([pme.header(pme.OP_CLASS_WRITE, address=byte, data=rules.random_entry(byte)),
                          read(pme.TARGET_CLASS, slice_index=case.rng.randrange(4), address=byte)])
-        elif case.b0 and choice < 0.115:
+        elif case.counters and choice < 0.115:
             lane = case.rng.randrange(pme.LANES)
             index = case.rng.randrange(pme.BOUNDS)
             rules.bounds[lane][index] = rules.random_bound()
@@ -579,7 +623,7 @@ def core_reset(case):
     case.config([read(pme.TARGET_STATUS), read(pme.TARGET_REVISION),
                  read(pme.TARGET_TABLE, slice_index=1, lane=2, half=1, word=3, address=1),
                  read(pme.TARGET_CLASS, slice_index=3, address=0x41)]
-                + ([read(pme.TARGET_BOUND, lane=3, bound=11), read(pme.TARGET_FAIL, lane=3)] if case.b0 else []))
+                + ([read(pme.TARGET_BOUND, lane=3, bound=11), read(pme.TARGET_FAIL, lane=3)] if case.counters else []))
     traffic(12)
     case.wait_all()
 
@@ -610,7 +654,7 @@ def core_reset(case):
 
     # Counters live in traffic under written bounds, a pulse, then reads of the bounds and fail
     # states that it cleared as the first access. The traffic between resets ran on zero bounds.
-    if case.b0:
+    if case.counters:
         case.wait_all()
         case.config(rules.register_commands())
         traffic(8)
@@ -1200,18 +1244,18 @@ B0_CASES = {
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("names", nargs="*")
-    parser.add_argument("--revision", choices=("A0", "B0"), default="A0")
+    parser.add_argument("--revision", choices=sorted(REVISION_NAMES.values()), default="A0")
     parser.add_argument("--root", default=os.path.dirname(os.path.abspath(__file__)))
     arguments = parser.parse_args()
-    revision = pme.REVISION_B0 if arguments.revision == "B0" else pme.REVISION_A0
+    revision = {name: value for value, name in REVISION_NAMES.items()}[arguments.revision]
     root = arguments.root
     names = arguments.names or sorted(CASES)
-    if revision == pme.REVISION_B0:
-        root = os.path.join(root, "b0")
+    if revision != pme.REVISION_A0:
+        root = os.path.join(root, arguments.revision.lower())
         names = arguments.names or sorted(CASES) + sorted(B0_CASES)
     for name in names:
-        if name in B0_CASES and revision != pme.REVISION_B0:
-            raise SystemExit("%s: a B0 case" % name)
+        if name in B0_CASES and revision == pme.REVISION_A0:
+            raise SystemExit("%s: a case of the counters, which A0 lacks" % name)
         build, seed = CASES.get(name) or B0_CASES[name]
         for attempt in range(50):
             case = Case(name, seed * 1000 + attempt, revision)
