@@ -1,7 +1,9 @@
 # SPARE CELL GROUPS
 # Groups go on a grid over the rows, and wherever a globally placed cell is
 # still out of reach of every group. Each spare has its own tie cell, so that
-# an ECO that takes it leaves every other spare's inputs as they were.
+# an ECO that takes it leaves every other spare's inputs as they were. A tie
+# net is not named as its tie cell: the parasitics' name map is shared by
+# nets and instances, and the timer then takes the net's inner nodes for pins.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -143,7 +145,7 @@ foreach group $groups {
       set name "spare_g${number}_${kind}_$k"
       set spare [odb::dbInst_create $block $master $name]
       set tie [odb::dbInst_create $block $tie_master "spare_g${number}_tie_${kind}_$k"]
-      set net [odb::dbNet_create $block "spare_g${number}_tie_${kind}_$k"]
+      set net [odb::dbNet_create $block "spare_g${number}_${kind}_${k}_low"]
       $net setSigType SIGNAL
       [$tie findITerm L] connect $net
       foreach iterm [$spare getITerms] {
