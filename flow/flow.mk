@@ -3,7 +3,8 @@ FLOW_PROJECT   := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_BUILD     ?= $(FLOW_PROJECT)/build
 # A level that another revision shares is built in that revision's folder, FLOW_BUILD_LEVEL.
 flow_build      = $(or $(FLOW_BUILD_$(1)),$(FLOW_BUILD))
-FLOW_LEVELS    := pme_slice pme_hub adak_pme
+# A level that an ECO revision changes on its base is not laid out again (eco.mk)
+FLOW_LEVELS    ?= pme_slice pme_hub adak_pme
 FLOW_CORES     ?= 4
 # The tool include names the place-and-route program
 PNR_EXE        ?= $(shell command -v openroad)
@@ -56,6 +57,16 @@ view_sdc   = $(if $(filter adak_pme,$(1)),$(FLOW_PROJECT)/constraints/$(1).view.
 flow_view_targets_adak_pme = abstract-pme_slice abstract-pme_hub
 flow_view_files_adak_pme = $(foreach part,pme_slice pme_hub,$(call flow_views,$(part))/$(part).lef \
 	$(call flow_views,$(part))/$(part)_slow.lib $(call flow_views,$(part))/$(part)_fast.lib)
+
+define flow_views_rule
+$(call flow_views,$(1))/$(1).lef: $(call flow_results,$(1))/6_final.odb $(call view_spefs,$(1)) $(call view_sdc,$(1))
+	mkdir -p $$(@D)
+	$$(foreach corner,slow fast typical,$$(call flow_make,$(1)) SDC_FILE=$(call flow_results,$(1))/1_2_yosys.sdc \
+		VIEW_SOURCE=6_final VIEWS_DIR=$$(@D) CORNERS=$$(corner) RUN_LOG_NAME_STEM=6_views_$$(corner) \
+		VIEW_SPEF=$$(call view_spef,$(1),$$(corner)) VIEW_SDC=$(call view_sdc,$(1)) \
+		RUN_SCRIPT=$(FLOW_PROJECT)/flow/common/write_views.tcl run &&) true
+	cp $(call flow_results,$(1))/6_final.gds $$(@D)/$(1).gds
+endef
 
 define flow_level
 FLOW_SDC_$(1) ?= $(FLOW_PROJECT)/constraints/$(1).flow.sdc
@@ -131,13 +142,7 @@ $(call flow_build,$(1))/$(1)/final.done: $(call flow_results,$(1))/1_2_yosys.v $
 abstract-$(1): final-$(1)
 	$$(MAKE) --no-print-directory $(call flow_views,$(1))/$(1).lef
 
-$(call flow_views,$(1))/$(1).lef: $(call flow_results,$(1))/6_final.odb $(call view_spefs,$(1)) $(call view_sdc,$(1))
-	mkdir -p $$(@D)
-	$$(foreach corner,slow fast typical,$$(call flow_make,$(1)) SDC_FILE=$(call flow_results,$(1))/1_2_yosys.sdc \
-		VIEW_SOURCE=6_final VIEWS_DIR=$$(@D) CORNERS=$$(corner) RUN_LOG_NAME_STEM=6_views_$$(corner) \
-		VIEW_SPEF=$$(call view_spef,$(1),$$(corner)) VIEW_SDC=$(call view_sdc,$(1)) \
-		RUN_SCRIPT=$(FLOW_PROJECT)/flow/common/write_views.tcl run &&) true
-	cp $(call flow_results,$(1))/6_final.gds $$(@D)/$(1).gds
+$(call flow_views_rule,$(1))
 
 check-floorplan-$(1):
 	python3 $(FLOW_PROJECT)/scripts/check_floorplan.py $(1) --exe $(PNR_EXE) \

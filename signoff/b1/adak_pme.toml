@@ -1,0 +1,54 @@
+include = ["signoff/adak_pme.limits.toml", "signoff/b0/adak_pme.power.toml", "signoff/adak_pme.common.toml"]
+name = "adak_pme-b1"
+design = "designs/b1/adak_pme.json"
+
+# REVISION B1
+# A metal-only ECO of B0's routed top on its spare cells (eco/b1). Its partitions are B0's, and its
+# netlist is the ECO's layout netlist.
+[files]
+synth = "build/b1/adak_pme/synth/adak_pme.v"
+def = "build/b1/adak_pme/layout/final.def"
+gds = "build/b1/adak_pme/flow/results/asap7/adak_pme/base/6_final.gds"
+
+[[macro]]
+name = "pme_slice"
+lef = "build/pme_slice/views/pme_slice.lef"
+gds = "build/pme_slice/flow/results/asap7/pme_slice/base/6_final.gds"
+lib = { slow = "build/pme_slice/views/pme_slice_slow.lib", fast = "build/pme_slice/views/pme_slice_fast.lib", typical = "build/pme_slice/views/pme_slice_typical.lib" }
+
+[[macro]]
+name = "pme_hub"
+lef = "build/pme_hub/views/pme_hub.lef"
+gds = "build/pme_hub/flow/results/asap7/pme_hub/base/6_final.gds"
+lib = { slow = "build/pme_hub/views/pme_hub_slow.lib", fast = "build/pme_hub/views/pme_hub_fast.lib", typical = "build/pme_hub/views/pme_hub_typical.lib" }
+
+# FROZEN BASE
+# The changed nets are local to the configuration unit and are routed on M2 to M5. The router reaches
+# the cells' M1 pins through V1, whose M1 enclosures count as M1 shapes, so M1 to M5 and V1 to V4 may
+# change. M6 to M9 and the cells stay as in the base.
+[frozen]
+start = "build/adak_pme/layout/final.def"
+keep = ["base_layers", "placement", "pins", "outline", "ports"]
+layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5"]
+except = []
+reason = "the spares that the change file takes are rewired from their tie cells into the new logic"
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 0
