@@ -7,7 +7,8 @@ and power plans, and the design's own hazards. Each row is a fault shown by such
 in the plan and the test or run that shows the fix holds. Rows 14 to 18 come from a second pass over the
 revised plan. The report fence changed the architecture after those passes and had the same review. Rows 19
 to 21 are its faults, each with a failing case from the protocol model. Rows 22 to 27 are findings on the
-signed-off A0 layout and its records, and row 28 on the layer budget of release 1.1. The interface specification and the plan already contain every fix.
+signed-off A0 layout and its records, and row 28 on the layer budget of release 1.1. Rows 29 to 42 review
+the plan's spare cells and metal-only ECO, with its five given cases first. The interface specification and the plan already contain every fix.
 
 .. list-table::
    :header-rows: 1
@@ -228,3 +229,96 @@ signed-off A0 layout and its records, and row 28 on the layer budget of release 
      - The hub owns M7 over its outline for signals and supply pins. The top's M7 straps stop at the hub and
        its M8 straps drop onto the hub's M7 pins. The hub is 50.328 x 363.42 um and places B0 at 54.4%.
      - run record *Hub outline at the specification's utilization*, ``make check-floorplan-pme_hub``
+   * - 29
+     - The router spreads. B1's few nets are rerouted near the configuration unit's clock branches, and the
+       router moves other nets with them.
+     - high
+     - Only the changed nets are routed, in a session where every other net is special wiring that the router
+       cannot move. Their wiring is spliced into the patched DEF.
+     - ``nets_rerouted`` against the change file's count in B1's sign-off, hold at the top and flat
+   * - 30
+     - Spare flops meet scan and the tree. A spare flop of a cell with no scan twin, or one left on a clock
+       net, breaks the chain count or stops the tree builder.
+     - high
+     - The spare flop is the design's ``SDFHx1``, with D, SI, SE and CLK tied low, and is not ``dont_touch``.
+       The floorplan, placed and scan checks and the tree's own check count spares apart by name.
+     - ``make check-floorplan-NAME``, ``make check-scan``, sign-off's clocks and constrained checks
+   * - 31
+     - A removed tie cell. A tie cell removed after the ECO changes the base layers.
+     - medium
+     - No cell is removed: a spare's tie cell stays in place when the spare is taken.
+     - sign-off's ``base_layers`` and the ``cells_removed`` goal of B1
+   * - 32
+     - A not-equal proof that cannot fail. A check that passes on any non-zero exit of the equivalence tool
+       passes with no proof.
+     - high
+     - The proof against B0's RTL is the same job as the proof against B1's, and passes only on the
+       checker's not-equal verdict with exit 1.
+     - ``make equivalence-eco``
+   * - 33
+     - A base that drifted. A base-stage fix after the tag makes B1's proof compare against a rebuilt base
+       that is not the tagged one.
+     - high
+     - The digests of the base's routed DEFs and GDS files (time stamps zeroed) are committed at the tag, and
+       ``make signoff`` compares the rebuilt ones.
+     - ``make check-base``
+   * - 34
+     - Bit 0 is set on a read of target 4 or 6 only if the term is qualified by the local-read select. The
+       header's target field is also read on table and class-map reads and lies in every row write's data
+       beat, so an unqualified term would set bits of those words.
+     - medium
+     - Every term is the AND of the local-read select of the base netlist and the target decode, so a row
+       write or a hub read is never changed.
+     - B1's ``test=directed`` (every target, table reads and writes), ``make equivalence-eco``
+   * - 35
+     - The specification did not describe B1, so a bench written from it would expect 0 at target 6.
+     - medium
+     - The interface specification gives B1's revision and the capability word.
+     - B1's ``test=directed``
+   * - 36
+     - The decode nets fan out to six AOI21 cells in three groups. At 20 to 30 fF an x1 driver gives 250 to
+       370 ps of slew at SS against a limit of 320 ps.
+     - medium
+     - The change file takes the groups nearest the ``row_high`` flops and adds a ``BUFx2`` spare where a
+       decode net leaves its group.
+     - sign-off's electrical and slack checks of B1
+   * - 37
+     - The spares take 0.75 points of the slice's utilization, not less than half, and the plan said both
+       that the hub takes its share at 54% and that spares count toward no target.
+     - low
+     - Spares count in the floorplan check's utilization, which holds each level to its band, and count
+       toward no cell-count target. The plan gives the figures of the run.
+     - ``make check-floorplan-NAME``
+   * - 38
+     - The fill-in covers the cells of global placement only. Repair and the tree add about 5,000 cells in
+       a slice later, and they may land beyond 40 um of a group.
+     - medium
+     - The spacing is judged on the routed layout, where a miss would fail the check.
+     - ``make check-spares``
+   * - 39
+     - Two grid points in the top's narrow horizontal channel move within 12 um of each other, so taking
+       one group away leaves every cell near another group and the spacing check still passes.
+     - low
+     - The check also holds every group to its planned content, and its failing case removes a group whose
+       cells have no other group within 40 um.
+     - ``make check-spares`` (slice with group 2 removed)
+   * - 40
+     - A spare flop with CLK on a tie net is an unclocked register for the timer, which the placed check and
+       sign-off's constrained check may fail.
+     - medium
+     - The placed check counts spare pins apart. Sign-off's constrained check was run on the base with spares
+       before the tag.
+     - ``make check-placed-NAME``, the base's sign-off
+   * - 41
+     - The not-equal check against B0 could pass for a reason other than the change, for example a port
+       that one side of the job keeps.
+     - low
+     - The two jobs differ only in the reference RTL, and the B0 job's counterexample is read.
+     - ``make equivalence-eco``, its log
+   * - 42
+     - A router fix that rips up untouched nets (DRT-1231) would exceed a goal of exactly the change file's
+       net count.
+     - low
+     - The changed nets alone are routed, with every other net special, so no untouched net can be ripped
+       up. A net that had to be added would go into the change file.
+     - ``nets_rerouted`` in B1's sign-off

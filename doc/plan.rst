@@ -1060,9 +1060,10 @@ group's centroid on the routed layout.
      - the channels
      - about 30, along the channels that hold cells
 
-The spares take less than half a point of a level's utilization. The hub takes its share at the specification's
-54% like the other levels. The placed-cell figures list the spares apart, and they count toward no size
-target.
+The spares count in the utilization that the floorplan check holds to its band, where they take up to 0.8
+points (a slice). The placed-cell figures list the spares apart, and they count toward no cell-count
+target. The insertion covers the cells of global placement. Repair and the tree add cells later, so the
+40 um rule is judged on the routed layout by ``make check-spares``.
 
 Treatment in the flow
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1108,8 +1109,8 @@ M1 patches. It lists the rewired spares under ``except``. Its goals are 0 for ``
 count.
 
 The equivalence check proves the ECO netlist equal to B1's RTL, and must find it different from B0's RTL.
-That second check passes only on the checker's own not-equal verdict, because any other exit means no
-proof.
+The second proof is the same job with B0's RTL, and passes only on the checker's own not-equal verdict,
+because any other exit means no proof.
 
 Revision B1
 ~~~~~~~~~~~
@@ -1129,9 +1130,12 @@ read of target 6.
 * Decode, from the header's target bits and the local-read select: one NAND2, two NOR2 and one INV.
 * Each of the six bits: one AOI21 and one INV between the old D net and the flop.
 
-That is 16 spares in three or more groups around the configuration unit, and about 40 changed nets. The
-new paths start at the header register, which holds for the whole drain, and end at ``row_high``. They are
-timed as single-cycle paths, with no exception.
+Every term is the AND of the base netlist's local-read select (the select of the AO32s, which is low for a
+row write or a hub read) and the target decode, so no other word changes. That is 16 spares in three or
+more groups around the configuration unit, and about 40 changed nets. The change file takes the groups
+nearest the ``row_high`` flops, and a ``BUFx2`` spare drives a decode net that leaves its group, to keep
+the slew of the x1 spares within Liberty's limit. The new paths start at the header register, which holds
+for the whole drain, and end at ``row_high``. They are timed as single-cycle paths, with no exception.
 
 Main sizes and margins
 ----------------------
