@@ -2,16 +2,23 @@ LEVELS := pme_slice pme_hub adak_pme
 PARTITIONS := pme_slice pme_hub
 
 # REVISIONS
-# Both revisions are built from this tree: B0 in build/ from designs/, A0 in build/a0 from designs/a0,
-# whose slice and top configuration RTL lies in rtl/a0. The hub is the same in both, so another
-# revision than B0 reads it from B0's folder and it is built once.
+# Every revision is built from this tree: B0 in build/ from designs/, A0 in build/a0 from designs/a0,
+# whose slice and top configuration RTL lies in rtl/a0, and B1 in build/b1 from designs/b1. The hub is
+# the same in all, so another revision than B0 reads it from B0's folder and it is built once. B1 is a
+# metal-only ECO of B0's top: its partitions are B0's, and its top is B0's routed top changed on spare
+# cells (eco.mk).
 REV ?= b0
 REVS ?= $(REV)
-SHARED_LEVELS := pme_hub
+shared_levels_a0 := pme_hub
+shared_levels_b1 := pme_slice pme_hub
+SHARED_LEVELS := $(shared_levels_$(REV))
+eco_levels_b1 := adak_pme
+ECO_LEVELS := $(eco_levels_$(REV))
 revision_build_b0 := build
 revision_build_a0 := build/a0
+revision_build_b1 := build/b1
 BUILD := $(revision_build_$(REV))
-$(if $(revision_build_$(REV)),,$(error REV=$(REV) is not a revision; give one of a0 b0))
+$(if $(revision_build_$(REV)),,$(error REV=$(REV) is not a revision; give one of a0 b0 b1))
 DESIGNS := $(if $(filter b0,$(REV)),designs,designs/$(REV))
 $(foreach level,$(LEVELS),$(eval BUILD_$(level) := \
 	$(if $(filter-out b0,$(REV)),$(if $(filter $(level),$(SHARED_LEVELS)),$(revision_build_b0),$(BUILD)),$(BUILD))))
@@ -22,6 +29,7 @@ revision_levels = $(if $(filter-out b0,$(REV)),$(filter-out $(SHARED_LEVELS),$(L
 signoff_defines_a0 := -D variant=-a0 -D designs=designs/a0 -D build=build/a0
 signoff_defines_a0_adak_pme := -D revision=a0
 signoff_defines = $(if $(filter $(1),$(revision_levels)),$(signoff_defines_$(REV)) $(signoff_defines_$(REV)_$(1)))
+signoff_config = $(or $(wildcard signoff/$(REV)/$(1).toml),signoff/$(1).toml)
 signoff_out = $(BUILD_$(1))/signoff/$(1)
 signoff_report = $(call signoff_out,$(1))/report.json
 CI_LEVEL := pme_slice
@@ -38,6 +46,7 @@ SIGNOFF_CORES_adak_pme := 10
 empty :=
 space := $(empty) $(empty)
 comma := ,
+rparen := )
 
 # SOURCES
 # Each level's design description lists its RTL and bench. A list prints its entries separated by blanks.
@@ -73,8 +82,24 @@ $(foreach level,$(LEVELS),$(eval FLOW_BUILD_$(level) := $(CURDIR)/$(BUILD_$(leve
 $(foreach level,$(LEVELS),$(eval FLOW_SDC_$(level) := $(CURDIR)/constraints/$(level).flow.sdc))
 $(foreach level,$(LEVELS),$(eval FLOW_NETLIST_$(level) := $(call synth_netlist,$(level))))
 
+FLOW_LEVELS := $(filter-out $(ECO_LEVELS),$(LEVELS))
 include tools/tools.mk
 -include flow/flow.mk
+-include flow/eco.mk
+
+# ECO REVISION
+# B1's configuration unit is B0's with the ECO's patch, written into build/b1/rtl whenever make runs
+# for B1, before its design description's files are read. Its netlist is the ECO's layout netlist,
+# beside B0's synthesis stages, which guide the equivalence check.
+ifeq ($(REV),b1)
+eco_rtl_failed := $(shell mkdir -p $(BUILD)/rtl && patch -s -p1 -o - rtl/top_config.sv \
+	< eco/b1/rtl.patch > $(BUILD)/rtl/top_config.sv.$$$$ && { cmp -s $(BUILD)/rtl/top_config.sv.$$$$ $(BUILD)/rtl/top_config.sv \
+	&& rm $(BUILD)/rtl/top_config.sv.$$$$ || mv $(BUILD)/rtl/top_config.sv.$$$$ $(BUILD)/rtl/top_config.sv; } || echo failed)
+$(if $(eco_rtl_failed),$(error eco/b1/rtl.patch does not apply to rtl/top_config.sv))
+endif
+
+$(foreach level,$(ECO_LEVELS),$(eval $(call synth_netlist,$(level)): $(BUILD_$(level))/$(level)/layout/final.v ; \
+	mkdir -p $$(@D) && rm -rf $$(@D)/stages && cp -r $(revision_build_b0)/$(level)/synth/stages $$(@D)/ && cp $$< $$@))
 
 all: synth
 
@@ -121,23 +146,29 @@ signoff:
 	$(signoff_verdicts); \
 	case "$$verdicts" in *OPEN*) echo "SIGN-OFF $(REV) OPEN, the checks passed: $$verdicts";; *) echo "SIGN-OFF $(REV) PASSED: $$verdicts";; esac
 else
-# Several revisions run side by side, in four steps that each wait for all revisions: the
-# partitions (the shared levels with the first revision alone), the views one revision at a
-# time (a shared level's views are written once, by the first), the tops with
-# SIGNOFF_CORES_TOPS cores each, and the project checks. Each revision's steps log to
+# Several revisions run side by side, in five steps that each wait for all revisions: the
+# partitions (a level that a revision shares with B0 is signed off with the first revision alone),
+# the views one revision at a time (a shared level's views are written once, by the first), the
+# tops' layouts (an ECO revision after the others, since it starts from B0's routed top), the tops'
+# sign-off with SIGNOFF_CORES_TOPS cores each, and the project checks. Each revision's steps log to
 # $(SIGNOFF_LOGS)/REV-STEP.log, and a step that fails names its log.
 SIGNOFF_LOGS := $(revision_build_b0)/signoff_logs
-SIGNOFF_CORES_TOPS ?= 6
+SIGNOFF_CORES_TOPS ?= 5
 signoff_step = { $(MAKE) --no-print-directory REV=$$revision REVS=$$revision $(2) > $(SIGNOFF_LOGS)/$$revision-$(1).log 2>&1 \
 	|| echo "$$revision $(1) ($(SIGNOFF_LOGS)/$$revision-$(1).log)" >> $(SIGNOFF_LOGS)/failed; }
+eco_revisions := $(foreach revision,$(REVS),$(if $(eco_levels_$(revision)),$(revision)))
 signoff:
 	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS) && touch $(SIGNOFF_LOGS)/failed; \
-	skip="$(SIGNOFF_SKIP)"; \
 	for revision in $(REVS); do \
+		skip="$(SIGNOFF_SKIP)"; \
+		if [ $$revision != $(firstword $(REVS)) ]; then \
+			case $$revision in $(foreach revision,$(REVS),$(revision)$(rparen) skip="$(SIGNOFF_SKIP) $(shared_levels_$(revision))";;) esac; \
+		fi; \
 		$(call signoff_step,partitions,-k signoff-partitions SIGNOFF_SKIP="$$skip") & \
-		skip="$(SIGNOFF_SKIP) $(SHARED_LEVELS)"; \
 	done; wait; \
 	for revision in $(REVS); do $(call signoff_step,views,views); done; \
+	for revision in $(filter-out $(eco_revisions),$(REVS)); do $(call signoff_step,layout,final-adak_pme) & done; wait; \
+	for revision in $(eco_revisions); do $(call signoff_step,layout,final-adak_pme); done; \
 	for revision in $(REVS); do \
 		$(call signoff_step,top,signoff-adak_pme SIGNOFF_CORES_adak_pme=$(SIGNOFF_CORES_TOPS)) & \
 	done; wait; \
@@ -157,13 +188,13 @@ signoff-verdicts:
 
 $(addprefix signoff-,$(LEVELS)): signoff-%: final-%
 	$(MAKE) --no-print-directory $(call final_def,$*)
-	$(SIGNOFF) run signoff/$*.toml $(call signoff_defines,$*) --out $(call signoff_out,$*) \
+	$(SIGNOFF) run $(call signoff_config,$*) $(call signoff_defines,$*) --out $(call signoff_out,$*) \
 		-j $(or $(SIGNOFF_CORES_$*),$(SIGNOFF_CORES)) $(SIGNOFF_FLAGS)
 
 signoff-adak_pme: views
 
 signoff-quick:
-	$(SIGNOFF) run signoff/adak_pme.toml $(call signoff_defines,adak_pme) --only lock,design,bench -j $(SIGNOFF_CORES) \
+	$(SIGNOFF) run $(call signoff_config,adak_pme) $(call signoff_defines,adak_pme) --only lock,design,bench -j $(SIGNOFF_CORES) \
 		--out $(BUILD)/signoff_quick
 
 # Constraints and taps before routing: the CI level on its placed layout, the others on their netlists.
@@ -252,7 +283,7 @@ flat_env = FLAT_TOP=adak_pme FLAT_SDC=constraints/adak_pme.$(or $(2),func).sdc \
 # Every top and partition port stays as the frozen A0 RTL has it. The reference list is written
 # from A0's RTL by make a0-ports.
 A0_PORTS := signoff/a0_ports.txt
-revision_rtl = $(if $(filter a0,$(1)),--rtl rtl/a0) --rtl rtl
+revision_rtl = $(if $(filter a0,$(1)),--rtl rtl/a0)$(if $(filter b1,$(1)),--rtl $(revision_build_b1)/rtl) --rtl rtl
 
 check-ports:
 	python3 scripts/compare_ports.py --reference $(A0_PORTS) $(call revision_rtl,$(REV))
@@ -290,9 +321,28 @@ check-scan:
 	SIM='$(CHECK_SIM_NETLIST)' python3 scripts/scan_shift.py --top adak_pme --work $(CHECKS)/scan_shift/adak_pme \
 		$(addprefix --model ,$(sram_models)) $(foreach level,$(LEVELS),$(call stitched_netlist,$(level)))
 
+# B1's partitions are B0's, and so is their power.
+power_revision_a0 := a0
+power_revision_b0 := b0
+power_revision_b1 := b0
+
 check-power:
-	python3 scripts/power_sum.py signoff/$(REV)/adak_pme.power.toml $(call signoff_report,adak_pme) $(call final_def,adak_pme) \
+	python3 scripts/power_sum.py signoff/$(power_revision_$(REV))/adak_pme.power.toml $(call signoff_report,adak_pme) $(call final_def,adak_pme) \
 		$(foreach part,$(PARTITIONS),$(part)=$(call signoff_report,$(part)))
+
+# The top-level bench on the top's netlist, with the partitions as RTL. SIM_NETLIST is the top's
+# exported layout netlist by default, which for B1 is its ECO netlist. SIM_NETLIST_TESTS names cases
+# under tests/cases, by default the design description's directed run, with every read target, and
+# its core_reset run, which takes the top's reset synchronizers through resets in traffic.
+SIM_NETLIST ?= $(call stitched_netlist,adak_pme)
+sim_netlist_cases = $(patsubst +test=%,%,$(filter +test=%,$(call design_list,adak_pme,bench.plusargs)))
+SIM_NETLIST_TESTS ?= $(filter directed %/directed core_reset %/core_reset,$(sim_netlist_cases))
+
+.PHONY: sim-netlist
+sim-netlist:
+	SIM='$(CHECK_SIM_NETLIST)' python3 scripts/sim_netlist.py --netlist $(SIM_NETLIST) --work $(CHECKS)/sim_netlist \
+		$(addprefix --rtl ,$(rtl_pme_slice) $(rtl_pme_hub)) $(addprefix --model ,$(sram_models)) \
+		--bench $(bench_adak_pme) $(addprefix --case ,$(SIM_NETLIST_TESTS)) +period_ns=$(sim_period)
 
 # Pin positions of every level against those of A0, which B0 keeps. The reference is written
 # from A0's routed DEFs by make a0-pins, in A0's build whatever REV is given.
@@ -330,8 +380,37 @@ a0-pins:
 	$(MAKE) --no-print-directory a0-pins REV=a0 REVS=a0
 endif
 
+# SPARE CELLS
+# Every level's spare groups hold their planned cells, and every logic cell has one within 40 um. The
+# check must fail on the slice with one group left out (group 2, in the lane columns).
+spare_lefs = $(kit_lefs) $(if $(filter adak_pme,$(1)),$(partition_lefs))
+
+.PHONY: check-spares check-spares-removed
+check-spares:
+	python3 scripts/spare_spacing.py $(addprefix --lef ,$(call spare_lefs,adak_pme)) \
+		$(foreach level,$(LEVELS),$(level)=$(call final_def,$(level)))
+	$(call expect_fail,python3 scripts/spare_spacing.py $(addprefix --lef ,$(call spare_lefs,pme_slice)) --without-group 2 \
+		pme_slice=$(call final_def,pme_slice),$(CHECKS)/cases/spare_spacing.log,spare_spacing pme_slice)
+
+# ECO BASE
+# B0's routed DEFs and GDS files against the digests committed at tag b0-base, which B1's ECO starts
+# from. base-digests writes them, once, when the base is tagged.
+ECO_BASE_DIGESTS := eco/b0_base.digests
+base_files = $(foreach level,$(LEVELS),$(level).def=$(revision_build_b0)/$(level)/layout/final.def \
+	$(level).gds=$(revision_build_b0)/$(level)/flow/results/asap7/$(level)/base/6_final.gds)
+
+.PHONY: check-base base-digests
+check-base:
+	python3 scripts/base_digests.py compare --digests $(ECO_BASE_DIGESTS) $(base_files)
+
+base-digests:
+	python3 scripts/base_digests.py write --digests $(ECO_BASE_DIGESTS) $(base_files)
+
+checks_b0 := check-base
+checks_b1 := check-base equivalence-eco
+
 checks: check-reset check-reset-netlist check-slvt check-channels check-flat-timing check-clock-skew check-scan check-power \
-	check-pins check-ports check-views
+	check-pins check-ports check-views check-spares sim-netlist $(checks_$(REV))
 
 # BAD INPUTS
 # Every check is shown failing once. $(1) command, $(2) log, $(3) text that its FAIL line must hold.
@@ -444,7 +523,7 @@ ci_steps := place-$(CI_LEVEL) check-placed-$(CI_LEVEL) test-check-placed check-f
 	test-check-floorplan check-cases $(BUILD_$(CI_LEVEL))/$(CI_LEVEL)/equivalence/placed.pass early
 
 signoff-ci:
-	$(SIGNOFF) run signoff/adak_pme.toml $(call signoff_defines,adak_pme) --only lock,design,bench,coverage,mutants \
+	$(SIGNOFF) run $(call signoff_config,adak_pme) $(call signoff_defines,adak_pme) --only lock,design,bench,coverage,mutants \
 		-j $(SIGNOFF_CORES) --out $(BUILD)/signoff_ci
 
 ci:
