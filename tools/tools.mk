@@ -37,7 +37,8 @@ $(call synth_netlist,$(1)): $(call synth_netlist,$(1)).inputs
 	grep -h "FLOW-040" $$(@D)/synth.log
 endef
 
-$(foreach level,$(LEVELS),$(eval $(call synthesis,$(level))))
+# An ECO revision's level has no synthesis: its netlist is the ECO's layout netlist (Makefile).
+$(foreach level,$(filter-out $(ECO_LEVELS),$(LEVELS)),$(eval $(call synthesis,$(level))))
 
 # CELLS BY UNIT
 # The level's synthesis again, with its modules kept, and its cells rolled up by unit. SRAMs and
@@ -147,6 +148,29 @@ endif
 
 equivalence: $(foreach level,$(LEVELS),$(BUILD_$(level))/$(level)/equivalence/synth.pass)
 
+# ECO AGAINST B0
+# An ECO revision's netlist is proved equal to its own RTL by the proof above, and must differ from
+# B0's RTL. The proof against B0's RTL is the same job with B0's files, and passes here only on the
+# checker's not-equal verdict (exit 1), since any other exit means there was no proof.
+eco_b0_rtl = $(foreach file,$(rtl_$(1)),$(patsubst $(BUILD)/rtl/%,rtl/%,$(file)))
+.PHONY: equivalence-eco
+ifneq ($(ECO_LEVELS),)
+$(foreach level,$(ECO_LEVELS),$(eval $(call equivalence,$(level),eco_b0,$(call synth_netlist,$(level)),$(call eco_b0_rtl,$(level)))))
+
+equivalence-eco: $(foreach level,$(ECO_LEVELS),$(BUILD_$(level))/$(level)/equivalence/synth.pass)
+	@for level in $(ECO_LEVELS); do \
+		grep -h "Verdict" $(BUILD)/$$level/equivalence/synth/eqcheck.log; \
+		if $(MAKE) --no-print-directory $(BUILD)/$$level/equivalence/eco_b0.pass > $(BUILD)/$$level/equivalence/eco_b0.log 2>&1; then \
+			echo "FAIL equivalence-eco: $$level's ECO netlist passed the proof against B0's RTL"; exit 1; fi; \
+		grep -h "Verdict: NOT-EQUIVALENT (exit 1)" $(BUILD)/$$level/equivalence/eco_b0/eqcheck.log \
+			|| { echo "FAIL equivalence-eco: $$level gave no not-equal verdict against B0's RTL"; exit 1; }; \
+		echo "PASS equivalence-eco: $$level's ECO netlist equals $(REV)'s RTL and differs from B0's"; \
+	done
+else
+equivalence-eco:
+	$(MAKE) --no-print-directory $@ REV=b1 REVS=b1
+endif
+
 # SIMULATION
 # Every run of the top's bench on the RTL. The bench's file list adds its SRAM and clock-gate models.
 SIM_LIST := tb/adak_pme_tb.f
@@ -154,7 +178,7 @@ sim_runs := $(shell seq 0 $$(( $(call design_size,adak_pme,bench.plusargs) - 1 )
 sim_period := $(call design_list,adak_pme,clocks.0.period_ns)
 
 $(BUILD)/sim/inputs: FORCE
-	$(call stamp,$(rtl_adak_pme) $(SIM_LIST) $(shell cat $(SIM_LIST)) $(wildcard tests/cases/*/*.hex tests/cases/b0/*/*.hex) \
+	$(call stamp,$(rtl_adak_pme) $(SIM_LIST) $(shell cat $(SIM_LIST)) $(wildcard tests/cases/*/*.hex tests/cases/b0/*/*.hex tests/cases/b1/*/*.hex) \
 		$(call design_file,adak_pme),$(poppy_version))
 
 $(BUILD)/sim/run%.pass: $(BUILD)/sim/inputs
