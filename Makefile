@@ -382,14 +382,14 @@ endif
 
 # SPARE CELLS
 # Every level's spare groups hold their planned cells, and every logic cell has one within 40 um. The
-# check must fail on the slice with one group left out (group 2, in the lane columns).
+# check must fail on the slice with one group left out (group 0, the grid's first, at the lower left).
 spare_lefs = $(kit_lefs) $(if $(filter adak_pme,$(1)),$(partition_lefs))
 
 .PHONY: check-spares check-spares-removed
 check-spares:
 	python3 scripts/spare_spacing.py $(addprefix --lef ,$(call spare_lefs,adak_pme)) \
 		$(foreach level,$(LEVELS),$(level)=$(call final_def,$(level)))
-	$(call expect_fail,python3 scripts/spare_spacing.py $(addprefix --lef ,$(call spare_lefs,pme_slice)) --without-group 2 \
+	$(call expect_fail,python3 scripts/spare_spacing.py $(addprefix --lef ,$(call spare_lefs,pme_slice)) --without-group 0 \
 		pme_slice=$(call final_def,pme_slice),$(CHECKS)/cases/spare_spacing.log,spare_spacing pme_slice)
 
 # ECO BASE
