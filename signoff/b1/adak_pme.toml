@@ -30,7 +30,10 @@ lib = { slow = "build/pme_hub/views/pme_hub_slow.lib", fast = "build/pme_hub/vie
 start = "build/adak_pme/layout/final.def"
 keep = ["base_layers", "placement", "pins", "outline", "ports"]
 layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5"]
-except = []
+except = ["spare_g17_aoi21_0", "spare_g17_aoi21_1", "spare_g17_buf_0", "spare_g17_buf_1", "spare_g17_inv_0",
+          "spare_g17_inv_1", "spare_g17_inv_2", "spare_g17_nand2_0", "spare_g17_nor2_0", "spare_g17_nor2_1",
+          "spare_g38_aoi21_0", "spare_g38_aoi21_1", "spare_g38_inv_0", "spare_g38_inv_1",
+          "spare_g59_aoi21_0", "spare_g59_aoi21_1", "spare_g59_inv_0", "spare_g59_inv_1"]
 reason = "the spares that the change file takes are rewired from their tie cells into the new logic"
 
 [[goal]]
@@ -49,6 +52,7 @@ max = 0
 figure = "cells_resized"
 max = 0
 
+# The change file's 47 nets: 18 new ones, 11 that gain or lose a pin and the 18 tie nets of the spares taken
 [[goal]]
 figure = "nets_rerouted"
-max = 0
+max = 47
