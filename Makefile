@@ -187,7 +187,7 @@ signoff-verdicts:
 	case "$$verdicts" in *OPEN*|*FAIL*) echo "SIGN-OFF $(REV): $$verdicts";; *) echo "SIGN-OFF $(REV) PASSED: $$verdicts";; esac
 
 $(addprefix signoff-,$(LEVELS)): signoff-%: final-%
-	$(MAKE) --no-print-directory $(call final_def,$*)
+	$(MAKE) --no-print-directory $(call final_def,$*) $(if $(filter $*,$(ECO_LEVELS)),$(call synth_netlist,$*))
 	$(SIGNOFF) run $(call signoff_config,$*) $(call signoff_defines,$*) --out $(call signoff_out,$*) \
 		-j $(or $(SIGNOFF_CORES_$*),$(SIGNOFF_CORES)) $(SIGNOFF_FLAGS)
 
