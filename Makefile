@@ -339,7 +339,7 @@ sim_netlist_cases = $(patsubst +test=%,%,$(filter +test=%,$(call design_list,ada
 SIM_NETLIST_TESTS ?= $(filter directed %/directed core_reset %/core_reset,$(sim_netlist_cases))
 
 .PHONY: sim-netlist
-sim-netlist:
+sim-netlist: $(SIM_NETLIST)
 	SIM='$(CHECK_SIM_NETLIST)' python3 scripts/sim_netlist.py --netlist $(SIM_NETLIST) --work $(CHECKS)/sim_netlist \
 		$(addprefix --rtl ,$(rtl_pme_slice) $(rtl_pme_hub)) $(addprefix --model ,$(sram_models)) \
 		--bench $(bench_adak_pme) $(addprefix --case ,$(SIM_NETLIST_TESTS)) +period_ns=$(sim_period)
