@@ -23,18 +23,22 @@ gds = "build/pme_hub/flow/results/asap7/pme_hub/base/6_final.gds"
 lib = { slow = "build/pme_hub/views/pme_hub_slow.lib", fast = "build/pme_hub/views/pme_hub_fast.lib", typical = "build/pme_hub/views/pme_hub_typical.lib" }
 
 # FROZEN BASE
-# The changed nets are local to the configuration unit and are routed on M2 to M5. The router reaches
-# the cells' M1 pins through V1, whose M1 enclosures count as M1 shapes, so M1 to M5 and V1 to V4 may
-# change. M6 to M9 and the cells stay as in the base.
+# The cells, their places, the pins, the outline and the ports stay as in the base. The netlist too,
+# except for the 18 spares that the change file takes and the six row_high flops whose D pin it moves.
+# The changed nets are routed on M2 to M5 and reach the cells' M1 pins through V1. Their old wiring
+# goes, and the local-read select net6561 had a via to M6 there. So the ECO needs M1 to M6 and V1 to
+# V5, and the layers from V6 up are held as in the base.
 [frozen]
 start = "build/adak_pme/layout/final.def"
-keep = ["base_layers", "placement", "pins", "outline", "ports"]
-layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5"]
+keep = ["base_layers", "placement", "pins", "outline", "ports", "netlist"]
+layers = ["V6", "M7", "V7", "M8", "V8", "M9", "V9"]
 except = ["spare_g17_aoi21_0", "spare_g17_aoi21_1", "spare_g17_buf_0", "spare_g17_buf_1", "spare_g17_inv_0",
           "spare_g17_inv_1", "spare_g17_inv_2", "spare_g17_nand2_0", "spare_g17_nor2_0", "spare_g17_nor2_1",
           "spare_g38_aoi21_0", "spare_g38_aoi21_1", "spare_g38_inv_0", "spare_g38_inv_1",
-          "spare_g59_aoi21_0", "spare_g59_aoi21_1", "spare_g59_inv_0", "spare_g59_inv_1"]
-reason = "the spares that the change file takes are rewired from their tie cells into the new logic"
+          "spare_g59_aoi21_0", "spare_g59_aoi21_1", "spare_g59_inv_0", "spare_g59_inv_1",
+          "u_config.row_high[0]$_DFF_P_", "u_config.row_high[2]$_DFF_P_", "u_config.row_high[6]$_DFF_P_",
+          "u_config.row_high[8]$_DFF_P_", "u_config.row_high[9]$_DFF_P_", "u_config.row_high[11]$_DFF_P_"]
+reason = "the spares that the change file takes are rewired from their tie cells into the new logic, and six row_high flops take their D input from it"
 
 [[goal]]
 figure = "cells_added"
