@@ -103,6 +103,21 @@ foreach inst [$block getInsts] {
   }
 }
 
+# ROWS OUT OF REACH
+# Repair and the tree place cells after this step, anywhere on the rows, so
+# every row is sampled too: a point further than the reach from every group
+# gets a group of its own.
+set step [expr { 4 * $dbu }]
+foreach row $::spare_rows {
+  lassign $row x0 y0 x1 y1
+  set y [expr { ($y0 + $y1) / 2 }]
+  for {set x [expr { $x0 + $::spare_min_width / 2 }]} {$x <= $x1 - $::spare_min_width / 2} {incr x $step} {
+    if { ![within_reach $x $y $groups $reach] } {
+      lappend groups [list $x $y]
+    }
+  }
+}
+
 # ROWS OF A GROUP
 # The rows that hold the point's x, nearest first, alternating above and below.
 proc group_rows { x y } {
