@@ -1039,7 +1039,9 @@ group's centroid on the routed layout.
 * They lie on a grid of 48 um in both directions from the core's lower left corner plus half a pitch. Each
   grid point is moved to the nearest row within 24 um, and points deeper in a macro are dropped.
 * A globally placed cell that is then further than 34 um from every group gets a group at its own place.
-  The 6 um between 34 and 40 allow for legalization.
+* Repair and the tree add cells later, anywhere on the rows, so the rows are sampled every 4 um as well, and
+  a row point further than 34 um from every group gets one. The 6 um between 34 and 40 allow for
+  legalization.
 * A pitch of 48 um leaves at most 34 um to the nearest point, and a removed group leaves a cell 48 um from
   the next, so the spacing check fails when a group is missing.
 
@@ -1062,8 +1064,9 @@ group's centroid on the routed layout.
 
 The spares count in the utilization that the floorplan check holds to its band, where they take up to 0.8
 points (a slice). The placed-cell figures list the spares apart, and they count toward no cell-count
-target. The insertion covers the cells of global placement. Repair and the tree add cells later, so the
-40 um rule is judged on the routed layout by ``make check-spares``.
+target. The 40 um rule is judged on the routed layout by ``make check-spares``. The top's first layout
+covered only the cells of global placement, and left 53 repair buffers up to 51.7 um from a group, which
+is why the rows are covered too.
 
 Treatment in the flow
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1102,11 +1105,16 @@ The ECO is a scripted stage on the base's routed top (``6_final.odb``).
 No cell is added, removed, moved, resized or swapped, tie cells, fill and taps included.
 
 B1's sign-off configuration has the top's limits and a ``[frozen]`` table. It starts from the base's routed
-top and keeps ``base_layers``, ``placement``, ``pins``, ``outline`` and ``ports``. It allows changes on M1 to
-M5 and their vias, because the changed nets are local and the router reaches the cell pins from M2 with
-M1 patches. It lists the rewired spares under ``except``. Its goals are 0 for ``cells_added``,
-``cells_removed``, ``cells_moved`` and ``cells_resized``, and ``nets_rerouted`` at most the change file's net
-count.
+top and keeps ``base_layers``, ``placement``, ``pins``, ``outline``, ``ports`` and the ``netlist``, except for
+the spares taken and the flops whose D pin moves. Its ``layers`` are the ones held as in the base.
+
+* The ECO needs M1 to M6 and V1 to V5. The changed nets are routed on M2 to M5 and reach the cells' M1 pins
+  through V1, whose M1 enclosures are M1 shapes. A changed net loses its old wiring, which can reach M6
+  through V5.
+* V6 and up (M7, the top's last signal layer, and the supply on M8 and M9) are held.
+
+Its goals are 0 for ``cells_added``, ``cells_removed``, ``cells_moved`` and ``cells_resized``, and
+``nets_rerouted`` at most the change file's net count.
 
 The equivalence check proves the ECO netlist equal to B1's RTL, and must find it different from B0's RTL.
 The second proof is the same job with B0's RTL, and passes only on the checker's own not-equal verdict,
