@@ -47,6 +47,8 @@ GLUE_COLOR = 0x7f7f7f
 UNKNOWN_COLOR = 0xd0d0d0
 BETWEEN_COLOR = 0x006d6d
 CLOCK_COLOR = 0x000000
+SPARE_COLOR = 0xff00ff
+SPARE = re.compile(r"^spare_g(\d+)_")
 MACRO_FILL = 0xe8e8e8
 MACRO_FRAME = 0x404040
 LEGEND_PIXELS = 360
@@ -293,6 +295,14 @@ def main():
         sys.exit("floorplan_picture: the DEF has no routed clock net")
     units, clock_cells, blocks, named = assign_units(design, args.level, outputs, classes)
 
+    # Spare cells are drawn apart, as one marker a group at its centroid
+    spare_groups = collections.defaultdict(list)
+    for name in list(units):
+        spare = SPARE.match(unescape(name))
+        if spare:
+            spare_groups[int(spare.group(1))].append(name)
+            del units[name]
+
     # Legend order: lanes, the other units by size, then the cells outside units
     counts = collections.Counter(unit for name, unit in units.items()
                                  if name not in blocks and name not in clock_cells)
@@ -355,6 +365,18 @@ def main():
         cx, cy = x + width // 2, y + height // 2
         top.shapes(buffer_layer).insert(db.Box(cx - marker, cy - marker, cx + marker, cy + marker))
 
+    spare_layer = layout.layer(52, 0)
+    spare_marker = max(1, round(3 * per_pixel))
+    for names in spare_groups.values():
+        centers = []
+        for name in names:
+            master, x, y, orient = design["components"][name]
+            width, height = footprint(sizes[master], orient, dbu)
+            centers.append((x + width // 2, y + height // 2))
+        cx = sum(c[0] for c in centers) // len(centers)
+        cy = sum(c[1] for c in centers) // len(centers)
+        top.shapes(spare_layer).insert(db.Box(cx - spare_marker, cy - spare_marker, cx + spare_marker, cy + spare_marker))
+
     # Legend to the right of the die
     legend = top.shapes(layout.layer(60, 0))
     step = round(24 * per_pixel)
@@ -363,6 +385,8 @@ def main():
     legend.insert(label(f"{args.level} floorplan", left, line))
     entries = [(unit_layers[unit], f"{unit} ({counts[unit]:,})") for unit in order]
     entries.append((buffer_layer, f"clock tree ({len(clock_cells):,} cells)"))
+    if spare_groups:
+        entries.append((spare_layer, f"spare groups ({len(spare_groups)})"))
     entries.append((macro_layer, "partition" if args.level == "adak_pme" else "SRAM macro"))
     for layer, text in entries:
         line -= step
@@ -378,6 +402,7 @@ def main():
         add_layer(view, index, unit_layers[unit], colors[unit], True)
     add_layer(view, index, wire_layer, CLOCK_COLOR, True)
     add_layer(view, index, buffer_layer, CLOCK_COLOR, True)
+    add_layer(view, index, spare_layer, SPARE_COLOR, True)
     add_layer(view, index, label_layer, 0x000000, False, 0)
     add_layer(view, index, layout.layer(60, 0), 0x000000, False, 0)
 

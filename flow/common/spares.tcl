@@ -119,13 +119,15 @@ foreach row $::spare_rows {
 }
 
 # ROWS OF A GROUP
-# The rows that hold the point's x, nearest first, alternating above and below.
+# The rows that hold the point's x within a few microns, nearest first,
+# alternating above and below. A row across a macro is not taken.
 proc group_rows { x y } {
   set above {}
   set below {}
+  set span [expr { 4 * [[ord::get_db_block] getDbUnitsPerMicron] }]
   foreach row $::spare_rows {
     lassign $row x0 y0 x1 y1
-    if { $x0 <= $x && $x <= $x1 } {
+    if { $x0 <= $x && $x <= $x1 && abs(($y0 + $y1) / 2 - $y) <= $span } {
       if { $y0 >= $y } {
         lappend above $row
       } elseif { $y1 <= $y } {
