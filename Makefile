@@ -474,7 +474,7 @@ check-cases:
 .PHONY: handoff
 handoff:
 	@test -n "$(HANDOFF_TAG)" || { echo "FAIL handoff: give HANDOFF_TAG"; exit 1; }
-	python3 scripts/handoff.py --tag $(HANDOFF_TAG) --out $(BUILD)/handoff/$(HANDOFF_TAG) \
+	python3 scripts/handoff.py --tag $(HANDOFF_TAG) --revision $(REV) --out $(BUILD)/handoff/$(HANDOFF_TAG) \
 		$(if $(HANDOFF_CHECKOUT),--checkout $(HANDOFF_CHECKOUT)) \
 		$(if $(filter a0 b0,$(HANDOFF_TAG)),--no-top-views)
 

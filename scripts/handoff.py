@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Collect the hand-off views of one tagged revision from a clean checkout of that tag.
 
-    handoff.py --tag TAG --out DIR [--checkout CHECKOUT] [--repository REPO] [--no-top-views]
+    handoff.py --tag TAG --out DIR [--checkout CHECKOUT] [--repository REPO] [--no-top-views] [--revision b1]
 
 Without --checkout the tag is cloned into DIR/checkout and built there with make signoff. The
 checkout must stand at the tag's commit with no change to a tracked file but the run's own figure
@@ -11,7 +11,8 @@ Liberty at the slow, fast and typical corners. A partition's LEF and Liberty are
 top was signed off with; the top's own are made in the checkout by make abstract-adak_pme, one
 session a corner. Tags before release 1.0 cannot make them: --no-top-views leaves them out and says
 so in the manifest. MANIFEST.txt names the tag, the commit, each level's sign-off verdict and every
-file's SHA-256. A missing file fails.
+file's SHA-256. A missing file fails. --revision b1 collects B1, an ECO of B0's top, whose top lies in
+build/b1 and whose partitions are B0's.
 """
 import argparse
 import hashlib
@@ -40,8 +41,16 @@ def git(checkout, *arguments):
     return result.stdout.strip()
 
 
-def sources(checkout, level):
-    build = os.path.join(checkout, "build")
+# Folder of each level's build by revision; an ECO revision keeps B0's partitions
+REVISION_FOLDERS = {"b0": {}, "b1": {"adak_pme": "build/b1"}}
+
+
+def level_build(checkout, revision, level):
+    return os.path.join(checkout, REVISION_FOLDERS[revision].get(level, "build"))
+
+
+def sources(checkout, level, revision="b0"):
+    build = level_build(checkout, revision, level)
     results = os.path.join(build, level, "flow", "results", "asap7", level, "base")
     files = {
         f"{level}.gds": os.path.join(results, "6_final.gds"),
@@ -80,6 +89,7 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--checkout")
     parser.add_argument("--repository", default=".")
+    parser.add_argument("--revision", choices=sorted(REVISION_FOLDERS), default="b0")
     parser.add_argument("--no-top-views", action="store_true",
                         help="leave out the top's LEF and Liberty, which tags before release 1.0 cannot make")
     options = parser.parse_args()
@@ -93,7 +103,7 @@ def main():
             os.makedirs(out, exist_ok=True)
             subprocess.run(["git", "clone", "-q", os.path.abspath(options.repository), checkout], check=True)
             git(checkout, "checkout", "-q", commit)
-        built = subprocess.run(["make", "-C", checkout, "signoff"])
+        built = subprocess.run(["make", "-C", checkout, "signoff", f"REV={options.revision}"])
         print(f"make signoff in {checkout} ended with status {built.returncode}")
     checkout = os.path.abspath(checkout)
 
@@ -102,7 +112,8 @@ def main():
         fail(f"{checkout} stands at {head}, not at {options.tag} ({commit})")
     # The top's own views for the chip; make writes them once and leaves tracked files alone.
     if not options.no_top_views:
-        top_views = subprocess.run(["make", "-C", checkout, "--no-print-directory", "abstract-adak_pme"])
+        top_views = subprocess.run(["make", "-C", checkout, "--no-print-directory", "abstract-adak_pme",
+                                    f"REV={options.revision}"])
         if top_views.returncode != 0:
             fail(f"make abstract-adak_pme in {checkout} ended with status {top_views.returncode}")
         if git(checkout, "rev-parse", "HEAD") != commit:
@@ -114,12 +125,12 @@ def main():
     if changed:
         fail(f"{checkout} has changed tracked files:\n{changed}")
 
-    lines = [f"tag {options.tag}", f"commit {commit}", f"checkout {checkout}"]
+    lines = [f"tag {options.tag}", f"commit {commit}", f"checkout {checkout}", f"revision {options.revision}"]
     if options.no_top_views:
         lines.append("views adak_pme none: LEF and Liberty of the top left out (--no-top-views)")
     missing = []
     for level in LEVELS:
-        report = os.path.join(checkout, "build", "signoff", level, "report.json")
+        report = os.path.join(level_build(checkout, options.revision, level), "signoff", level, "report.json")
         try:
             verdict = json.load(open(report))["verdict"]
         except (OSError, ValueError, KeyError) as error:
@@ -129,7 +140,7 @@ def main():
         target = os.path.join(out, level)
         shutil.rmtree(target, ignore_errors=True)
         os.makedirs(target)
-        for name, source in sources(checkout, level).items():
+        for name, source in sources(checkout, level, options.revision).items():
             if options.no_top_views and level == "adak_pme" and name.endswith((".lef", ".lib")):
                 continue
             if not os.path.isfile(source):
