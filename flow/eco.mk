@@ -28,13 +28,14 @@ $(eco_work)/inputs: eco-base-present FORCE
 $(eco_results)/6_1_fill.odb: $(eco_work)/inputs
 	mkdir -p $(@D)
 	ECO_DB_IN=$(eco_base)/6_final.odb ECO_CHANGES=$(ECO_DIR)/changes.txt ECO_NETS=$(eco_work)/nets.txt \
-		ECO_DEF_OUT=$(eco_work)/patched.def $(call eco_run,apply)
+		ECO_DEF_OUT=$(eco_work)/patched.def ECO_LAYERS_OUT=$(eco_work)/layers.txt $(call eco_run,apply)
 	ECO_LEFS="$(eco_lefs)" ECO_DEF_IN=$(eco_work)/patched.def ECO_NETS=$(eco_work)/nets.txt \
 		ECO_LAYERS="$(ECO_LAYERS)" ECO_THREADS=$(ECO_THREADS) ECO_DRC_REPORT=$(eco_work)/route_drc.rpt \
 		ECO_DEF_OUT=$(eco_work)/routed.def $(call eco_run,route)
 	python3 $(FLOW_PROJECT)/flow/eco/splice.py $(eco_work)/patched.def $(eco_work)/routed.def $(eco_work)/nets.txt \
 		$(eco_work)/eco.def
-	ECO_LEFS="$(eco_lefs)" ECO_DEF_IN=$(eco_work)/eco.def ECO_DB_OUT=$@ $(call eco_run,load)
+	ECO_LEFS="$(eco_lefs)" ECO_DEF_IN=$(eco_work)/eco.def ECO_DB_OUT=$@ ECO_NETS=$(eco_work)/nets.txt \
+		ECO_LAYERS_OUT=$(eco_work)/layers.txt $(call eco_run,load)
 	cp $(eco_base)/6_final.sdc $(eco_results)/6_1_fill.sdc
 	cp $(eco_base)/6_final.sdc $(eco_results)/6_final.sdc
 	echo 'source $(FLOW_SDC_adak_pme)' > $(eco_results)/1_2_yosys.sdc

@@ -79,16 +79,35 @@ while { [gets $changes line] >= 0 } {
 }
 close $changes
 
-# Wires of the changed nets
+# Wires of the changed nets, counted by layer as they go
+set removed [dict create]
+set shape [odb::dbShape]
+set shapes [odb::dbWireShapeItr]
 set listing [open $::env(ECO_NETS) w]
 foreach name [lsort [dict keys $changed]] {
   set net [$block findNet $name]
-  if { [$net getWire] != "NULL" } {
-    odb::dbWire_destroy [$net getWire]
+  set wire [$net getWire]
+  if { $wire != "NULL" } {
+    $shapes begin $wire
+    while { [$shapes next $shape] } {
+      if { [$shape isVia] } {
+        set via [$shape getTechVia]
+        set layer [expr { $via == "NULL" ? [[[$shape getVia] getBottomLayer] getName] : [[$via getBottomLayer] getName] }]
+        dict incr removed "via above $layer"
+      } else {
+        dict incr removed [[$shape getTechLayer] getName]
+      }
+    }
+    odb::dbWire_destroy $wire
   }
   puts $listing $name
 }
 close $listing
+set summary [open $::env(ECO_LAYERS_OUT) w]
+dict for {layer count} $removed {
+  puts $summary "removed $layer $count"
+}
+close $summary
 
 write_def $::env(ECO_DEF_OUT)
 utl::info FLW 128 "ECO: [llength $used] spares taken, [dict size $changed] nets to route"
