@@ -829,6 +829,65 @@ gives each about 2.6 mW whatever its size, so they carry 51.4 mW against the spe
 hub's idle banks are gated and add only 1.3 mW to its 12 mW. The power and IR figures above are therefore
 pessimistic rather than optimistic.
 
+Spare cells and ECOs
+--------------------
+
+Every level carries spare cells for a late change in metal alone. They are placed by the layout's scripts
+and are not in the RTL. A group holds 17 spares (four ``INVx1``, two each of ``BUFx2``, ``NAND2x1``,
+``NOR2x1``, ``AOI21x1``, ``OAI21x1`` and ``SDFHx1``, and one ``XOR2x1``), each with its own ``TIELOx1``
+that holds all its inputs low. Outputs are open, and the spare flops are in no scan chain and on no clock.
+Group N's cells are ``spare_gN_KIND_K`` and their tie cells ``spare_gN_tie_KIND_K``.
+
+.. list-table:: Spare groups (run @RUN@)
+   :header-rows: 1
+   :widths: 20 16 16 48
+
+   * - level
+     - groups
+     - spare and tie cells
+     - farthest logic cell from a group
+@SPARE_ROWS@
+
+The groups lie on a 48 um grid over each level's rows, with more wherever a row point or a placed cell was
+further than 34 um from every group. The map is in each level's floorplan picture (``runs/images``), where
+a magenta square marks each group's centroid. ``make check-spares`` holds every logic cell within 40 um of
+a group and every group to its content.
+
+An ECO starts from tag ``b0-base``, whose routed DEFs and GDS files have their digests in
+``eco/b0_base.digests``. ``make signoff`` fails when a rebuilt base differs from them. The procedure:
+
+#. Write the RTL change as a patch in ``eco/REV/`` and the netlist edits on named spares in
+   ``eco/REV/changes.txt`` (``use``, ``net``, ``disconnect`` and ``connect`` lines).
+#. ``make final-adak_pme REV=REV`` applies the edits to the base's routed top, routes the changed nets alone
+   on M2 to M5 while every other net is held as special wiring, splices their wiring back and writes the
+   database, GDS, DEF and netlist as a routed stage does.
+#. ``make signoff REV=REV`` signs the top off with its own configuration, whose ``[frozen]`` table holds the
+   cells, their places, the pins, the ports, the netlist outside the listed spares and the layers from V6
+   up, and whose goals hold the cells added, removed, moved and resized to 0 and the rerouted nets to the
+   change file's count. ``make equivalence-eco`` proves the ECO netlist equal to the new RTL and different
+   from B0's.
+
+Revision B1 is that procedure's first use, on the top alone. Its partitions are B0's.
+
+.. list-table:: B1's register changes
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - read target
+     - B0
+     - B1
+   * - 4, revision
+     - ``0x000000B0``
+     - ``0x000000B1``
+   * - 6, capability
+     - reserved, 0
+     - ``0x00000B45``: 5 lanes per slice in [3:0], 4 slices in [7:4], 11 session handle bits in [11:8]
+   * - 7 to 15
+     - reserved, 0
+     - reserved, 0
+
+@B1_LAYERS@
+
 A0 and B0
 ---------
 

@@ -1,7 +1,7 @@
 # Revision B1 on the routed b0-base top: the revision reads 0xB1 and read target 6 the capability
 # word 0xB45. A read of target 4 or 6 sets row_high bit 0, and a read of target 6 bits 2, 6, 8, 9
 # and 11, each through an AOI21 and an inverter ahead of the bit's D pin. Every term is ANDed with
-# the local-read select net6561 (the AO32s' select, high only while the unit parks a local word).
+# the local-read select net6647 (the AO32s' select, high only while the unit parks a local word).
 # Header target bits [27:24] are taken from the flops' QN outputs (_03597_, _03596_, _03595_ and
 # _03594_). Group 17 lies 7 um from the row_high flops, groups 59 and 38 about 32 um.
 
@@ -9,7 +9,7 @@
 use spare_g17_buf_1 as local_read_buffer
 net b1_local_read
 disconnect spare_g17_buf_1 A
-connect spare_g17_buf_1 A net6561
+connect spare_g17_buf_1 A net6647
 connect spare_g17_buf_1 Y b1_local_read
 
 # TARGET DECODE
@@ -51,7 +51,7 @@ disconnect spare_g17_buf_0 A
 connect spare_g17_buf_0 A b1_target_6
 connect spare_g17_buf_0 Y b1_target_6_far
 
-# ROW_HIGH BIT 0: target 4 or 6
+# ROW_HIGH BIT 0: target 4 or 6 (the old D net is the hold buffer's output)
 use spare_g17_aoi21_0 as row_high_0_term
 use spare_g17_inv_1 as row_high_0_or
 net b1_row_high_0_n
@@ -62,14 +62,14 @@ disconnect spare_g17_aoi21_0 B
 connect spare_g17_aoi21_0 A1 b1_local_read
 connect spare_g17_aoi21_0 A2 b1_target_4_or_6
 disconnect u_config.row_high\[0\]$_DFF_P_ D
-connect spare_g17_aoi21_0 B _15060_
+connect spare_g17_aoi21_0 B net8579
 connect spare_g17_aoi21_0 Y b1_row_high_0_n
 disconnect spare_g17_inv_1 A
 connect spare_g17_inv_1 A b1_row_high_0_n
 connect spare_g17_inv_1 Y b1_row_high_0
 connect u_config.row_high\[0\]$_DFF_P_ D b1_row_high_0
 
-# ROW_HIGH BIT 2: target 6
+# ROW_HIGH BIT 2: target 6 (the old D net is the hold buffer's output)
 use spare_g17_aoi21_1 as row_high_2_term
 use spare_g17_inv_2 as row_high_2_or
 net b1_row_high_2_n
@@ -80,14 +80,14 @@ disconnect spare_g17_aoi21_1 B
 connect spare_g17_aoi21_1 A1 b1_local_read
 connect spare_g17_aoi21_1 A2 b1_target_6
 disconnect u_config.row_high\[2\]$_DFF_P_ D
-connect spare_g17_aoi21_1 B _15070_
+connect spare_g17_aoi21_1 B net8593
 connect spare_g17_aoi21_1 Y b1_row_high_2_n
 disconnect spare_g17_inv_2 A
 connect spare_g17_inv_2 A b1_row_high_2_n
 connect spare_g17_inv_2 Y b1_row_high_2
 connect u_config.row_high\[2\]$_DFF_P_ D b1_row_high_2
 
-# ROW_HIGH BIT 6: target 6 (the old D net is the hold buffer's output)
+# ROW_HIGH BIT 6: target 6
 use spare_g59_aoi21_0 as row_high_6_term
 use spare_g59_inv_0 as row_high_6_or
 net b1_row_high_6_n
@@ -98,7 +98,7 @@ disconnect spare_g59_aoi21_0 B
 connect spare_g59_aoi21_0 A1 b1_local_read
 connect spare_g59_aoi21_0 A2 b1_target_6_far
 disconnect u_config.row_high\[6\]$_DFF_P_ D
-connect spare_g59_aoi21_0 B net8710
+connect spare_g59_aoi21_0 B _15092_
 connect spare_g59_aoi21_0 Y b1_row_high_6_n
 disconnect spare_g59_inv_0 A
 connect spare_g59_inv_0 A b1_row_high_6_n

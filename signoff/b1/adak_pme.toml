@@ -26,7 +26,7 @@ lib = { slow = "build/pme_hub/views/pme_hub_slow.lib", fast = "build/pme_hub/vie
 # The cells, their places, the pins, the outline and the ports stay as in the base. The netlist too,
 # except for the 18 spares that the change file takes and the six row_high flops whose D pin it moves.
 # The changed nets are routed on M2 to M5 and reach the cells' M1 pins through V1. Their old wiring
-# goes, and the local-read select net6561 had a via to M6 there. So the ECO needs M1 to M6 and V1 to
+# goes, and the local-read select net6647 had a via to M6 there. So the ECO needs M1 to M6 and V1 to
 # V5, and the layers from V6 up are held as in the base.
 [frozen]
 start = "build/adak_pme/layout/final.def"
