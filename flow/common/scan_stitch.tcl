@@ -83,24 +83,46 @@ dict for {clock bits} $chain_bits {
       set source [output_net $block $inst]
     }
 
-    # Scan outputs come tied low from synthesis; drop the tie cell.
-    set tied [$scan_out getNet]
-    if { $tied != "NULL" } {
-      $scan_out disconnect
-      if { [llength [$tied getBTerms]] == 0 } {
-        set loads 0
-        foreach iterm [$tied getITerms] {
-          if { [$iterm isInputSignal] } { incr loads }
-        }
-        if { $loads == 0 } {
-          foreach iterm [$tied getITerms] {
-            odb::dbInst_destroy [$iterm getInst]
-          }
-          odb::dbNet_destroy $tied
+    # Scan outputs come tied low from synthesis, through the port buffer that
+    # placement added. The buffer stays and takes the chain's end, and the tie
+    # cell goes; sign-off wants a buffer at every port.
+    set port_net [$scan_out getNet]
+    set buffer NULL
+    if { $port_net != "NULL" } {
+      foreach iterm [$port_net getITerms] {
+        if { [$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]] } {
+          set buffer [$iterm getInst]
         }
       }
     }
-    $scan_out connect $source
+    if { $buffer == "NULL" } {
+      if { $port_net != "NULL" } {
+        $scan_out disconnect
+      }
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "scan_out_buffer_$bit"]
+      lassign [[lindex $chain end] getLocation] x y
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set port_net [odb::dbNet_create $block "scan_out_$bit"]
+      [$buffer findITerm Y] connect $port_net
+      $scan_out connect $port_net
+    }
+    set input [$buffer findITerm A]
+    set tied [$input getNet]
+    if { $tied != "NULL" } {
+      $input disconnect
+      set loads 0
+      foreach iterm [$tied getITerms] {
+        if { [$iterm isInputSignal] } { incr loads }
+      }
+      if { $loads == 0 && [llength [$tied getBTerms]] == 0 } {
+        foreach iterm [$tied getITerms] {
+          odb::dbInst_destroy [$iterm getInst]
+        }
+        odb::dbNet_destroy $tied
+      }
+    }
+    $input connect $source
 
     puts $report "chain $bit clock $clock length [llength $chain]"
     foreach inst $chain {
