@@ -83,9 +83,9 @@ dict for {clock bits} $chain_bits {
       set source [output_net $block $inst]
     }
 
-    # Scan outputs come tied low from synthesis, through the port buffer that
-    # placement added. The buffer stays and takes the chain's end, and the tie
-    # cell goes; sign-off wants a buffer at every port.
+    # Scan outputs come tied low from synthesis. A port buffer, the one that
+    # placement added or a new one, takes the chain's end, since sign-off wants
+    # a buffer at every port, and the tie cell goes.
     set port_net [$scan_out getNet]
     set buffer NULL
     if { $port_net != "NULL" } {
@@ -96,6 +96,7 @@ dict for {clock bits} $chain_bits {
       }
     }
     if { $buffer == "NULL" } {
+      set tied $port_net
       if { $port_net != "NULL" } {
         $scan_out disconnect
       }
@@ -106,11 +107,12 @@ dict for {clock bits} $chain_bits {
       set port_net [odb::dbNet_create $block "scan_out_$bit"]
       [$buffer findITerm Y] connect $port_net
       $scan_out connect $port_net
+    } else {
+      set tied [[$buffer findITerm A] getNet]
+      [$buffer findITerm A] disconnect
     }
     set input [$buffer findITerm A]
-    set tied [$input getNet]
     if { $tied != "NULL" } {
-      $input disconnect
       set loads 0
       foreach iterm [$tied getITerms] {
         if { [$iterm isInputSignal] } { incr loads }
