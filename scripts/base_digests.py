@@ -67,11 +67,15 @@ def main():
         return 0
 
     committed = {}
-    with open(args.digests) as handle:
-        for line in handle:
-            if line.strip() and not line.startswith("#"):
-                name, value = line.split()
-                committed[name] = value
+    try:
+        with open(args.digests) as handle:
+            for line in handle:
+                if line.strip() and not line.startswith("#"):
+                    name, value = line.split()
+                    committed[name] = value
+    except (OSError, ValueError) as error:
+        print(f"FAIL base_digests: cannot read the committed digests ({error})")
+        return 1
     for name in sorted(set(committed) | set(measured)):
         if name not in measured and not any(f.startswith(name + ":") for f in failed):
             failed.append(f"{name}: not rebuilt")
