@@ -406,8 +406,14 @@ check-base:
 base-digests:
 	python3 scripts/base_digests.py write --digests $(ECO_BASE_DIGESTS) $(base_files)
 
-checks_b0 := check-base
+checks_b0 := check-base sim-netlist-b1-case
 checks_b1 := check-base equivalence-eco
+
+# The netlist bench must fail on B0's netlist with a case of B1, whose revision reads differ.
+.PHONY: sim-netlist-b1-case
+sim-netlist-b1-case: $(SIM_NETLIST)
+	$(call expect_fail,$(MAKE) --no-print-directory sim-netlist SIM_NETLIST_TESTS=b1/directed CHECKS=$(CHECKS)/cases,\
+		$(CHECKS)/cases/sim_netlist.log,sim_netlist: 0 of 1 cases pass)
 
 checks: check-reset check-reset-netlist check-slvt check-channels check-flat-timing check-clock-skew check-scan check-power \
 	check-pins check-ports check-views check-spares sim-netlist $(checks_$(REV))
@@ -460,6 +466,8 @@ check-cases:
 		$(CHECK_CASES)/flat_timing/clock_leaf_load.patch) && \
 	$(call expect_fail,$(call tiny_flat,$(CHECKS)/cases/clock_leaf_load/tiny_part.spef) \
 		$(CHECK_TIMEOUT) $(CHECK_STA) scripts/clock_skew.tcl,$(CHECKS)/cases/clock_leaf_load.log,skew [0-9.]+ ps \(limit 100\))
+	$(call expect_fail,python3 scripts/base_digests.py compare --digests $(CHECK_CASES)/base_digests/digests.txt \
+		moved.def=$(CHECK_CASES)/pin_positions/moved.def,$(CHECKS)/cases/base_digests.log,base_digests: 1 of 1 files differ)
 	$(foreach case,broken_link enable_tied_low,\
 		$(call patched,$(CHECK_CASES)/scan_shift/chains.v,$(CHECKS)/cases/$(case),$(CHECK_CASES)/scan_shift/$(case).patch) && \
 		$(call expect_fail,SIM='$(CHECK_SIM_NETLIST)' python3 scripts/scan_shift.py --top scan_top \
