@@ -1108,10 +1108,11 @@ B1's sign-off configuration has the top's limits and a ``[frozen]`` table. It st
 top and keeps ``base_layers``, ``placement``, ``pins``, ``outline``, ``ports`` and the ``netlist``, except for
 the spares taken and the flops whose D pin moves. Its ``layers`` are the ones held as in the base.
 
-* The ECO needs M1 to M6 and V1 to V5. The changed nets are routed on M2 to M5 and reach the cells' M1 pins
-  through V1, whose M1 enclosures are M1 shapes. A changed net loses its old wiring, which in B1's case
-  lay on M2 to M5 and, for one header bit's net, reached M6 through a V5 via.
-* V6 and up (M7, the top's last signal layer, and the supply on M8 and M9) are held.
+* The ECO needs M1 to M5 and V1 to V4. The changed nets are routed on M2 to M5 and reach the cells' M1 pins
+  through V1, whose M1 enclosures are M1 shapes. A changed net loses its old wiring, which in B1's case lay
+  on M2 to M5. A change whose old wiring reached M6 would need M6 and V5 too, as one base during
+  development did.
+* V5 and up (M6, M7, the top's last signal layers, and the supply on M8 and M9) are held.
 
 Its goals are 0 for ``cells_added``, ``cells_removed``, ``cells_moved`` and ``cells_resized``, and
 ``nets_rerouted`` at most the change file's net count.

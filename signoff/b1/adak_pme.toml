@@ -25,14 +25,13 @@ lib = { slow = "build/pme_hub/views/pme_hub_slow.lib", fast = "build/pme_hub/vie
 # FROZEN BASE
 # The cells, their places, the pins, the outline and the ports stay as in the base. The netlist too,
 # except for the 18 spares that the change file takes and the six row_high flops whose D pin it moves.
-# The layers listed are held as in the base. The ECO needs M1 to M6 and V1 to V5: the changed nets are
+# The layers listed are held as in the base. The ECO needs M1 to M5 and V1 to V4: the changed nets are
 # routed on M2 to M5 and reach the cells' M1 pins through V1, whose M1 enclosures are M1 shapes, and
-# their old wiring goes, which lay on M2 to M5 and, for the header bit's net _03596_, reached M6
-# through one V5 via. V6 and up carry no changed net.
+# their old wiring, which goes, lay on M2 to M5. V5 and up carry no changed net.
 [frozen]
 start = "build/adak_pme/layout/final.def"
 keep = ["base_layers", "placement", "pins", "outline", "ports", "netlist"]
-layers = ["V6", "M7", "V7", "M8", "V8", "M9", "V9"]
+layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9"]
 except = ["spare_g17_aoi21_0", "spare_g17_aoi21_1", "spare_g17_buf_0", "spare_g17_buf_1", "spare_g17_inv_0",
           "spare_g17_inv_1", "spare_g17_inv_2", "spare_g17_nand2_0", "spare_g17_nor2_0", "spare_g17_nor2_1",
           "spare_g22_aoi21_0", "spare_g22_aoi21_1", "spare_g22_inv_0", "spare_g22_inv_1",
