@@ -19,9 +19,8 @@ export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
 export PLACE_DENSITY = 0.62
 
 # CLOCK TREE
-# Leaf clusters stay within a column of logic. A cluster across the lane
-# tables (41 um, 13 sinks on one BUFx3) broke the 60 ps clock slew at TT.
-export CTS_ARGS             = -sink_clustering_enable -sink_clustering_max_diameter 25 -repair_clock_nets -max_skew 30
-# Hold repair after the tree keeps 25 ps in hand, as the hub's does: the
-# first flop of scan chain 3 lost 11.7 ps of a 10 ps margin by sign-off.
+# Wide leaves get a stronger driver ahead of the common repair after the tree,
+# which keeps 25 ps of hold in hand, as the hub's does: the first flop of scan
+# chain 3 lost 11.7 ps of a 10 ps margin by sign-off.
+export POST_CTS_TCL         = $(LEVEL_DIR)/post_cts.tcl
 export POST_CTS_HOLD_MARGIN = 25
