@@ -19,6 +19,8 @@ set scan_controls [get_ports {scan_en test_mode}]
 set_input_delay {*}$scan -max 3000 $scan_controls
 set_input_delay {*}$scan -min 0 $scan_controls
 set_input_delay {*}$scan -max 3000 -add_delay [get_ports scan_in*]
-set_input_delay {*}$scan -min 0 -add_delay [get_ports scan_in*]
+# The flow's hold repair keeps 25 ps in hand on the scan inputs, whose first flops sit next to the
+# port: with the spare cells in place, chain 3's lost 11.7 ps of the flow's margin by sign-off.
+set_input_delay {*}$scan -min -25 -add_delay [get_ports scan_in*]
 set_output_delay {*}$scan -max 3000 -add_delay [get_ports scan_out*]
 set_output_delay {*}$scan -min 0 -add_delay [get_ports scan_out*]

@@ -19,8 +19,5 @@ export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
 export PLACE_DENSITY = 0.62
 
 # CLOCK TREE
-# Wide leaves get a stronger driver ahead of the common repair after the tree,
-# which keeps 25 ps of hold in hand, as the hub's does: the first flop of scan
-# chain 3 lost 11.7 ps of a 10 ps margin by sign-off.
-export POST_CTS_TCL         = $(LEVEL_DIR)/post_cts.tcl
-export POST_CTS_HOLD_MARGIN = 25
+# Wide leaves get a stronger driver ahead of the common repair after the tree.
+export POST_CTS_TCL = $(LEVEL_DIR)/post_cts.tcl
