@@ -1,7 +1,8 @@
 # Revision B1 on the routed b0-base top: the revision reads 0xB1 and read target 6 the capability
 # word 0xB45. A read of target 4 or 6 sets row_high bit 0, and a read of target 6 bits 2, 6, 8, 9
 # and 11, each through an AOI21 and an inverter ahead of the bit's D pin. Every term is ANDed with
-# the local-read select net5921 (the AO32s' select, high only while the unit parks a local word).
+# the local-read select _07232_ (ahead of the buffers that carry it to the AO32s, high only while the
+# unit parks a local word; its buffered copy climbs to M7, the net itself stays on M2 to M5).
 # Header target bits [27:24] are taken from the flops' QN outputs (_03597_, _03596_, _03595_ and
 # _03594_). Group 17 lies 7 um from the row_high flops, group 40 30 um and group 38 36 um.
 
@@ -9,7 +10,7 @@
 use spare_g17_buf_1 as local_read_buffer
 net b1_local_read
 disconnect spare_g17_buf_1 A
-connect spare_g17_buf_1 A net5921
+connect spare_g17_buf_1 A _07232_
 connect spare_g17_buf_1 Y b1_local_read
 
 # TARGET DECODE
