@@ -56,13 +56,37 @@ The same sign-off failed the B0 slice's clocks and slack checks:
 
 The leaf net ``clknet_leaf_93_core_clk`` had 13 sinks across 41 x 42 um on one ``BUFx3``, from the
 middle column of the slice to the east one, where release 1.2's leaf of the same flop spanned 2.5 x 7 um.
-The slice's tree now builds leaf clusters of at most 25 um (``-sink_clustering_max_diameter 25``), and its
-hold repair after the tree keeps 25 ps in hand, as the hub's does, where the chain's first flop had lost
-11.7 ps of a 10 ps margin by sign-off. A0's slice passed both checks with the old settings and takes the
-new ones too, since both revisions share the slice's flow.
+Three attempts followed, each judged on the rebuilt slice by ``signoff run --only slack,clocks,electrical``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - change
+     - result
+   * - leaf clusters of at most 25 um, and 25 ps of hold in hand after the tree
+     - clocks still failed (63.1 ps on a gated leaf, 9 sinks over 40 x 47 um, four core_clk leaves over
+       77 to 81 um), setup fell to +88.5 ps. On the next slice, the hold margin alone took 3,947 hold
+       buffers, filled the rows and was stopped
+   * - a ``BUFx6f`` driver for every leaf whose sinks span more than 30 um (half perimeter), before the
+       common repair, and the old tree settings
+     - 3 leaves upsized. The scan input's hold still needed its own fix
+   * - as above, and the flow times the scan inputs with -25 ps of minimum input delay
+     - slack, clocks and electrical pass: setup +132.1 ps, hold +8.1 ps. A0's slice, with no leaf over
+       30 um, passes them at +157.7 / +9.2 ps
+
+The leaf drivers are sized in ``flow/pme_slice/post_cts.tcl``, which then runs the common repair after the
+tree, and the scan inputs' margin lies in the slice's flow constraints alone, so sign-off's budgets are
+unchanged.
 
 ECO configuration
 -----------------
+
+Each rebuild of the base renamed the nets that the change file names (hold buffers, repair buffers), so
+the change file was written again on the tagged base. Its first form on that base took the local-read
+select after its buffers (``net5921``), whose wiring climbed to M7, and the ECO then removed M6 and M7
+shapes. It now takes the select ahead of them (``_07232_``, wired on M2 to M5), and the ECO changes M1 to
+M5 and V1 to V4 alone.
 
 Sign-off's ``[frozen]`` table reads ``layers`` as the layers held as in the start, so a first table that
 listed the layers the ECO needed failed on exactly those. The names under ``except`` must match a
