@@ -838,7 +838,7 @@ and are not in the RTL. A group holds 17 spares (four ``INVx1``, two each of ``B
 that holds all its inputs low. Outputs are open, and the spare flops are in no scan chain and on no clock.
 Group N's cells are ``spare_gN_KIND_K`` and their tie cells ``spare_gN_tie_KIND_K``.
 
-.. list-table:: Spare groups (run @RUN@)
+.. list-table:: Spare groups (run *v1.3*)
    :header-rows: 1
    :widths: 20 16 16 48
 
@@ -846,7 +846,22 @@ Group N's cells are ``spare_gN_KIND_K`` and their tie cells ``spare_gN_tie_KIND_
      - groups
      - spare and tie cells
      - farthest logic cell from a group
-@SPARE_ROWS@
+   * - ``pme_slice``, B0 and A0
+     - 13
+     - 442
+     - 27.0 um at B0, 29.1 um at A0
+   * - ``pme_hub``
+     - 8
+     - 272
+     - 33.7 um
+   * - ``adak_pme``, B0 and B1
+     - 69
+     - 2,346
+     - 30.8 um
+   * - ``adak_pme``, A0
+     - 87
+     - 2,958
+     - 34.0 um
 
 The groups lie on a 48 um grid over each level's rows, with more wherever a row point or a placed cell was
 further than 34 um from every group. The map is in each level's floorplan picture (``runs/images``), where
@@ -886,7 +901,14 @@ Revision B1 is that procedure's first use, on the top alone. Its partitions are 
      - reserved, 0
      - reserved, 0
 
-@B1_LAYERS@
+B1 changes M1 to M5 and V1 to V4 against ``b0-base``, and no other layer. The ECO stage removed the 47
+changed nets' old wiring (64 shapes on M2, 34 on M3, 6 on M4 and 1 on M5, with 72 V1, 52 V2, 10 V3 and 2 V4
+vias) and routed 81 shapes on M2, 90 on M3, 89 on M4 and 47 on M5, with 72 V1, 90 V2, 72 V3 and 93 V4 vias
+(``build/b1/adak_pme/eco/layers.txt``). Sign-off's ``frozen`` check of B1 holds V5 and up, every cell and
+its place, the fill, the pins, the ports and the netlist outside the 18 spares and the six ``row_high``
+flops, and counts 47 nets rerouted. The new logic reads the header's target bits and the configuration
+unit's local-read select (``_07232_``), and drives the D pins of ``row_high`` bits 0, 2, 6, 8, 9 and 11
+through spares of groups 17, 40 and 38, which lie 7 to 36 um from those flops.
 
 A0 and B0
 ---------

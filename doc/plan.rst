@@ -1045,7 +1045,7 @@ group's centroid on the routed layout.
 * A pitch of 48 um leaves at most 34 um to the nearest point, and a removed group leaves a cell 48 um from
   the next, so the spacing check fails when a group is missing.
 
-.. list-table:: Spare groups per level
+.. list-table:: Spare groups per level, as placed on the tagged base
    :header-rows: 1
    :widths: 25 25 50
 
@@ -1054,13 +1054,13 @@ group's centroid on the routed layout.
      - groups
    * - ``pme_slice``
      - three columns, a band and the east region
-     - about 12 a slice, counted by ``make check-spares``
+     - 13 a slice (8 on the grid), farthest logic cell 27.0 um at B0 and 29.1 um at A0
    * - ``pme_hub``
      - the logic column and the crossing band
-     - about 9, one each 48 um of the column
+     - 8, all on the grid, farthest logic cell 33.7 um
    * - ``adak_pme``
      - the channels
-     - about 30, along the channels that hold cells
+     - 69 at B0 (37 on the grid) and 87 at A0, farthest logic cell 30.8 and 34.0 um
 
 The spares count in the utilization that the floorplan check holds to its band, where they take up to 0.8
 points (a slice). The placed-cell figures list the spares apart, and they count toward no cell-count
