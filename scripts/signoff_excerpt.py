@@ -17,7 +17,8 @@ KEY_FIGURES = [
     "setup_slack_ns", "hold_slack_ns", "power_mw", "ir_drop_pct", "wire_length_um",
     "timed_endpoints", "bench_bytes_per_cycle", "bench_clear_bytes_per_cycle",
     "bench_burst_bytes_per_cycle", "line_coverage_percent", "branch_coverage_percent",
-    "mutants_percent", "control_mutants_percent", "router_violations",
+    "mutants_percent", "control_mutants_percent", "router_violations", "cells_added", "cells_removed",
+    "cells_moved", "cells_resized", "nets_rerouted",
 ]
 
 
