@@ -4,7 +4,8 @@
 # the local-read select _07232_ (ahead of the buffers that carry it to the AO32s, high only while the
 # unit parks a local word; its buffered copy climbs to M7, the net itself stays on M2 to M5).
 # Header target bits [27:24] are taken from the flops' QN outputs (_03597_, _03596_, _03595_ and
-# _03594_). Group 17 lies 7 um from the row_high flops, group 40 30 um and group 38 36 um.
+# _03594_), bit 26 through a buffer of group 9 beside its flop. Group 17 lies 7 um from the row_high
+# flops, group 40 30 um and group 38 36 um.
 
 # LOCAL-READ SELECT, BUFFERED FOR THE SIX TERMS
 use spare_g17_buf_1 as local_read_buffer
@@ -12,6 +13,15 @@ net b1_local_read
 disconnect spare_g17_buf_1 A
 connect spare_g17_buf_1 A _07232_
 connect spare_g17_buf_1 Y b1_local_read
+
+# HEADER BIT 26, BUFFERED AT ITS FLOP
+# The flop lies 150 um from group 17, where its QN alone broke the slew and capacitance limits
+# and the setup of the base's own paths through it.
+use spare_g9_buf_0 as target_bit_2_buffer
+net b1_target_bit_2_n
+disconnect spare_g9_buf_0 A
+connect spare_g9_buf_0 A _03596_
+connect spare_g9_buf_0 Y b1_target_bit_2_n
 
 # TARGET DECODE
 # not_low = !(t3 == 0 && t0 == 0), target_4_or_6 = !t3 && t2 && !t0, target_6 = target_4_or_6 && t1
@@ -28,7 +38,7 @@ net b1_target_4_or_6
 disconnect spare_g17_nor2_0 A
 disconnect spare_g17_nor2_0 B
 connect spare_g17_nor2_0 A b1_target_not_low
-connect spare_g17_nor2_0 B _03596_
+connect spare_g17_nor2_0 B b1_target_bit_2_n
 connect spare_g17_nor2_0 Y b1_target_4_or_6
 
 use spare_g17_inv_0 as not_target_4_or_6
