@@ -3,8 +3,8 @@
 # and 11, each through an AOI21 and an inverter ahead of the bit's D pin. Every term is ANDed with
 # the local-read select _07232_ (ahead of the buffers that carry it to the AO32s, high only while the
 # unit parks a local word; its buffered copy climbs to M7, the net itself stays on M2 to M5).
-# Header target bits [27:24] are taken from the flops' QN outputs (_03597_, _03596_, _03595_ and
-# _03594_), bit 26 through a buffer of group 9 beside its flop. Group 17 lies 7 um from the row_high
+# Header target bits [27, 25, 24] are taken from the flops' QN outputs (_03597_, _03595_ and
+# _03594_), bit 26 from its copy net5549 beside the decode. Group 17 lies 7 um from the row_high
 # flops, group 40 30 um and group 38 36 um.
 
 # LOCAL-READ SELECT, BUFFERED FOR THE SIX TERMS
@@ -14,14 +14,15 @@ disconnect spare_g17_buf_1 A
 connect spare_g17_buf_1 A _07232_
 connect spare_g17_buf_1 Y b1_local_read
 
-# HEADER BIT 26, BUFFERED AT ITS FLOP
-# The flop lies 150 um from group 17, where its QN alone broke the slew and capacitance limits
-# and the setup of the base's own paths through it.
-use spare_g9_buf_0 as target_bit_2_buffer
+# HEADER BIT 26, FROM ITS COPY BESIDE THE DECODE
+# The flop lies 150 um from group 17 around the hub's south end, where its QN broke the slew and
+# capacitance limits. The base carries the bit (true polarity, net5549) to the configuration unit's
+# own decode at 141 um, 122 um, and an inverter of group 17 takes it from there.
+use spare_g17_inv_3 as target_bit_2_inverter
 net b1_target_bit_2_n
-disconnect spare_g9_buf_0 A
-connect spare_g9_buf_0 A _03596_
-connect spare_g9_buf_0 Y b1_target_bit_2_n
+disconnect spare_g17_inv_3 A
+connect spare_g17_inv_3 A net5549
+connect spare_g17_inv_3 Y b1_target_bit_2_n
 
 # TARGET DECODE
 # not_low = !(t3 == 0 && t0 == 0), target_4_or_6 = !t3 && t2 && !t0, target_6 = target_4_or_6 && t1

@@ -33,9 +33,9 @@ start = "build/adak_pme/layout/final.def"
 keep = ["base_layers", "placement", "pins", "outline", "ports", "netlist"]
 layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9"]
 except = ["spare_g17_aoi21_0", "spare_g17_aoi21_1", "spare_g17_buf_0", "spare_g17_buf_1", "spare_g17_inv_0",
-          "spare_g17_inv_1", "spare_g17_inv_2", "spare_g17_nand2_0", "spare_g17_nor2_0", "spare_g17_nor2_1",
-          "spare_g38_aoi21_0", "spare_g38_aoi21_1", "spare_g38_inv_0", "spare_g38_inv_1",
-          "spare_g40_aoi21_0", "spare_g40_aoi21_1", "spare_g40_inv_0", "spare_g40_inv_1", "spare_g9_buf_0",
+          "spare_g17_inv_1", "spare_g17_inv_2", "spare_g17_inv_3", "spare_g17_nand2_0", "spare_g17_nor2_0",
+          "spare_g17_nor2_1", "spare_g38_aoi21_0", "spare_g38_aoi21_1", "spare_g38_inv_0", "spare_g38_inv_1",
+          "spare_g40_aoi21_0", "spare_g40_aoi21_1", "spare_g40_inv_0", "spare_g40_inv_1",
           "u_config.row_high[0]$_DFF_P_", "u_config.row_high[2]$_DFF_P_", "u_config.row_high[6]$_DFF_P_",
           "u_config.row_high[8]$_DFF_P_", "u_config.row_high[9]$_DFF_P_", "u_config.row_high[11]$_DFF_P_"]
 reason = "the spares that the change file takes are rewired from their tie cells into the new logic, and six row_high flops take their D input from it"
