@@ -877,7 +877,7 @@ An ECO starts from tag ``b0-base``, whose routed DEFs and GDS files have their d
    on M2 to M5 while every other net is held as special wiring, splices their wiring back and writes the
    database, GDS, DEF and netlist as a routed stage does.
 #. ``make signoff REV=REV`` signs the top off with its own configuration, whose ``[frozen]`` table holds the
-   cells, their places, the pins, the ports, the netlist outside the listed spares and the layers from V6
+   cells, their places, the pins, the ports, the netlist outside the listed spares and the layers from V5
    up, and whose goals hold the cells added, removed, moved and resized to 0 and the rerouted nets to the
    change file's count. ``make equivalence-eco`` proves the ECO netlist equal to the new RTL and different
    from B0's.
@@ -901,14 +901,17 @@ Revision B1 is that procedure's first use, on the top alone. Its partitions are 
      - reserved, 0
      - reserved, 0
 
-B1 changes M1 to M5 and V1 to V4 against ``b0-base``, and no other layer. The ECO stage removed the 47
-changed nets' old wiring (64 shapes on M2, 34 on M3, 6 on M4 and 1 on M5, with 72 V1, 52 V2, 10 V3 and 2 V4
-vias) and routed 81 shapes on M2, 90 on M3, 89 on M4 and 47 on M5, with 72 V1, 90 V2, 72 V3 and 93 V4 vias
-(``build/b1/adak_pme/eco/layers.txt``). Sign-off's ``frozen`` check of B1 holds V5 and up, every cell and
-its place, the fill, the pins, the ports and the netlist outside the 18 spares and the six ``row_high``
-flops, and counts 47 nets rerouted. The new logic reads the header's target bits and the configuration
-unit's local-read select (``_07232_``), and drives the D pins of ``row_high`` bits 0, 2, 6, 8, 9 and 11
-through spares of groups 17, 40 and 38, which lie 7 to 36 um from those flops.
+B1 changes M1 to M5 and V1 to V4 against ``b0-base``, and no other layer. The ECO stage removed the 49
+changed nets' old wiring (66 shapes on M2, 34 on M3, 7 on M4 and 2 on M5, with 73 V1, 55 V2, 8 V3 and 4 V4
+vias) and routed 84 shapes on M2, 91 on M3, 78 on M4 and 37 on M5, with 73 V1, 92 V2, 73 V3 and 73 V4 vias
+(``build/b1/adak_pme/eco/layers.txt``, run *v1.3*). No M1 wire was removed or routed; M1 changes only by the
+lower enclosures of the V1 vias on the cells' pins. Sign-off's
+``frozen`` check of B1 holds V5 and up, every cell and its place, the fill, the pins, the ports and the
+netlist outside the 19 spares and the six ``row_high`` flops, and counts 49 nets rerouted. The new logic
+reads the header's target bits (bit 26 from its inverted copy ``net5549`` beside the configuration unit's
+decode, through a spare inverter) and the configuration unit's local-read select (``_07232_``), and drives
+the D pins of ``row_high`` bits 0, 2, 6, 8, 9 and 11 through spares of groups 17, 40 and 38, which lie 7 to
+36 um from those flops.
 
 A0 and B0
 ---------
@@ -980,6 +983,14 @@ Release 1.1 moves no pin and no outline. Against release 1.0.1 the chip sees the
        times it at the tester's 3 ns budget (see Port budgets)
    * - hub RTL
      - none. The attempt at the hub's die area in run record *Nets across the hub's middle* was not adopted
+
+Release 1.3, tag ``v1.3`` on commit ``e63e42b``, adds spare cells to every level of A0 and B0 and revision
+B1, a metal-only ECO of B0's top (section Spare cells and ECOs). Run *v1.3*, one ``make -j3 signoff
+REVS="b0 a0 b1"`` (run record *Release 1.3 sign-off*), gives every level of the three revisions SIGNOFF
+PASS with every project check passed. The hand-off for the chip is tag ``v1.3``'s B1 (``runs/handoff_v1_3.txt``).
+Against release 1.2 no outline, pin, channel or port moved (``make check-pins``, 6,623 shapes, and
+``make check-ports``, 168 ports); every level's cells and wiring differ by the spare cells, and B1's top
+differs from B0's by the ECO alone.
 
 Release 1.2, tag ``v1.2`` on commit ``0c3b39c``, builds both revisions from main in one call, ``make -j3
 signoff REVS="b0 a0"``. Run *v1.2* (run record *Release 1.2 sign-off*) gives every level of both revisions

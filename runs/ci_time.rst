@@ -76,6 +76,14 @@ Two measurements stand, and they differ by the load beside them.
      - ``b021c27``
      - none
      - 656 s (10 min 56 s)
+   * - fresh clone with an empty ``HOME``, by hand, B0, at lowest priority
+     - ``eb7c2cb``
+     - the first start of run *v1.3*'s partitions
+     - 683 s (11 min 23 s)
+   * - fresh clone with an empty ``HOME``, by hand, B0, tag ``v1.3``
+     - ``e63e42b``
+     - ``make pictures`` of run *v1.3* at its start, otherwise none
+     - 664 s (11 min 4 s)
 
 The second figure is the one against the 20-minute aim, which it meets with about six minutes
 to spare. No check was dropped. The first was slowed by the sign-off run, which shared the cores

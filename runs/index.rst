@@ -448,3 +448,14 @@ row names sign-off. Area is the die. Each run has a record in this folder.
      - 0
      - 20,957, 18,290, 126,398
      - Release 1.2 sign-off
+   * - v1.3
+     - all three, A0, B0 and B1
+     - one ``make -j3 signoff REVS="b0 a0 b1"`` of ``e63e42b``, tag ``v1.3``; every level SIGNOFF PASS,
+       B1 as a metal-only ECO with its frozen checks and goals, every project check passed
+     - B0 +132.1, +92.1, +42.7; A0 +157.7, +92.1, +23.7; B1 top +31.7 (sign-off)
+     - 0
+     - B0 +8.1, +12.4, +7.6; A0 +9.2, +12.4, +6.6; B1 top +8.4
+     - not read again for this run
+     - 0
+     - 20,957, 18,290, 126,398
+     - Release 1.3 sign-off
