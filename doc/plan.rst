@@ -1192,3 +1192,186 @@ Main sizes and margins
    * - utilization B0, slice and hub, projected
      - 36.3% and 33.0%, unmet
      - 55% and 54%
+
+Speed grade at 1 GHz
+--------------------
+
+The chip's faster part runs ``core_clk`` at 1 GHz. The speed grade is revision B1's function, register map,
+revision word ``0x000000B1`` and capability word, laid out again from synthesis to GDS in the released
+outlines and pins, so that it drops into the same chip floorplan. At 1 GHz the throughput target of 3.8
+bytes per cycle is 30.4 Gb/s a block.
+
+Names, folders and what stays
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The grade's levels are signed off as ``pme_slice_1g``, ``pme_hub_1g`` and ``adak_pme_1g``, each by a
+  configuration file of that name that includes its own limits alone. The modules, the LEF macros and the
+  instance names stay ``pme_slice``, ``pme_hub`` and ``adak_pme``, since the grade replaces the 900 MHz
+  part in the same chip and a chip takes one grade's library.
+* The grade is built by ``make REV=1g`` in ``build/1g``, from its own design descriptions
+  (``designs/1g``), constraints (``constraints/1g``) and, where its layout settings differ, its own flow
+  settings (``flow/1g``). Every level is its own: no level, view or sign-off run is shared with B0, and the
+  top's macros, its levels check, its power file and the hand-off name the grade's slice and hub.
+* RTL that the grade changes lies in ``rtl/1g``, beside the unchanged files of B0's tree and B1's patch of
+  the configuration unit. A0, B0 and B1 keep their RTL, constraints, layout settings, build folders and
+  the digests of the ECO base.
+* Spare cells are placed as in release 1.3 (see Spare groups).
+
+Clocks and exceptions
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Clocks of the grade
+   :header-rows: 1
+   :widths: 20 16 16 48
+
+   * - clock
+     - period
+     - mode
+     - uncertainty and derates
+   * - ``core_clk``
+     - 1,000 ps
+     - ``func``
+     - 8 ps hold, 35 ps setup; 5% OCV on cells and nets; the SRAMs' typical-only arcs 10% each way
+   * - ``fab_clk``
+     - 1,600 ps
+     - ``func``
+     - as ``core_clk``; asynchronous to it
+   * - ``scan_clk``
+     - 10,000 ps
+     - ``shift``
+     - as ``core_clk``, on the ``core_clk`` and ``fab_clk`` pins
+
+Every figure of the grade's constraint set is derived from 1,000 ps:
+
+* The crossings between ``core_clk`` and ``fab_clk`` (report FIFO pointers, its words and the reset
+  handshake) are bounded each way to the shorter period, 1,000 ps (1,111 ps at 900 MHz), with no hold
+  check, so that the skew between Gray bits stays under one clock.
+* ``core_rst_n`` is bounded to 1,000 ps from its port to the first two stages of its synchronizers, and
+  ``fab_rst_n`` stays at 1,600 ps.
+* Sign-off keeps every register on a port path within 5% of the period of the registers' mean clock
+  arrival: 50.0 ps at 1 GHz, against 55.6 ps.
+
+Port budgets
+~~~~~~~~~~~~
+
+The top's own port budgets are those of the 900 MHz part, counted from the mean arrival at the top's
+registers of the port's clock. ``in_ready`` must then be at its pin by that mean plus 1,000 - 500 - 35 =
+465 ps, against 576 ps at 900 MHz, and an ingress input has 1,000 - 400 - 35 = 565 ps from its pin to the
+capturing flop.
+
+.. list-table:: Port budgets of the grade (ps, outside the level, from the mean clock arrival)
+   :header-rows: 1
+   :widths: 40 15 15 30
+
+   * - ports
+     - 900 MHz
+     - 1 GHz
+     - inside the level at 1 GHz
+   * - partition ports, ``func`` (40% inside, 20% for the top's channel wire)
+     - 667
+     - 600
+     - 400 (444 at 900 MHz)
+   * - top ``scan_in`` and ``scan_out`` on ``core_clk``, ``func``
+     - 667
+     - 600
+     - 400
+   * - top ``scan_in[22]`` and ``scan_out[22]`` on ``fab_clk``, ``func``
+     - 960
+     - 960
+     - 640
+   * - ingress inputs, ``core_clk``
+     - 400
+     - 400
+     - 565
+   * - ``in_ready``, ``core_clk``
+     - 500
+     - 500
+     - 465
+   * - ``rpt_valid``, ``rpt_data``, ``rpt_ready``, ``fab_clk``
+     - 720
+     - 720
+     - 845
+   * - every port, ``shift``
+     - 3,000
+     - 3,000
+     - 6,965
+
+A partition's port path has 400 ps inside the partition and the top's wire across a channel of at most
+12 um gets the remaining 200 ps (222 ps at 900 MHz). The partition outputs keep their 150 ps slew limit, so
+that each partition drives its own port wires.
+
+Clock tree, insertion and skew
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The limits do not scale with the period: flat ``core_clk`` insertion at most 595 ps and skew at most 100 ps.
+The grade keeps B0's tree plan (see Clocking and Clock trees as built): the trunk along S and up V1 and V2,
+partition trees of about 180 to 250 ps, top leaves matched to the partitions. Release 1.3 measured 545.3 ps
+of flat insertion and 68.7 ps of flat skew on B0, which leaves 49.7 and 31.3 ps. A tree that grows with the
+grade's extra repair must stay within those. A partition view's clock latency is written from the routed
+partition, one corner per session, and the top's tree balances to it.
+
+Lane loop
+~~~~~~~~~
+
+The loop cannot be pipelined. Run *v1.3* kept +132.1 ps of setup slack on it at 1,111 ps, so about +21 ps
+at 1,000 ps on the same layout. Its SRAM clock-to-output and setup come from a typical-only model, derated
+by 10% at sign-off. If the SRAM slows at SS as the kit's standard cells do (about 1.33 times typical), the
+loop loses about 50 ps of clock-to-output and 11 ps of setup, so the grade's loop needs about 60 ps more
+than sign-off asks. At FF (about 0.80 times) the SRAM's early clock-to-output is shorter, and the hold
+buffers in the loop are the first thing that a drive-strength fix would remove.
+
+The loop gets its time from the SRAMs' pin placement, the next-state logic and drive strength:
+
+* The grade's layout times the slice's SRAM arcs in its own flow constraints with the kit's ratios,
+  late at SS and early at FF, so that repair and placement work against the derated loop; sign-off keeps
+  the 10% derate of the specification's limits.
+* Hold delay on the address pins is put on the branches that do not carry the loop (the registered
+  restore state and the write address), not on the shared address net.
+* A timing run on the routed grade slice with the SRAM arcs derated by the kit's ratios gives the worst
+  setup at SS and hold at FF for every lane, beside B0's at 1,111 ps.
+
+Report egress
+~~~~~~~~~~~~~
+
+Egress is one report per ``fab_clk`` cycle: 1,000 / 1,600 = 0.625 reports per ``core_clk`` cycle at 1 GHz,
+against 0.694 at 900 MHz. Throughput of 3.8 bytes per cycle therefore holds only while matches stay under
+0.625 / 3.8 = 0.164 reports per byte, sustained. Above it the report FIFO, the merger's input buffers and
+the slices' report queues fill: a slice sends a report only with a credit from the merger, and its scan
+stalls while its report queue has fewer than 2 x ``LANES`` free entries, so intake slows to the egress
+rate and no report is lost. Traffic with one report per 6 bytes (0.167) runs at full speed at 900 MHz and stalls
+to about 3.75 bytes per cycle at 1 GHz. The workload's tables match less than once per 64 bytes, about 0.06
+reports per cycle, so its throughput is not bound by egress. Two bench cases of the grade at
+``+period_ns=1.0`` show the two sides: one just below the density, at or above 3.8 bytes per cycle, and one
+above it, with the stall and no report lost.
+
+Cycle bounds
+~~~~~~~~~~~~
+
+The grade keeps the requirements' cycle bounds: a restore reaches its slice within 8 cycles of dispatch and
+a session handed between slices resumes within 10 cycles of its last byte. A register added at the hub's
+dispatch or on the context path would take the restore from 5 to more cycles and, past the 8, break the
+bound. The grade's RTL therefore carries two simulation assertions, which every bench run of the grade
+fires on: an uncontended restore reaches its slice within 8 cycles of dispatch, and a handed-over session
+resumes within 10 cycles. Each is shown failing once on a copy of the RTL with one register added.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+Dynamic power scales with the clock. From release 1.3's figures at 900 MHz (slice 56.2 mW, hub 25.9 mW,
+top in all 258.8 mW) the grade draws about 62.5 mW a slice, 28.8 mW in the hub and 287 mW in all, and its
+partitions at least 278.7 mW against 250.8 mW. The specification's SRAM power in the partitions' analysis is
+scaled by 1,000 / 900. The top's IR analysis takes each partition's power from a grade power file written
+from the ``_1g`` partitions' own runs, and ``make check-power`` compares that file with those runs. The top's
+drop then rises from 1.61% toward 1.8% of its 2% limit; the partitions' from about 0.55% toward 0.61% of
+1%.
+
+Checks of the grade
+~~~~~~~~~~~~~~~~~~~
+
+* The flat timing, clock skew, views and ``make view-arrivals`` read the grade's constraints and layouts.
+  The flat timing check is shown failing once when given a 1,111 ps SDC for the grade.
+* The bench runs the grade at its own ratio, with ``+period_ns=1.0`` in every run of the grade's design
+  descriptions.
+* ``make check-pins`` and ``make check-ports`` hold the grade's pin shapes and ports against A0's
+  references.
+* Gate-level simulation runs on the grade's top.

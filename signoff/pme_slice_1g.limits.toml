@@ -1,0 +1,33 @@
+kind = "block"
+kit = "asap7"
+cells = 48600
+
+[limits]
+ir_drop_pct = 1.0
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+# SRAM power of the 900 MHz grade scaled by 1000/900
+[power]
+macro_mw.fakeram_256x128 = 1.667
+macro_mw.fakeram_256x64 = 1.111
+macro_mw.fakeram7_256x32 = 0.667
+
+[[timing.clock]]
+name = ["core_clk"]
+modes = ["func"]
+period_ns = 1.0
+uncertainty_ns = [0.008, 0.035]
+
+[[timing.clock]]
+name = ["scan_clk"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.035]
+
+# The released slice outline, 119.232 x 175.77 um
+[[goal]]
+figure = "die_area_um2"
+max = 20958
