@@ -27,12 +27,12 @@ synth_boxes_adak_pme := $(PARTITIONS)
 
 define synthesis
 $(call synth_netlist,$(1)).inputs: FORCE
-	$$(call stamp,$$(rtl_$(1)) constraints/$(1).flow.sdc constraints/$(1).core.sdc tools/synth.tcl tools/tools.mk,$$(gatesyn_version) $$(SYNTH_PARAMETERS))
+	$$(call stamp,$$(rtl_$(1)) $(CONSTRAINTS)/$(1).flow.sdc $(CONSTRAINTS)/$(1).core.sdc tools/synth.tcl tools/tools.mk,$$(gatesyn_version) $$(SYNTH_PARAMETERS))
 
 $(call synth_netlist,$(1)): $(call synth_netlist,$(1)).inputs
 	@mkdir -p $$(@D)
 	printf '%s\n' $$(rtl_$(1)) > $$(@D)/files.f
-	$(GATESYN) tools/synth.tcl $(1) constraints/$(1).flow.sdc $$(@D) $$(@D)/files.f $$(synth_boxes_$(1)) \
+	$(GATESYN) tools/synth.tcl $(1) $(CONSTRAINTS)/$(1).flow.sdc $$(@D) $$(@D)/files.f $$(synth_boxes_$(1)) \
 		> $$(@D)/synth.log 2>&1 || { tail -20 $$(@D)/synth.log; exit 1; }
 	grep -h "FLOW-040" $$(@D)/synth.log
 endef
@@ -48,7 +48,7 @@ units_macros := fakeram_256x128 fakeram_256x64 fakeram7_256x32
 $(addprefix units-,$(LEVELS)): units-%:
 	@mkdir -p $(BUILD_$*)/$*/units
 	printf '%s\n' $(rtl_$*) > $(BUILD_$*)/$*/units/files.f
-	SYNTH_BY_UNIT=1 SYNTH_THREADS=$(or $(SYNTH_THREADS),4) $(GATESYN) tools/synth.tcl $* constraints/$*.flow.sdc \
+	SYNTH_BY_UNIT=1 SYNTH_THREADS=$(or $(SYNTH_THREADS),4) $(GATESYN) tools/synth.tcl $* $(CONSTRAINTS)/$*.flow.sdc \
 		$(BUILD_$*)/$*/units $(BUILD_$*)/$*/units/files.f $(synth_boxes_$*) > $(BUILD_$*)/$*/units/synth.log 2>&1 \
 		|| { tail -20 $(BUILD_$*)/$*/units/synth.log; exit 1; }
 	grep -h "FLOW-040" $(BUILD_$*)/$*/units/synth.log
