@@ -6,7 +6,9 @@ PARTITIONS := pme_slice pme_hub
 # whose slice and top configuration RTL lies in rtl/a0, and B1 in build/b1 from designs/b1. The hub is
 # the same in all, so another revision than B0 reads it from B0's folder and it is built once. B1 is a
 # metal-only ECO of B0's top: its partitions are B0's, and its top is B0's routed top changed on spare
-# cells (eco.mk).
+# cells (eco.mk). The 1 GHz grade of B1 (1g) is a revision of its own in build/1g, with every level laid
+# out again from its own design descriptions (designs/1g), constraints (constraints/1g) and layout
+# settings (flow/1g), and its own sign-off configurations (signoff/NAME_1g.toml).
 REV ?= b0
 REVS ?= $(REV)
 shared_levels_a0 := pme_hub
@@ -17,11 +19,13 @@ ECO_LEVELS := $(eco_levels_$(REV))
 revision_build_b0 := build
 revision_build_a0 := build/a0
 revision_build_b1 := build/b1
+revision_build_1g := build/1g
 BUILD := $(revision_build_$(REV))
-$(if $(revision_build_$(REV)),,$(error REV=$(REV) is not a revision; give one of a0 b0 b1))
+$(if $(revision_build_$(REV)),,$(error REV=$(REV) is not a revision; give one of a0 b0 b1 1g))
 DESIGNS := $(if $(filter b0,$(REV)),designs,designs/$(REV))
 $(foreach level,$(LEVELS),$(eval BUILD_$(level) := \
 	$(if $(filter-out b0,$(REV)),$(if $(filter $(level),$(SHARED_LEVELS)),$(revision_build_b0),$(BUILD)),$(BUILD))))
+CONSTRAINTS := $(if $(filter 1g,$(REV)),constraints/1g,constraints)
 design_file = $(or $(wildcard $(DESIGNS)/$(1).json),designs/$(1).json)
 revision_levels = $(if $(filter-out b0,$(REV)),$(filter-out $(SHARED_LEVELS),$(LEVELS)))
 
@@ -29,7 +33,7 @@ revision_levels = $(if $(filter-out b0,$(REV)),$(filter-out $(SHARED_LEVELS),$(L
 signoff_defines_a0 := -D variant=-a0 -D designs=designs/a0 -D build=build/a0
 signoff_defines_a0_adak_pme := -D revision=a0
 signoff_defines = $(if $(filter $(1),$(revision_levels)),$(signoff_defines_$(REV)) $(signoff_defines_$(REV)_$(1)))
-signoff_config = $(or $(wildcard signoff/$(REV)/$(1).toml),signoff/$(1).toml)
+signoff_config = $(if $(filter 1g,$(REV)),signoff/$(1)_1g.toml,$(or $(wildcard signoff/$(REV)/$(1).toml),signoff/$(1).toml))
 signoff_out = $(BUILD_$(1))/signoff/$(1)
 signoff_report = $(call signoff_out,$(1))/report.json
 CI_LEVEL := pme_slice
@@ -79,7 +83,8 @@ placed_def = $(BUILD_$(1))/$(1)/layout/placed.def
 placed_netlist = $(BUILD_$(1))/$(1)/layout/placed.v
 FLOW_BUILD := $(CURDIR)/$(BUILD)
 $(foreach level,$(LEVELS),$(eval FLOW_BUILD_$(level) := $(CURDIR)/$(BUILD_$(level))))
-$(foreach level,$(LEVELS),$(eval FLOW_SDC_$(level) := $(CURDIR)/constraints/$(level).flow.sdc))
+$(foreach level,$(LEVELS),$(eval FLOW_SDC_$(level) := $(CURDIR)/$(CONSTRAINTS)/$(level).flow.sdc))
+$(if $(filter 1g,$(REV)),$(foreach level,$(LEVELS),$(eval FLOW_CONFIG_$(level) := $(CURDIR)/flow/1g/$(level)/config.mk)))
 $(foreach level,$(LEVELS),$(eval FLOW_NETLIST_$(level) := $(call synth_netlist,$(level))))
 
 FLOW_LEVELS := $(filter-out $(ECO_LEVELS),$(LEVELS))
@@ -90,8 +95,9 @@ include tools/tools.mk
 # ECO REVISION
 # B1's configuration unit is B0's with the ECO's patch, written into build/b1/rtl whenever make runs
 # for B1, before its design description's files are read. Its netlist is the ECO's layout netlist,
-# beside B0's synthesis stages, which guide the equivalence check.
-ifeq ($(REV),b1)
+# beside B0's synthesis stages, which guide the equivalence check. The 1 GHz grade takes the same patch
+# into build/1g/rtl and synthesizes it.
+ifneq ($(filter b1 1g,$(REV)),)
 eco_rtl_failed := $(shell mkdir -p $(BUILD)/rtl && patch -s -p1 -o - rtl/top_config.sv \
 	< eco/b1/rtl.patch > $(BUILD)/rtl/top_config.sv.$$$$ && { cmp -s $(BUILD)/rtl/top_config.sv.$$$$ $(BUILD)/rtl/top_config.sv \
 	&& rm $(BUILD)/rtl/top_config.sv.$$$$ || mv $(BUILD)/rtl/top_config.sv.$$$$ $(BUILD)/rtl/top_config.sv; } || echo failed)
@@ -221,7 +227,7 @@ check_placed = CHECK_LIBS="$(call check_placed_libs,$(1))" CHECK_DB=$(2) CHECK_S
 .PHONY: $(addprefix check-placed-,$(LEVELS)) test-check-placed
 $(addprefix check-placed-,$(LEVELS)): check-placed-%:
 	@mkdir -p $(BUILD_$*)/$*/layout
-	@$(call check_placed,$*,$(call layout_results,$*)/3_place.odb,$(CURDIR)/constraints/$*.flow.sdc,$(BUILD_$*)/$*/layout/check_placed) \
+	@$(call check_placed,$*,$(call layout_results,$*)/3_place.odb,$(CURDIR)/$(CONSTRAINTS)/$*.flow.sdc,$(BUILD_$*)/$*/layout/check_placed) \
 		|| { grep '^FAIL' $(BUILD_$*)/$*/layout/check_placed.log || tail -20 $(BUILD_$*)/$*/layout/check_placed.log; exit 1; }
 	@grep '^PASS' $(BUILD_$*)/$*/layout/check_placed.log
 
@@ -272,7 +278,7 @@ logged = mkdir -p $(dir $(2)) && ( $(1) > $(2) 2>&1; status=$$?; grep -E '^(PASS
 
 # The flat session reads every level's final netlist and the parasitics of each copy. $(1) corner,
 # $(2) mode's SDC, the functional one by default.
-flat_env = FLAT_TOP=adak_pme FLAT_SDC=constraints/adak_pme.$(or $(2),func).sdc \
+flat_env = FLAT_TOP=adak_pme FLAT_SDC=$(or $(FLAT_SDC_CONSTRAINTS),$(CONSTRAINTS))/adak_pme.$(or $(2),func).sdc \
 	FLAT_NETLISTS="$(foreach level,$(LEVELS),$(call final_netlist,$(level)))" \
 	FLAT_SPEF="=$(call final_spef,adak_pme,$(1)) u_hub=$(call final_spef,pme_hub,$(1)) \
 	$(foreach slice,0 1 2 3,u_slice$(slice)=$(call final_spef,pme_slice,$(1)))"
@@ -283,7 +289,7 @@ flat_env = FLAT_TOP=adak_pme FLAT_SDC=constraints/adak_pme.$(or $(2),func).sdc \
 # Every top and partition port stays as the frozen A0 RTL has it. The reference list is written
 # from A0's RTL by make a0-ports.
 A0_PORTS := signoff/a0_ports.txt
-revision_rtl = $(if $(filter a0,$(1)),--rtl rtl/a0)$(if $(filter b1,$(1)),--rtl $(revision_build_b1)/rtl) --rtl rtl
+revision_rtl = $(if $(filter a0,$(1)),--rtl rtl/a0)$(if $(filter b1 1g,$(1)),--rtl $(revision_build_$(1))/rtl) --rtl rtl
 
 check-ports:
 	python3 scripts/compare_ports.py --reference $(A0_PORTS) $(call revision_rtl,$(REV))
@@ -325,9 +331,11 @@ check-scan:
 power_revision_a0 := a0
 power_revision_b0 := b0
 power_revision_b1 := b0
+# The grade's top gives its partitions' power in its own configuration.
+power_file = $(if $(filter 1g,$(REV)),signoff/adak_pme_1g.toml,signoff/$(power_revision_$(REV))/adak_pme.power.toml)
 
 check-power:
-	python3 scripts/power_sum.py signoff/$(power_revision_$(REV))/adak_pme.power.toml $(call signoff_report,adak_pme) $(call final_def,adak_pme) \
+	python3 scripts/power_sum.py $(power_file) $(call signoff_report,adak_pme) $(call final_def,adak_pme) \
 		$(foreach part,$(PARTITIONS),$(part)=$(call signoff_report,$(part)))
 
 # The top-level bench on the top's netlist, with the partitions as RTL. SIM_NETLIST is the top's

@@ -12,6 +12,10 @@ FLOW_HOME      ?= /opt/orfs/flow
 FLOW_DONT_USE   = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 flow_root       = $(call flow_build,$(1))/$(1)/flow
+# A revision with layout settings of its own names its level's configuration, which
+# includes the level's common one.
+flow_config     = $(or $(FLOW_CONFIG_$(1)),$(FLOW_PROJECT)/flow/$(1)/config.mk)
+flow_config_files = $(if $(FLOW_CONFIG_$(1)),$(sort $(wildcard $(dir $(FLOW_CONFIG_$(1)))*)))
 flow_results    = $(call flow_root,$(1))/results/asap7/$(1)/base
 flow_views      = $(call flow_build,$(1))/$(1)/views
 
@@ -21,7 +25,7 @@ flow_views      = $(call flow_build,$(1))/$(1)/views
 # while the two partitions may still run side by side. A trial gives its own
 # folder as $(2).
 flow_make = $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(FLOW_PROJECT)/flow/$(1)/config.mk \
+	DESIGN_CONFIG=$(call flow_config,$(1)) \
 	WORK_HOME=$(or $(2),$(call flow_root,$(1))) \
 	FLOW_SDC=$(FLOW_SDC_$(1)) \
 	OPENROAD_EXE=$(PNR_EXE) \
@@ -51,7 +55,7 @@ view_parasitics_pme_hub   = $(call flow_build,pme_hub)/pme_hub/extraction/parasi
 view_spef  = $(view_parasitics_$(1))/$(view_spef_code_$(2)).spef
 view_spefs = $(foreach corner,slow fast typical,$(call view_spef,$(1),$(corner)))
 # and its own SDC, the functional clocks without the flow's scan clock (see that file).
-view_sdc   = $(if $(filter adak_pme,$(1)),$(FLOW_PROJECT)/constraints/$(1).view.sdc)
+view_sdc   = $(if $(filter adak_pme,$(1)),$(dir $(FLOW_SDC_$(1)))$(1).view.sdc)
 
 # The top's layout reads its partitions' views.
 flow_view_targets_adak_pme = abstract-pme_slice abstract-pme_hub
@@ -77,8 +81,8 @@ FLOW_NETLIST_$(1) ?= $(call flow_build,$(1))/$(1)/synth/$(1).v
 # and then the level's layout starts again from the floorplan.
 $(call flow_build,$(1))/$(1)/flow_inputs: $$(FLOW_NETLIST_$(1)) $(flow_view_targets_$(1)) FORCE
 	$$(call stamp,$$(call flow_relative,$$(FLOW_NETLIST_$(1)) $$(FLOW_SDC_$(1)) \
-		$(FLOW_PROJECT)/constraints/$(1).core.sdc \
-		$$(sort $$(wildcard $(FLOW_PROJECT)/flow/$(1)/* $(FLOW_PROJECT)/flow/common/*)) \
+		$$(dir $$(FLOW_SDC_$(1)))$(1).core.sdc \
+		$$(sort $$(wildcard $(FLOW_PROJECT)/flow/$(1)/* $(FLOW_PROJECT)/flow/common/*)) $$(call flow_config_files,$(1)) \
 		$$(wildcard $(flow_view_files_$(1)))),$(FLOW_DONT_USE) $(FLOW_CORES))
 
 $(call flow_results,$(1))/1_2_yosys.v: $(call flow_build,$(1))/$(1)/flow_inputs
