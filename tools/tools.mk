@@ -216,3 +216,55 @@ CHECK_SIM := $(POPPY) sim --threads 4 --cache {work}/cache -f {files} --top {top
 CHECK_SIM_NETLIST := $(POPPY) sim --threads 4 --cache {work}/cache -nospecify -f {files} --top {top}
 CHECK_STA := $(PNR_EXE) -no_init -threads 4 -exit
 CHECK_TIMEOUT := timeout 1800
+
+# EGRESS AT 1 GHZ
+# The grade's two egress cases at its own period, with start beats and reports traced, since neither
+# case prints a FIGURE line that sign-off could take as the design's throughput. The first lies under
+# the egress limit and must keep 3.8 bytes per cycle. The second lies above it and must stall under
+# 3.8 with every report received. The bad input judges the second case by the first one's criterion.
+.PHONY: sim-egress test-sim-egress
+egress_cases := egress_below egress_above
+egress_criterion_egress_below := --at-least 3.8
+egress_criterion_egress_above := --below 3.8
+
+ifeq ($(REV),1g)
+$(BUILD)/sim_egress/%.log: FORCE
+	@mkdir -p $(@D)
+	$(POPPY) sim $(rtl_adak_pme) -f $(SIM_LIST) --top adak_pme_tb --threads 4 --cache $(BUILD)/sim_egress/cache \
+		+test=1g/$* +trace +period_ns=$(sim_period) > $@ 2>&1 || { grep -v ' report \| beat ' $@ | tail -20; exit 1; }
+
+sim-egress: $(addprefix $(BUILD)/sim_egress/,$(addsuffix .log,$(egress_cases)))
+	$(foreach case,$(egress_cases),python3 scripts/egress_throughput.py --case tests/cases/1g/$(case) \
+		--log $(BUILD)/sim_egress/$(case).log --period-ns $(sim_period) $(egress_criterion_$(case)) &&) true
+
+test-sim-egress: $(BUILD)/sim_egress/egress_above.log
+	$(call expect_fail,python3 scripts/egress_throughput.py --case tests/cases/1g/egress_above --log $< \
+		--period-ns $(sim_period) $(egress_criterion_egress_below),\
+		$(BUILD)/sim_egress/bad_input.log,egress_above: .* under 3.8 bytes per cycle)
+else
+sim-egress test-sim-egress:
+	$(MAKE) --no-print-directory $@ REV=1g REVS=1g
+endif
+
+# CYCLE BOUNDS
+# Each cycle-bound assertion of the grade fails once, on a copy of the RTL with a longer path. The
+# dispatch case adds one register between the beat queue and the dispatch stage. One register on the
+# save path leaves a hand-off at 7 of its 10 cycles, so the save case delays saves by five.
+.PHONY: check-cycle-bounds
+ifeq ($(REV),1g)
+cycle_bounds_run = $(POPPY) sim $(patsubst rtl/%,$(CHECKS)/cases/$(1)/rtl/%,$(rtl_adak_pme)) -f $(SIM_LIST) \
+	--top adak_pme_tb --threads 4 --cache $(CHECKS)/cases/$(1)/cache +test=$(2) +period_ns=$(sim_period) \
+	> $(CHECKS)/cases/$(1)/sim.log 2>&1 || { grep -h -m1 "took [0-9]* cycles" $(CHECKS)/cases/$(1)/sim.log \
+	| sed 's/^/FAIL cycle_bounds: /'; false; }
+
+check-cycle-bounds:
+	$(call patched,rtl,$(CHECKS)/cases/dispatch_register,$(CHECK_CASES)/cycle_bounds/dispatch_register.patch)
+	$(call expect_fail,$(call cycle_bounds_run,dispatch_register,b1/directed),\
+		$(CHECKS)/cases/dispatch_register.log,restore into slice [0-3] half [01] took 9 cycles)
+	$(call patched,rtl,$(CHECKS)/cases/save_delay,$(CHECK_CASES)/cycle_bounds/save_delay.patch)
+	$(call expect_fail,$(call cycle_bounds_run,save_delay,b1/burst),\
+		$(CHECKS)/cases/save_delay.log,hand-off into slice [0-3] half [01] took 11 cycles)
+else
+check-cycle-bounds:
+	$(MAKE) --no-print-directory $@ REV=1g
+endif
