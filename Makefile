@@ -289,7 +289,7 @@ flat_env = FLAT_TOP=adak_pme FLAT_SDC=$(or $(FLAT_SDC_CONSTRAINTS),$(CONSTRAINTS
 # Every top and partition port stays as the frozen A0 RTL has it. The reference list is written
 # from A0's RTL by make a0-ports.
 A0_PORTS := signoff/a0_ports.txt
-revision_rtl = $(if $(filter a0,$(1)),--rtl rtl/a0)$(if $(filter b1 1g,$(1)),--rtl $(revision_build_$(1))/rtl) --rtl rtl
+revision_rtl = $(if $(filter a0,$(1)),--rtl rtl/a0)$(if $(filter 1g,$(1)),--rtl rtl/1g)$(if $(filter b1 1g,$(1)),--rtl $(revision_build_$(1))/rtl) --rtl rtl
 
 check-ports:
 	python3 scripts/compare_ports.py --reference $(A0_PORTS) $(call revision_rtl,$(REV))

@@ -166,7 +166,7 @@ floorplan-adak_pme: abstract-pme_slice abstract-pme_hub
 # The layout export is stamped by content, so the extraction is redone only for a new layout.
 define view_extraction
 $(call view_spefs,$(1)) &: $(call flow_relative,$(call flow_build,$(1))/$(1)/layout/final.def)
-	$$(SIGNOFF) run signoff/$(1).toml $$(call signoff_defines,$(1)) --only parasitics -j $$(SIGNOFF_CORES) \
+	$$(SIGNOFF) run $$(call signoff_config,$(1)) $$(call signoff_defines,$(1)) --only parasitics -j $$(SIGNOFF_CORES) \
 		--out $(call flow_build,$(1))/$(1)/extraction
 endef
 

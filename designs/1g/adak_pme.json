@@ -22,11 +22,12 @@
     "rtl/sync_2ff.sv",
     "build/1g/rtl/top_config.sv",
     "rtl/top_ingress.sv",
-    "rtl/top_merger.sv",
+    "rtl/1g/top_merger.sv",
     "rtl/top_report_fifo.sv",
     "rtl/top_reset.sv",
     "rtl/top_reset_stretch.sv",
-    "rtl/adak_pme.sv"
+    "rtl/1g/cycle_bounds.sv",
+    "rtl/1g/adak_pme.sv"
   ],
   "inc": [],
   "clocks": [

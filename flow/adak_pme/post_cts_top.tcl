@@ -191,6 +191,11 @@ foreach value [concat $slice_sinks [register_arrivals west] [register_arrivals e
   set latest [expr { max($latest, $value) }]
 }
 set ready_target [expr { min(473.0, max(465.0, $latest - 90.0)) }]
+# A grade with a shorter period keeps the flop at its registers' mean instead, inside sign-off's
+# window of 5% of the period around it.
+if { [info exists ::env(READY_AT_MEAN)] && $::env(READY_AT_MEAN) } {
+  set ready_target [mean [concat [register_arrivals west] [register_arrivals east]]]
+}
 set added [branch_from_tap clock_ready_1 [dict get $taps west] $flop CLK $ready_target]
 puts [format "Clock: in_ready flop at %.1f ps (aim %.1f), latest sink %.1f ps" \
   [arrival $ready_flop/CLK] $ready_target $latest]
