@@ -133,10 +133,11 @@ def read(target, **fields):
 
 
 class Case:
-    def __init__(self, name, seed, revision=pme.REVISION_A0):
+    def __init__(self, name, seed, revision=pme.REVISION_A0, grade=None):
         self.name = name
         self.rng = random.Random(seed)
         self.revision = revision
+        self.grade = grade
         self.model = pme.Model(revision)
         self.stim = []
         self.mark_segment = None
@@ -286,7 +287,10 @@ class Case:
             0 if self.figure is None else self.figure,
         ]
         name = REVISION_NAMES[self.revision]
-        notice = NOTICE % ("" if name == "A0" else " --revision " + name)
+        if self.grade:
+            notice = NOTICE % (" --grade " + self.grade)
+        else:
+            notice = NOTICE % ("" if name == "A0" else " --revision " + name)
         with open(os.path.join(folder, "stimulus.hex"), "w") as handle:
             handle.write(notice)
             handle.writelines("%024x\n" % word for word in self.stim)
@@ -1241,12 +1245,50 @@ B0_CASES = {
 }
 
 
+# 1 GHZ GRADE CASES
+# Egress takes one report per fab_clk cycle, 0.625 per core cycle at 1 GHz, so 3.8 bytes per cycle
+# holds up to 0.625 / 3.8 = 0.164 reports per byte.
+GRADE_REVISION = {"1g": pme.REVISION_B1}
+EGRESS_REPORTS_PER_CYCLE = {"1g": 1.0 / 1.6}
+TARGET_BYTES_PER_CYCLE = 3.8
+
+
+def egress(case, reports, window=512):
+    # The workload's traffic under protocol rules, with a fixed number of one-lane matches spread
+    # evenly over every 512-byte segment. No mark is placed, so the run prints no FIGURE line:
+    # sign-off takes bench_bytes_per_cycle from any run that prints it when the workload's run
+    # does not, and these tables are not the workload's.
+    protocol_rules(case)
+    positions = [(2 * k + 1) * 512 // (2 * reports) for k in range(reports)]
+    for index in range(64 + window + 16):
+        marks = [(position, (index + k) % pme.LANES) for k, position in enumerate(positions)]
+        case.segment(case.rng.randrange(2048), case.quiet(512, marks))
+
+
+def egress_density(case):
+    matches = sum(1 for report in case.model.reports if not report.is_read)
+    return matches / sum(case.model.scanned_lengths)
+
+
+# Case name: (builder, seed, whether its match density lies above the egress limit)
+GRADE_CASES = {
+    "1g": {
+        "egress_below": (lambda case: egress(case, 80), 13, False),
+        "egress_above": (lambda case: egress(case, 85), 14, True),
+    },
+}
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("names", nargs="*")
     parser.add_argument("--revision", choices=sorted(REVISION_NAMES.values()), default="A0")
+    parser.add_argument("--grade", choices=sorted(GRADE_CASES))
     parser.add_argument("--root", default=os.path.dirname(os.path.abspath(__file__)))
     arguments = parser.parse_args()
+    if arguments.grade:
+        grade_cases(arguments.grade, arguments.names, arguments.root)
+        return
     revision = {name: value for value, name in REVISION_NAMES.items()}[arguments.revision]
     root = arguments.root
     names = arguments.names or sorted(CASES)
@@ -1268,6 +1310,23 @@ def main():
             raise SystemExit("%s: tables match once per 64 bytes or more" % name)
         entries, reports, total = case.write(root)
         print("%-12s %6d entries %6d reports %7d bytes" % (name, entries, reports, total))
+
+
+def grade_cases(grade, names, root):
+    cases = GRADE_CASES[grade]
+    limit = EGRESS_REPORTS_PER_CYCLE[grade] / TARGET_BYTES_PER_CYCLE
+    for name in names or sorted(cases):
+        if name not in cases:
+            raise SystemExit("%s: not a case of grade %s" % (name, grade))
+        build, seed, above = cases[name]
+        case = Case(name, seed, GRADE_REVISION[grade], grade)
+        build(case)
+        density = egress_density(case)
+        if (density > limit) != above:
+            raise SystemExit("%s: %.4f reports per byte, on the wrong side of %.4f" % (name, density, limit))
+        entries, reports, total = case.write(os.path.join(root, grade))
+        print("%-12s %6d entries %6d reports %7d bytes %.4f reports per byte" % (name, entries, reports, total,
+                                                                                density))
 
 
 if __name__ == "__main__":
