@@ -8,7 +8,10 @@ in the plan and the test or run that shows the fix holds. Rows 14 to 18 come fro
 revised plan. The report fence changed the architecture after those passes and had the same review. Rows 19
 to 21 are its faults, each with a failing case from the protocol model. Rows 22 to 27 are findings on the
 signed-off A0 layout and its records, and row 28 on the layer budget of release 1.1. Rows 29 to 42 review
-the plan's spare cells and metal-only ECO, with its five given cases first. The interface specification and the plan already contain every fix.
+the plan's spare cells and metal-only ECO, with its five given cases first. Rows 43 to 55 review the plan of
+the 1 GHz grade: its seven given cases first, then the findings of a fresh reading against the
+requirements, and one found while the grade's cycle-bound assertions were written. The interface
+specification and the plan already contain every fix, except where a row says that it stays open.
 
 .. list-table::
    :header-rows: 1
@@ -322,3 +325,68 @@ the plan's spare cells and metal-only ECO, with its five given cases first. The 
      - The changed nets alone are routed, with every other net special, so no untouched net can be ripped
        up. A net that had to be added would go into the change file.
      - ``nets_rerouted`` in B1's sign-off
+   * - 43
+     - The flat check, the flow and the hand-off read ``constraints/LEVEL.*.sdc`` at 1,111 ps. A grade layout at -43 ps flat at 1,000 ps then passes, and the chip is handed 1,111 ps constraints.
+     - high
+     - The grade has its own constraint set in ``constraints/1g``, every figure derived from 1,000 ps, and ``make REV=1g`` points the synthesis, the flow, the flat checks, the views and the hand-off at it.
+     - ``make REV=1g check-flat-timing``; its failing case with the 1,111 ps constraints (``make REV=1g test-flat-grade``)
+   * - 44
+     - ``signoff/adak_pme.toml`` names the hub by a fixed path in ``build/pme_hub``, so the grade's top could be timed and handed off with B0's hub view and run, and building the grade's hub there would move the ECO base.
+     - high
+     - The grade's top configuration ``signoff/adak_pme_1g.toml`` names the grade's slice and hub in ``build/1g`` and their sign-off runs as the reports that its levels check reads.
+     - the ``levels`` check of ``adak_pme_1g``, which names the ``pme_hub_1g`` and ``pme_slice_1g`` runs; ``make check-base``
+   * - 45
+     - The lane loop's SRAM clock-to-output and setup come from typical-only models. An SRAM that slows at SS as the standard cells do (about 1.33 to 1.40 times typical) takes about 60 to 80 ps from the loop, and at FF (about 0.75 to 0.80) hold buffers in the loop are the first thing a drive-strength fix would remove.
+     - high
+     - The grade slice's flow times the SRAM arcs at the kit's ratios, so placement and repair keep the loop's margin. A timing run on the routed slice with the SRAM arcs derated by the ratios derived from the kit's Liberty gives every lane's setup at SS and hold at FF, and fails on a negative slack.
+     - ``make REV=1g lane-loop-derated``, with B0's figures at 1,111 ps beside it
+   * - 46
+     - The top's IR analysis takes each partition's power from an explicit file (B0's 250.8 mW of partitions). At 1 GHz the partitions draw at least 278.7 mW, and the top's drop rises from 1.61% toward 1.8% of 2%.
+     - medium
+     - The grade's top configuration gives each partition its own ``_1g`` sign-off run's power, with the specification's SRAM power scaled by 1,000 / 900 in the partitions' analysis.
+     - ``make REV=1g check-power``; the top's ``ir`` check
+   * - 47
+     - Egress is one report per ``fab_clk`` cycle: 0.694 per core cycle at 900 MHz and 0.625 at 1 GHz. Traffic with one report per 6 bytes runs at full speed at 900 MHz and stalls to about 3.75 bytes per cycle at 1 GHz.
+     - medium
+     - The specification states the grade's egress rate and the match density above which throughput falls below 3.8 bytes per cycle (0.164 reports per byte).
+     - ``make REV=1g sim-egress``: 0.156 reports per byte keeps 3.992 bytes per cycle, 0.166 stalls to 3.765 with every report received; ``test-sim-egress``
+   * - 48
+     - The bench's core period is 1.111 ns unless it is given ``+period_ns``, so the grade's crossings and report FIFO would never run at their real ratio.
+     - medium
+     - Every bench run in the grade's design descriptions carries ``+period_ns=1.0``.
+     - the grade's ``bench``, ``coverage``, ``mutants`` and ``gatesim`` checks; ``make REV=1g sim``
+   * - 49
+     - A register added at the hub's dispatch or on the context path makes a restore take 9 cycles against the 8 of the requirements.
+     - high
+     - The grade's top carries two simulation assertions: an uncontended restore reaches its slice within 8 cycles of its end beat at the hub, and a handed-over job reaches its next slice within 10 cycles of the last byte. Every bench run of the grade fires them.
+     - every bench run of the grade; ``make check-cycle-bounds``, where one added dispatch register fails the first (9 cycles) and, since the hand-off keeps 4 cycles in hand, a save path five registers longer fails the second (11 cycles)
+   * - 50
+     - The hub's frozen outline has the least room: at 1,000 ps its +92.1 ps of release 1.3 becomes about -19 ps, the outline's placement trial sits beyond a 5% pass line, and the floorplan check reads only the placed utilization (54.4% placed, 63.0% routed).
+     - high
+     - The hub was laid out at 1,000 ps in the trial before any change. It met at global route within 9 ps, and the routed hub kept its setup, so it needed no RTL change.
+     - run record *Grade 1g trial at 1,000 ps*; the ``pme_hub_1g`` sign-off's setup and routing checks
+   * - 51
+     - Top ``scan_in[19:0]`` feed partition pins with no top register. The top's 600 ps outside and the partition's own path to the chain's first flop leave nothing for the top's wire: at 1,000 ps they missed by up to 104 ps.
+     - medium
+     - Every path from ``scan_in`` is cut in the functional mode, as ``scan_out`` already was. The RTL reads no ``scan_in`` bit, and each level's equivalence proof with ``scan_en`` held at 0 shows that nothing depends on it. The shift mode times them.
+     - the ``equiv`` check of every level; the top's ``shift`` timing; ``exceptions`` in the top's sign-off
+   * - 52
+     - The tree step aims the ``in_ready`` flop at 465 to 473 ps, figures from 1,111 ps, while sign-off keeps port registers within 50 ps of the mean at 1 GHz, which lies near 510 ps.
+     - medium
+     - The grade's tree step aims the flop at the top registers' mean.
+     - the top's ``clocks`` check; the tree step's log line (flop and aim)
+   * - 53
+     - The flow derates the slice SRAMs by 1.40 and 0.75 at both corners, the plan spoke of 1.33 and 0.80, sign-off keeps 10%, and the hub's context banks are not derated, so a grade whose flow never closed its loop could still sign off.
+     - medium
+     - The ratios are derived from the kit's Liberty by a script. The derated lane-loop run has a bar of zero at SS and FF on every lane and runs in ``make signoff``. The hub's bank reads are not in a loop and keep sign-off's 10%; that stays listed as an analysis limit.
+     - ``make REV=1g lane-loop-derated`` in the grade's checks
+   * - 54
+     - The spare groups were sized at 1,111 ps. B1's change, three spares driving six flops across 36 um, would miss by about 79 ps at 1,000 ps, and x1 spares already reached the slew limit.
+     - medium
+     - Open. The grade keeps release 1.3's groups. A metal-only change on the grade needs that slack, so a change of B1's size does not fit without stronger spares; the README lists it.
+     - not covered; listed
+   * - 55
+     - The requirements bound a hand-off at 10 cycles from the last byte. The grade's assertion measures to the job entering the next slice (6 cycles). Measured to the first byte scanned there, the hand-off takes 13 cycles in every revision, against the 7 that the plan's latency table gives.
+     - high
+     - Open. The assertion keeps the reading of the restore bound, to the job reaching the slice. The slice's start takes 7 more cycles (state load, buffer read, class map, class register) before the first byte. The plan's table is corrected, and the README lists the stricter reading as missed.
+     - the grade's hand-off assertion (6 cycles measured); the stricter reading is not met

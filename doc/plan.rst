@@ -358,21 +358,34 @@ session up in the in-flight table (eight compares in parallel). A session not in
 context bank. A session in flight links to its youngest entry and takes that job's save straight from the
 save path.
 
-.. list-table:: Latencies without contention
+.. list-table:: Latencies without contention, as measured by the grade's cycle-bound assertions in every
+   bench run (the same RTL in every revision)
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 50 16 16 18
 
    * - path
-     - cycles
+     - planned cycles
+     - measured cycles
      - required
-   * - end beat at the hub to job in the slice (lookup, bank read, restore register, hub output, slice
-       input)
+   * - end beat at the hub to job in the slice (capture, request, dispatch, bank read request, bank read,
+       restore register, hub output, slice input)
      - 5
+     - 8 (5 from dispatch)
      - 8
-   * - last byte in slice A to first byte of the same session in slice B (save flop, hub input, hub output,
-       slice input, buffer read, class map, class register)
-     - 7
+   * - last byte in slice A to the job in slice B (save flop, hub input, hub output, slice input)
+     - 4
+     - 6
      - 10
+   * - last byte in slice A to first byte of the same session scanned in slice B (then state load, buffer
+       read, class map, class register)
+     - 7
+     - 13
+     - 10 if read this way
+
+The planned figures counted too few stages. The requirements bound a hand-off at 10 cycles from the last
+byte. Read as the context reaching the next slice, as the restore bound is read, the hand-off takes 6 cycles.
+Read as the first byte scanned there, it takes 13 cycles and misses the bound in every revision; that reading
+stays open (design review, row 55).
 
 The hand-off figure holds whether or not the last byte matched, because the save no longer waits for the
 job's reports. The report fence keeps the per-session report order instead. A restore can lose a few cycles
@@ -886,8 +899,9 @@ is written from the specification, independently of the RTL.
      - the Murphi counterexamples replayed at the ports, and port rules (``rpt_valid`` and ``rpt_data``
        steady until taken, no unknown control output after reset)
 
-The RTL carries assertions for the hand-off (resume within 10 cycles of the last byte, no session in two
-slices) and for the fence, which the runs above exercise.
+The released RTL carries no assertions. Those of the hand-off, no session in two slices and the fence were
+planned but not written; the protocol model and the bench's comparison with the reference model cover these
+rules. The 1 GHz grade's RTL carries the two cycle-bound assertions (see Speed grade at 1 GHz).
 
 The project's own scripts cover what sign-off does not measure.
 
@@ -1351,8 +1365,11 @@ The grade keeps the requirements' cycle bounds: a restore reaches its slice with
 a session handed between slices resumes within 10 cycles of its last byte. A register added at the hub's
 dispatch or on the context path would take the restore from 5 to more cycles and, past the 8, break the
 bound. The grade's RTL therefore carries two simulation assertions, which every bench run of the grade
-fires on: an uncontended restore reaches its slice within 8 cycles of dispatch, and a handed-over session
-resumes within 10 cycles. Each is shown failing once on a copy of the RTL with one register added.
+fires on: an uncontended restore reaches its slice within 8 cycles of its end beat at the hub (stricter than
+from dispatch), and a handed-over job reaches its next slice within 10 cycles of the last byte. The first
+takes exactly 8 cycles and fails on a copy with one register added at the dispatch. The second takes 6, so
+one added register leaves it passing at 7; its failing copy delays the saves by five cycles. Measured to the
+first byte scanned in the next slice the hand-off takes 13 cycles (see Hub pipeline), which stays open.
 
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
