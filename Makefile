@@ -278,7 +278,8 @@ logged = mkdir -p $(dir $(2)) && ( $(1) > $(2) 2>&1; status=$$?; grep -E '^(PASS
 
 # The flat session reads every level's final netlist and the parasitics of each copy. $(1) corner,
 # $(2) mode's SDC, the functional one by default.
-flat_env = FLAT_TOP=adak_pme FLAT_SDC=$(or $(FLAT_SDC_CONSTRAINTS),$(CONSTRAINTS))/adak_pme.$(or $(2),func).sdc \
+flat_periods := $(shell python3 -c 'import json, sys; print(*("%s=%d" % (c["port"], round(c["period_ns"] * 1000)) for c in json.load(open(sys.argv[1]))["clocks"]))' $(call design_file,adak_pme))
+flat_env = FLAT_PERIODS="$(flat_periods)" FLAT_TOP=adak_pme FLAT_SDC=$(or $(FLAT_SDC_CONSTRAINTS),$(CONSTRAINTS))/adak_pme.$(or $(2),func).sdc \
 	FLAT_NETLISTS="$(foreach level,$(LEVELS),$(call final_netlist,$(level)))" \
 	FLAT_SPEF="=$(call final_spef,adak_pme,$(1)) u_hub=$(call final_spef,pme_hub,$(1)) \
 	$(foreach slice,0 1 2 3,u_slice$(slice)=$(call final_spef,pme_slice,$(1)))"
@@ -319,6 +320,13 @@ check-flat-timing:
 	$(foreach corner,slow fast,$(foreach group,functional scan,\
 		$(call logged,$(call flat_env,$(corner),$(flat_group_mode_$(group))) FLAT_CORNER=$(corner) FLAT_GROUP=$(group) \
 		$(CHECK_TIMEOUT) $(CHECK_STA) scripts/flat_timing.tcl,$(CHECKS)/flat_timing/$(corner)_$(group).log) &&)) true
+
+# The grade's layout under the 900 MHz constraints must fail the flat check on its period.
+.PHONY: test-flat-grade
+test-flat-grade: FLAT_SDC_CONSTRAINTS := constraints
+test-flat-grade:
+	$(call expect_fail,$(call flat_env,slow) FLAT_CORNER=slow FLAT_GROUP=functional $(CHECK_TIMEOUT) $(CHECK_STA) \
+		scripts/flat_timing.tcl,$(CHECKS)/cases/flat_grade_constraints.log,core_clk has a period of 1111)
 
 check-clock-skew:
 	$(call logged,$(call flat_env,slow) $(CHECK_TIMEOUT) $(CHECK_STA) scripts/clock_skew.tcl,$(CHECKS)/clock_skew/slow.log)
@@ -416,6 +424,7 @@ base-digests:
 
 checks_b0 := check-base sim-netlist-b1-case
 checks_b1 := check-base equivalence-eco
+checks_1g := check-base test-flat-grade sim-egress test-sim-egress check-cycle-bounds
 
 # The netlist bench must fail on B0's netlist with a case of B1, whose revision reads differ.
 .PHONY: sim-netlist-b1-case

@@ -64,6 +64,22 @@ foreach entry [flat_env FLAT_SPEF] {
 set ::clock_tree_built 1
 read_sdc [flat_env FLAT_SDC]
 
+# CLOCK PERIODS
+# FLAT_PERIODS holds CLOCK=PS words from the level's design description. A clock of the SDC that it
+# names must have that period, so that one grade's layout is never timed with another grade's SDC.
+set period_errors {}
+foreach entry [flat_env FLAT_PERIODS "-"] {
+  if { $entry == "-" } { continue }
+  lassign [split $entry =] clock expected
+  set found [get_clocks -quiet $clock]
+  if { $found != "" && abs([get_property $found period] - $expected) > 0.5 } {
+    lappend period_errors "$clock has a period of [get_property $found period] ps, not $expected"
+  }
+}
+if { [llength $period_errors] > 0 } {
+  error "[flat_env FLAT_SDC]: [join $period_errors {; }]"
+}
+
 # The SRAMs have a typical view only, so they take the partitions' own 10% derate here too.
 set sram_cells [get_lib_cells -quiet */fakeram*]
 if { $sram_cells != "" } {

@@ -8,6 +8,12 @@ set_timing_derate -late 1.40 -cell_delay $sram_cells
 set_timing_derate -early 0.75 -cell_delay $sram_cells
 set_timing_derate -late 1.40 -cell_check $sram_cells
 
+# BOUNDARY INPUT HOLD
+# Repair keeps 15 ps in hand on the boundary inputs: sign-off's extraction read job_session[6]'s
+# hold 2.6 ps worse than the flow's, and flat timing reads hold inside a partition a few
+# picoseconds worse than the partition alone.
+set_input_delay {*}$core -min -15 $boundary_inputs
+
 # SCAN CLOCK
 # Shift runs on the functional clock pin at 100 MHz. The flow times it beside the functional
 # clocks, never together with them, so that repair also sees the shift paths and their hold.
