@@ -268,3 +268,6 @@ else
 check-cycle-bounds:
 	$(MAKE) --no-print-directory $@ REV=1g
 endif
+
+# TIMER SETTINGS OF THE PROJECT CHECKS
+CHECK_STA_SETUP := tools/check_sta.tcl
