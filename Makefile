@@ -290,7 +290,7 @@ flat_env = FLAT_PERIODS="$(flat_periods)" FLAT_TOP=adak_pme FLAT_SDC=$(or $(FLAT
 # Every top and partition port stays as the frozen A0 RTL has it. The reference list is written
 # from A0's RTL by make a0-ports.
 A0_PORTS := signoff/a0_ports.txt
-revision_rtl = $(if $(filter a0,$(1)),--rtl rtl/a0)$(if $(filter 1g,$(1)),--rtl rtl/1g)$(if $(filter b1 1g,$(1)),--rtl $(revision_build_$(1))/rtl) --rtl rtl
+revision_rtl = $(if $(filter a0,$(1)),--rtl rtl/a0) $(if $(filter 1g,$(1)),--rtl rtl/1g) $(if $(filter b1 1g,$(1)),--rtl $(revision_build_$(1))/rtl) --rtl rtl
 
 check-ports:
 	python3 scripts/compare_ports.py --reference $(A0_PORTS) $(call revision_rtl,$(REV))
@@ -388,6 +388,21 @@ view-arrivals: views abstract-adak_pme
 		--view $(call flow_views,$(level))/$(level)_$(corner).lib $(addprefix --lib ,$(call corner_libs,$(spef_corner_$(corner)))) \
 		$(addprefix --partition-lib ,$(call view_layout_libs,$(level),$(corner))) &&)) true
 
+# LANE LOOP AT THE KIT'S CORNER RATIOS
+# Every lane's next-state loop on the slice's sign-off database, with the SRAMs' typical-only arcs
+# derated by the kit's own SS/TT and FF/TT cell delay ratios in place of sign-off's 10%: setup at SS
+# and hold at FF, for the loop and for every path into the tables' address pins. The grade's table
+# has B0's slice beside it. The check must fail with the SRAM arcs at twice their typical delay.
+lane_loop_derated = python3 scripts/lane_loop_derated.py --exe "$(CHECK_TIMEOUT) $(CHECK_STA)" \
+	--setup $(CHECK_STA_SETUP) --platform $(PLATFORM_DIR) --run $(REV)=$(call signoff_out,pme_slice)
+lane_loop_reference_1g := --run b0=$(revision_build_b0)/signoff/pme_slice
+
+.PHONY: lane-loop-derated
+lane-loop-derated:
+	$(lane_loop_derated) --work $(CHECKS)/lane_loop_derated $(lane_loop_reference_$(REV))
+	$(call expect_fail,$(lane_loop_derated) --work $(CHECKS)/cases/lane_loop_derated --slow-ratio 2.0,\
+		$(CHECKS)/cases/lane_loop_derated.log,lane_loop_derated: [0-9]+ negative slacks)
+
 ifeq ($(REV),a0)
 a0-pins:
 	python3 scripts/pin_positions.py write $(foreach level,$(LEVELS),$(level)=$(call final_def,$(level))) > $(A0_PINS)
@@ -424,7 +439,7 @@ base-digests:
 
 checks_b0 := check-base sim-netlist-b1-case
 checks_b1 := check-base equivalence-eco
-checks_1g := check-base test-flat-grade sim-egress test-sim-egress check-cycle-bounds
+checks_1g := check-base lane-loop-derated test-flat-grade sim-egress test-sim-egress check-cycle-bounds
 
 # The netlist bench must fail on B0's netlist with a case of B1, whose revision reads differ.
 .PHONY: sim-netlist-b1-case

@@ -534,6 +534,46 @@ of one session give about 2.9 bytes per cycle, and this limit is part of the spe
 takes at most one report per ``fab_clk`` cycle, about 0.69 per ``core_clk`` cycle, and traffic that matches
 more often is limited by it.
 
+Speed grade at 1 GHz
+--------------------
+
+The block comes in two speed grades with the same function, registers, ports and outline. The 1 GHz grade
+(``adak_pme_1g``) is revision B1 at a shorter ``core_clk`` period. Everything above holds for it, except the
+figures in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - 900 MHz
+     - 1 GHz grade
+   * - ``core_clk``
+     - 900 MHz (1,111 ps)
+     - 1 GHz (1,000 ps)
+   * - ``fab_clk``
+     - 625 MHz
+     - 625 MHz
+   * - throughput at 3.8 bytes per cycle
+     - 27.4 Gb/s
+     - 30.4 Gb/s
+   * - report egress per ``core_clk`` cycle
+     - 0.694
+     - 0.625
+   * - match density above which egress limits throughput below 3.8 bytes per cycle
+     - 0.183 reports per byte
+     - 0.164 reports per byte
+   * - report latency, merger to the report FIFO
+     - as B1
+     - one ``core_clk`` cycle more
+
+Above that density the report FIFO, the merger's buffers and the slices' report queues fill, and intake
+slows to the egress rate. No report is lost. Traffic with one report per 6 bytes runs at full speed at 900 MHz
+and at about 3.77 bytes per cycle in the 1 GHz grade.
+
+The port budgets toward the chip are those of the 900 MHz part (Top-level ports), counted from the mean clock
+arrival at the block's registers. Cycle counts (restore, hand-off, reset, drain) are the same in both grades.
+
 Partition ports
 ---------------
 

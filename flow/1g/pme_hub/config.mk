@@ -1,1 +1,5 @@
-include $(dir $(lastword $(MAKEFILE_LIST)))../../pme_hub/config.mk
+GRADE_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+include $(GRADE_DIR)/../../pme_hub/config.mk
+
+# PLACEMENT
+export POST_GLOBAL_PLACE_TCL = $(GRADE_DIR)/post_global_place.tcl
