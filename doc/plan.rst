@@ -1342,7 +1342,66 @@ The loop gets its time from the SRAMs' pin placement, the next-state logic and d
 * Hold delay on the address pins is put on the branches that do not carry the loop (the registered
   restore state and the write address), not on the shared address net.
 * A timing run on the routed grade slice with the SRAM arcs derated by the kit's ratios gives the worst
-  setup at SS and hold at FF for every lane, beside B0's at 1,111 ps.
+  setup at SS and hold at FF for every lane, beside B0's at 1,111 ps, and fails on a negative slack
+  (``make REV=1g lane-loop-derated``).
+
+The kit's ratios are the medians over the LVT combinational cells' delay tables at their central slews and
+loads: 1.388 from TT to SS (quartiles 1.352 to 1.420) and 0.762 from TT to FF. The flow's constraints round
+them outward to 1.40 and 0.75 and apply both at both corners; the check applies the late ratio at SS and the
+early one at FF. At SS the ratio takes (218 + 50) x (1.388 - 1.10) = 77 ps from every loop against
+sign-off's 10%.
+
+.. list-table:: Lane loop with the SRAM arcs at the kit's ratios, sign-off's layouts and parasitics (ps)
+   :header-rows: 1
+   :widths: 16 14 14 14 14 14 14
+
+   * - lane
+     - grade setup SS
+     - grade hold FF, loop
+     - grade hold FF, any path to the address
+     - B0 setup SS at 1,111 ps
+     - B0 hold FF, loop
+     - B0 hold FF, any path to the address
+   * - 0
+     - +125.1
+     - +181.9
+     - +11.9
+     - +55.0
+     - +201.9
+     - +33.4
+   * - 1
+     - +116.4
+     - +177.9
+     - +16.1
+     - +107.3
+     - +213.0
+     - +29.9
+   * - 2
+     - +87.0
+     - +178.5
+     - +8.3
+     - +66.3
+     - +175.0
+     - +17.5
+   * - 3
+     - +110.3
+     - +187.5
+     - +11.9
+     - +100.0
+     - +187.2
+     - +29.3
+   * - 4
+     - +75.3
+     - +170.3
+     - +14.3
+     - +96.6
+     - +194.7
+     - +21.4
+
+The grade's layout, made against the derated SRAM, keeps more loop margin at 1,000 ps than B0's at
+1,111 ps on lanes 0 and 2. The loop's own hold at FF stays above +170 ps, since the SRAM's clock-to-output
+covers it; the tightest address hold comes from the registered fail and held states, which the derate does
+not move. Under sign-off's own derates the grade's worst loop keeps +152.5 ps.
 
 Report egress
 ~~~~~~~~~~~~~

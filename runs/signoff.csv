@@ -47,6 +47,22 @@ adak_pme-b1,setup_slack_ns,0.031656
 adak_pme-b1,synth_cells,24692
 adak_pme-b1,timed_endpoints,22861
 adak_pme-b1,wire_length_um,244815
+adak_pme_1g,bench_burst_bytes_per_cycle,2.697
+adak_pme_1g,bench_bytes_per_cycle,3.992
+adak_pme_1g,bench_clear_bytes_per_cycle,3.935
+adak_pme_1g,cell_area_um2,3569.39
+adak_pme_1g,core_area_um2,126380
+adak_pme_1g,die_area_um2,126398
+adak_pme_1g,excepted_endpoints,260
+adak_pme_1g,exceptions,14
+adak_pme_1g,hold_slack_ns,0.009084
+adak_pme_1g,max_delays_ns,2.6
+adak_pme_1g,period_ns,1
+adak_pme_1g,power_mw,288.162
+adak_pme_1g,setup_slack_ns,0.137366
+adak_pme_1g,synth_cells,12898
+adak_pme_1g,timed_endpoints,23102
+adak_pme_1g,wire_length_um,246734
 pme_hub,cell_area_um2,3884.45
 pme_hub,core_area_um2,17401.2
 pme_hub,die_area_um2,18290.2
@@ -59,6 +75,18 @@ pme_hub,setup_slack_ns,0.092102
 pme_hub,synth_cells,16399
 pme_hub,timed_endpoints,22426
 pme_hub,wire_length_um,554414
+pme_hub_1g,cell_area_um2,3970.83
+pme_hub_1g,core_area_um2,17401.2
+pme_hub_1g,die_area_um2,18290.2
+pme_hub_1g,excepted_endpoints,4
+pme_hub_1g,exceptions,5
+pme_hub_1g,hold_slack_ns,0.014206
+pme_hub_1g,period_ns,1
+pme_hub_1g,power_mw,29.1759
+pme_hub_1g,setup_slack_ns,0.056305
+pme_hub_1g,synth_cells,16705
+pme_hub_1g,timed_endpoints,22426
+pme_hub_1g,wire_length_um,540365
 pme_slice,bench_burst_bytes_per_cycle,2.697
 pme_slice,bench_bytes_per_cycle,3.992
 pme_slice,bench_clear_bytes_per_cycle,3.935
@@ -89,3 +117,18 @@ pme_slice-a0,setup_slack_ns,0.15774
 pme_slice-a0,synth_cells,9104
 pme_slice-a0,timed_endpoints,13064
 pme_slice-a0,wire_length_um,262706
+pme_slice_1g,bench_burst_bytes_per_cycle,2.697
+pme_slice_1g,bench_bytes_per_cycle,3.992
+pme_slice_1g,bench_clear_bytes_per_cycle,3.935
+pme_slice_1g,cell_area_um2,2845
+pme_slice_1g,core_area_um2,20324.9
+pme_slice_1g,die_area_um2,20957.4
+pme_slice_1g,excepted_endpoints,4
+pme_slice_1g,exceptions,5
+pme_slice_1g,hold_slack_ns,0.007001
+pme_slice_1g,period_ns,1
+pme_slice_1g,power_mw,62.5129
+pme_slice_1g,setup_slack_ns,0.110992
+pme_slice_1g,synth_cells,12737
+pme_slice_1g,timed_endpoints,18318
+pme_slice_1g,wire_length_um,331843

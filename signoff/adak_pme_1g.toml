@@ -98,4 +98,4 @@ report = "build/1g/signoff/pme_hub/report.json"
 # 1 GHz (SRAM, logic and clock, typical corner, the workload run).
 [power]
 macro_mw.pme_slice = 62.513
-macro_mw.pme_hub = 28.802
+macro_mw.pme_hub = 29.176
