@@ -373,20 +373,23 @@ check-views: views abstract-adak_pme
 	python3 scripts/view_corners.py $(foreach level,$(LEVELS),$(level)=$(call flow_views,$(level)))
 
 # Each level's views against its routed layout, clock by clock, at the slow and fast corners, under
-# the constraints that sign-off applied in the functional mode: arrivals at the outputs, setup and hold
+# the constraints that sign-off applied in each mode: arrivals at the outputs, setup and hold
 # slack at the data inputs. A report for the chip's integration notes, not among the checks. A
 # partition's layout reads the SRAMs' Liberty beside the cells, the top's its partitions' views.
 corner_libs = $(wildcard $(foreach vt,RVT LVT SLVT,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_$(1)_nldm_2*.lib*))
 sram_libs = $(foreach m,fakeram_256x128 fakeram_256x64 fakeram7_256x32,$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
 view_layout_libs = $(if $(filter adak_pme,$(1)),$(foreach part,$(PARTITIONS),$(call flow_views,$(part))/$(part)_$(2).lib),$(sram_libs))
 
+VIEW_ARRIVAL_MODES ?= func shift
+
 view-arrivals: views abstract-adak_pme
-	$(foreach level,$(LEVELS),$(foreach corner,slow fast,python3 scripts/view_arrivals.py --exe "$(CHECK_STA)" \
-		--corner $(corner) --top $(level) --work $(CHECKS)/view_arrivals/$(level) \
+	$(foreach mode,$(VIEW_ARRIVAL_MODES),$(foreach level,$(LEVELS),$(foreach corner,slow fast,\
+		python3 scripts/view_arrivals.py --exe "$(CHECK_STA)" \
+		--corner $(corner) --top $(level) --work $(CHECKS)/view_arrivals/$(mode)/$(level) \
 		--netlist $(call final_netlist,$(level)) --spef $(call final_spef,$(level),$(corner)) \
-		--sdc $(call signoff_out,$(level))/timing/func/$(spef_corner_$(corner))/effective.sdc \
+		--sdc $(call signoff_out,$(level))/timing/$(mode)/$(spef_corner_$(corner))/effective.sdc \
 		--view $(call flow_views,$(level))/$(level)_$(corner).lib $(addprefix --lib ,$(call corner_libs,$(spef_corner_$(corner)))) \
-		$(addprefix --partition-lib ,$(call view_layout_libs,$(level),$(corner))) &&)) true
+		$(addprefix --partition-lib ,$(call view_layout_libs,$(level),$(corner))) &&))) true
 
 # LANE LOOP AT THE KIT'S CORNER RATIOS
 # Every lane's next-state loop on the slice's sign-off database, with the SRAMs' typical-only arcs
