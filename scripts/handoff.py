@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Collect the hand-off views of one tagged revision from a clean checkout of that tag.
 
-    handoff.py --tag TAG --out DIR [--checkout CHECKOUT] [--repository REPO] [--no-top-views] [--revision b1]
+    handoff.py --tag TAG --out DIR [--checkout CHECKOUT] [--repository REPO] [--no-top-views] [--revision b1|1g]
 
 Without --checkout the tag is cloned into DIR/checkout and built there with make signoff. The
 checkout must stand at the tag's commit with no change to a tracked file but the run's own figure
@@ -12,7 +12,8 @@ top was signed off with; the top's own are made in the checkout by make abstract
 session a corner. Tags before release 1.0 cannot make them: --no-top-views leaves them out and says
 so in the manifest. MANIFEST.txt names the tag, the commit, each level's sign-off verdict and every
 file's SHA-256. A missing file fails. --revision b1 collects B1, an ECO of B0's top, whose top lies in
-build/b1 and whose partitions are B0's.
+build/b1 and whose partitions are B0's; --revision 1g collects the 1 GHz grade from build/1g with its
+own constraints.
 """
 import argparse
 import hashlib
@@ -41,8 +42,10 @@ def git(checkout, *arguments):
     return result.stdout.strip()
 
 
-# Folder of each level's build by revision; an ECO revision keeps B0's partitions
-REVISION_FOLDERS = {"b0": {}, "b1": {"adak_pme": "build/b1"}}
+# Folder of each level's build by revision; an ECO revision keeps B0's partitions, and the 1 GHz grade
+# has every level and its constraints of its own
+REVISION_FOLDERS = {"b0": {}, "b1": {"adak_pme": "build/b1"}, "1g": {level: "build/1g" for level in LEVELS}}
+REVISION_CONSTRAINTS = {"1g": "constraints/1g"}
 
 
 def level_build(checkout, revision, level):
@@ -61,7 +64,8 @@ def sources(checkout, level, revision="b0"):
     for corner in CORNERS:
         files[f"{level}_{corner}.spef"] = os.path.join(build, "signoff", level, "parasitics", f"{corner}.spef")
     for mode in MODES:
-        files[f"{level}.{mode}.sdc"] = os.path.join(checkout, "constraints", f"{level}.{mode}.sdc")
+        files[f"{level}.{mode}.sdc"] = os.path.join(checkout, REVISION_CONSTRAINTS.get(revision, "constraints"),
+                                                    f"{level}.{mode}.sdc")
     # The constraints as sign-off's timing run applied them, with the budgets' reference pins resolved,
     # for a session that lacks the sign-off command's SDC procedures.
     for mode in SIGNOFF_MODES:
