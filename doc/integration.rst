@@ -1025,6 +1025,71 @@ Two of the project's checks hold B0 to A0's boundary, and each fails on any diff
   ``signoff/a0_pins.txt``, which ``make a0-pins`` wrote from A0's routed DEFs. Run *a0*'s own DEFs match all
   6,603 shapes, and so do run *b0*'s routed DEFs.
 
+The 1 GHz grade
+---------------
+
+The chip's faster part takes the 1 GHz grade of B1. It has B1's function, registers, ports, pins and
+outlines, so it drops into the same floorplan, and its hand-off (``make handoff REV=1g``) carries the same
+files from ``build/1g``. The cell names stay ``adak_pme``, ``pme_hub`` and ``pme_slice``, so the chip takes
+one grade's library.
+
+.. list-table:: What differs in the 1 GHz grade
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - item
+     - 900 MHz (B1)
+     - 1 GHz grade
+   * - ``core_clk`` period
+     - 1,111 ps
+     - 1,000 ps
+   * - ``fab_clk`` period
+     - 1,600 ps
+     - 1,600 ps
+   * - top port budgets toward the chip
+     - in 400, ``in_ready`` 500, reports 720 ps of ``fab_clk``
+     - the same
+   * - ``in_ready`` due at its pin, from the registers' mean arrival
+     - 576 ps
+     - 465 ps
+   * - partition port budget, outside the partition
+     - 667 ps
+     - 600 ps
+   * - crossings and ``core_rst_n`` bound
+     - 1,111 ps
+     - 1,000 ps
+   * - port registers' window around the mean clock arrival
+     - 55.6 ps
+     - 50.0 ps
+   * - ``scan_in`` in ``func``
+     - timed at 667 ps
+     - cut, timed in ``shift`` only
+   * - report egress per ``core_clk`` cycle
+     - 0.694
+     - 0.625
+   * - match density where egress limits throughput to 3.8 bytes per cycle
+     - 0.183 reports per byte
+     - 0.164 reports per byte
+   * - power, typical corner, workload run
+     - 258.8 mW
+     - 288.2 mW
+   * - partitions' power in the top's IR analysis
+     - 250.8 mW
+     - 279.2 mW
+   * - static IR drop of the top
+     - 1.61%
+     - 1.81%
+
+The grade's constraints are ``constraints/1g``, derived from 1,000 ps, and the hand-off's SDCs and applied
+SDCs come from them. The views are written from the routed layouts as in B1, one corner per session. Their
+margins against the layouts (``make view-arrivals``, ``func`` and ``shift``) are in run record *Grade 1g
+sign-off*: the hub's ``seg_data[37]`` hold reads 8.2 ps optimistic at FF, the top's views read the resets'
+bounds optimistic, and the top's view has no hold check of the resets in ``shift``. The chip should time the
+reset ports and the hub's inputs from the layouts, or keep that margin.
+
+The merger registers each report once more before the report FIFO, so a report reaches ``rpt_valid`` one
+``core_clk`` cycle later than in B1. Nothing else in the cycle counts differs.
+
 Open items
 ----------
 
