@@ -459,3 +459,25 @@ row names sign-off. Area is the die. Each run has a record in this folder.
      - 0
      - 20,957, 18,290, 126,398
      - Release 1.3 sign-off
+   * - 1g trial
+     - all three, grade 1g at 1,000 ps
+     - global route on B1's RTL (``a130bcf``), then again after the trial's fixes (``73c755c``)
+     - slice +28.2, hub -9.0 (global route); top stopped on congestion, -121.7 after the tree's repair;
+       after the fixes the top 0 failing
+     - hub -27.6; top -21,547 after the tree's repair
+     - n/a
+     - top 927 nets against 1,039 tracks at one edge; after the fixes 6 edges over the reserve, none short
+     - n/a
+     - 20,957, 18,290, 126,398
+     - Grade 1g trial at 1,000 ps
+   * - 1g
+     - all three, grade 1g
+     - ``make REV=1g`` build of ``b8017a6`` to GDS; every level SIGNOFF PASS (``pme_slice_1g``,
+       ``pme_hub_1g``, ``adak_pme_1g``), the grade's project checks passed but ``check-base``
+     - +111.0, +56.3, +137.4 (sign-off)
+     - 0
+     - +7.0, +14.2, +9.1
+     - not read for this run
+     - 0
+     - 20,957, 18,290, 126,398
+     - Grade 1g sign-off
