@@ -155,7 +155,9 @@ else
 # Several revisions run side by side, in five steps that each wait for all revisions: the
 # partitions (a level that a revision shares with B0 is signed off with the first revision alone),
 # the views one revision at a time (a shared level's views are written once, by the first), the
-# tops' layouts (an ECO revision after the others, since it starts from B0's routed top), the tops'
+# tops' layouts (an ECO revision after the others, since it starts from B0's routed top, whose DEF
+# is exported first: B1's frozen check reads it, and B0's own sign-off step would write it while B1's
+# ran), the tops'
 # sign-off with SIGNOFF_CORES_TOPS cores each, and the project checks. Each revision's steps log to
 # $(SIGNOFF_LOGS)/REV-STEP.log, and a step that fails names its log.
 SIGNOFF_LOGS := $(revision_build_b0)/signoff_logs
@@ -174,6 +176,8 @@ signoff:
 	done; wait; \
 	for revision in $(REVS); do $(call signoff_step,views,views); done; \
 	for revision in $(filter-out $(eco_revisions),$(REVS)); do $(call signoff_step,layout,final-adak_pme) & done; wait; \
+	$(if $(eco_revisions),{ $(MAKE) --no-print-directory REV=b0 REVS=b0 $(revision_build_b0)/adak_pme/layout/final.def \
+		> $(SIGNOFF_LOGS)/b0-base.log 2>&1 || echo "b0 base ($(SIGNOFF_LOGS)/b0-base.log)" >> $(SIGNOFF_LOGS)/failed; };) \
 	for revision in $(eco_revisions); do $(call signoff_step,layout,final-adak_pme); done; \
 	for revision in $(REVS); do \
 		$(call signoff_step,top,signoff-adak_pme SIGNOFF_CORES_adak_pme=$(SIGNOFF_CORES_TOPS)) & \
