@@ -481,3 +481,14 @@ row names sign-off. Area is the die. Each run has a record in this folder.
      - 0
      - 20,957, 18,290, 126,398
      - Grade 1g sign-off
+   * - v1.4
+     - all levels of A0, B0, B1 and grade 1g
+     - one ``make -j4 signoff REVS="b0 a0 b1 1g"`` of ``1d3be84``, tag ``v1.4``; every level SIGNOFF PASS,
+       every project check passed
+     - as v1.3; grade +111.0, +56.3, +137.4 (sign-off)
+     - 0
+     - as v1.3; grade +7.0, +14.2, +9.1
+     - not read for this run
+     - 0
+     - 20,957, 18,290, 126,398
+     - Release 1.4 sign-off
