@@ -84,6 +84,10 @@ Two measurements stand, and they differ by the load beside them.
      - ``e63e42b``
      - ``make pictures`` of run *v1.3* at its start, otherwise none
      - 664 s (11 min 4 s)
+   * - fresh clone with an empty ``HOME``, by hand, B0, tag ``v1.4``
+     - ``1d3be84``
+     - the grade's hand-off collection at its start, otherwise none
+     - 462 s (7 min 42 s)
 
 The second figure is the one against the 20-minute aim, which it meets with about six minutes
 to spare. No check was dropped. The first was slowed by the sign-off run, which shared the cores
